@@ -553,7 +553,9 @@ After each channel's dump a record of 76 bytes leaves on ``out_data`` with
 on consecutive ``out_clk`` cycles. The two records of one integration leave in
 the order A, B. A record starts only when the transmitter is idle, so at least
 one ``out_clk`` cycle with ``out_valid`` low separates two records.
-``out_data`` is 0 while ``out_valid`` is low.
+``out_data`` is 0 while ``out_valid`` is low. Every field of a record belongs
+to its own integration, also when the next integration starts before the
+record has left.
 
 .. list-table::
    :header-rows: 1
