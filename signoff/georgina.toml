@@ -102,8 +102,8 @@ reason = "test_mode changes only while rst_n is asserted, and scan_en only while
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_smp_fifo.wr_gray_q", "u_core.u_smp_fifo.rd_gray_q", "u_core.u_smp_fifo.lost_toggle_q"]
-reason = "Gray-coded FIFO pointers and the lost-sample toggle"
+from = ["u_core.u_smp_fifo.u_sync_wr_gray.d", "u_core.u_smp_fifo.rd_gray_q", "u_core.u_smp_fifo.rd_bin_q[3]", "u_core.u_smp_fifo.lost_toggle_q"]
+reason = "Gray-coded FIFO pointers and the lost-sample toggle; the write pointer's register takes its synchronizer's input name, and synthesis merges the read pointer's Gray and binary top bits into rd_bin_q[3]"
 
 [[crossing]]
 scheme = "qualified"
@@ -112,12 +112,12 @@ reason = "FIFO words, read only behind the synchronized write pointer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_jtag_tap.mbist_request", "u_core.u_mbist_ctrl.mbist_done"]
-reason = "MBIST request into the core clock and done flag into TCK"
+from = ["u_core.mbist_request", "u_core.mbist_done"]
+reason = "MBIST request into the core clock and done flag into TCK; the registers take the names of the nets between the TAP and the controller"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_mbist_ctrl.mbist_status", "u_core.u_mbist_ctrl.mbist_fail"]
+from = ["u_core.mbist_status", "u_core.mbist_fail"]
 reason = "MBIST result, held in the core while done is set and captured by the TAP behind the synchronized done flag"
 
 # POWER
