@@ -467,7 +467,7 @@ Modes
      - 1
      - 0
      - off
-     - as in ``shift``
+     - as in ``shift``, with one clock domain pulsed in each capture cycle
 
 ``clk_mux2`` selects on ``test_mode``, which is static through shift and
 capture. The 60 MHz domain therefore runs at the test clock in both and never
@@ -498,6 +498,13 @@ Scan:
   domain or ends only after a last stage, never after a first stage.
 - Long hops in shift are hold-sensitive and are fixed with hold buffers on the
   scan path, never on the functional path.
+- The last flop of each chain drives its ``scan_out`` pad through an AND gate
+  with ``scan_en``, so the port holds low outside shift, as the RTL has it.
+- Capture pulses one clock domain per cycle (``clk_core``, then ``smp_clk``,
+  then ``tck``). The ``smp_clk`` and ``tck`` trees are kept short for their
+  pin timing and arrive about 4 ns before the ``clk_core`` tree, so a capture
+  of every domain at once would need about 5 ns of hold delay on each
+  crossing. Those paths are bounded as in ``func`` instead.
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``clk_gate``, with the test enable
 (SCE) on ``scan_en``. The post-correlator lanes are gated off outside the dump.

@@ -270,6 +270,12 @@ proc scan_net {cell pin} {
     return [$iterm getNet]
 }
 
+set and_master [[ord::get_db] findMaster sg13g2_and2_1]
+set scan_enable [[[$block findInst pad_scan_en] findITerm p2c] getNet]
+if {$and_master eq "NULL" || $scan_enable eq "NULL"} {
+    error "no sg13g2_and2_1 master or no scan_en net for the scan_out gates"
+}
+
 for {set chain 0} {$chain < $chains} {incr chain} {
     set scan_in [$block findInst pad_scan_in_$chain]
     set scan_out [$block findInst pad_scan_out_$chain]
@@ -325,7 +331,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
 
     # CHAIN END
-    # The scan_out pad was tied low in the RTL: its tie cell goes, and the last flop drives the pad.
+    # The scan_out pad was tied low in the RTL: its tie cell goes, and the last flop drives the pad through an
+    # AND gate with scan_en. Outside shift the port then holds low, as the RTL has it, so the pad does not
+    # toggle with the last flop's function and the port carries no timed path in the other modes.
     set pad_pin [$scan_out findITerm c2p]
     set tie_net [$pad_pin getNet]
     $pad_pin disconnect
@@ -336,7 +344,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             odb::dbNet_destroy $tie_net
         }
     }
-    $pad_pin connect $previous
+    set gate [odb::dbInst_create $block $and_master scan_out_gate_$chain]
+    $gate setLocation [[$launch getBBox] xMin] [[$launch getBBox] yMin]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    set gate_net [odb::dbNet_create $block scan_out_gate_${chain}_X]
+    [$gate findITerm X] connect $gate_net
+    $pad_pin connect $gate_net
     dict set lengths $chain $position
     dict set heads $chain [lindex [dict get $domain_of [[lindex $ordered 0] getName]] 1]
 }
@@ -376,6 +391,7 @@ puts $modes "test_mode      1, set while rst_n is low and held through shift and
 puts $modes "rst_n          low once with test_mode at 1, then 1 through shift and capture"
 puts $modes "trst_n         1"
 puts $modes "scan_en        1 to shift, 0 to capture"
+puts $modes "capture        one clock domain pulsed in each capture cycle, clk_core, then smp_clk, then tck"
 puts $modes "clk_core       40 ns test clock, 50% duty, rising edge at 0 ns"
 puts $modes "smp_clk        the clk_core waveform"
 puts $modes "tck            the clk_core waveform"

@@ -310,6 +310,23 @@ foreach index {0 1 2 3 4 5} {
             if {[string match pad_scan_out_* [$cell getName]] && $pin eq "c2p"} {
                 set end [$cell getName]
             }
+            # The last flop reaches its pad through an AND gate with scan_en, which holds the port low
+            # outside shift.
+            if {[string match scan_out_gate_* [$cell getName]] && $pin eq "A"} {
+                set enable [[$cell findITerm B] getNet]
+                set scan_en_pad [$block findInst pad_scan_en]
+                if {$scan_en_pad eq "NULL" || $enable eq "NULL" || [$enable getName] ne [[[$scan_en_pad findITerm p2c] getNet] getName]} {
+                    fail "scan_out gate [$cell getName] is not enabled by scan_en"
+                }
+                set gate_net [[$cell findITerm X] getNet]
+                if {$gate_net ne "NULL"} {
+                    foreach gate_iterm [$gate_net getITerms] {
+                        if {[string match pad_scan_out_* [[$gate_iterm getInst] getName]] && [[$gate_iterm getMTerm] getName] eq "c2p"} {
+                            set end [[$gate_iterm getInst] getName]
+                        }
+                    }
+                }
+            }
         }
         set net $next
     }

@@ -2,17 +2,32 @@ source flow/sdc/clocks_test.sdc
 
 # STATIC CONTROLS
 # test_mode is held high through the whole test and selects clk_core for the half-rate domain.
-# scan_en is low for the capture cycle.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 source flow/sdc/ports.sdc
 source flow/sdc/budgets_test.sdc
 
 # TEST CONTROLS
-# rst_n reaches the flops directly while the reset synchronizers are bypassed.
+# scan_en falls after the last shift and rises after the capture pulse. It is left free here, so the capture
+# paths, the last shift and the enable itself are all timed. rst_n reaches the flops directly while the reset
+# synchronizers are bypassed.
 set outside [at_mean_arrival clk_core]
-set_input_delay {*}$outside -max 10.0 [get_ports {rst_n trst_n}]
-set_input_delay {*}$outside -min 1.0 [get_ports {rst_n trst_n}]
+set_input_delay {*}$outside -max 10.0 [get_ports {scan_en rst_n trst_n}]
+set_input_delay {*}$outside -min 1.0 [get_ports {scan_en rst_n trst_n}]
+
+# CAPTURE BY DOMAIN
+# The tester pulses one clock domain in each capture cycle, clk_core first, then smp_clk, then tck. A path
+# between domains is then launched and captured by pulses at least one test period apart, so it has no hold
+# relation, and its delay keeps the functional crossings' bound.
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks {smp_clk tck}]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks {smp_clk tck}]
+
+# Sample domain into the core and the TAP
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks {clk_core tck}]
+set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks {clk_core tck}]
+
+# TAP into the core and the sample domain
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks {clk_core smp_clk}]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks {clk_core smp_clk}]
 
 source flow/sdc/margins.sdc
