@@ -9,7 +9,7 @@ RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 FLOW_SDC := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["flow"]["sdc"][0])')
 SDC_FILES := $(wildcard flow/sdc/*.sdc)
 
-export TOP THREADS LANES ABC_PERIOD_PS ABC_SCRIPT DONT_USE_CELLS SRAM_MACROS RTL_FILES FLOW_SDC
+export TOP THREADS LANES ABC_PERIOD_PS ABC_SCRIPT ADDER_TREE DONT_USE_CELLS SRAM_MACROS RTL_FILES FLOW_SDC
 export CORE_UTILIZATION CORE_ASPECT PAD_TO_CORE MACRO_HALO MACRO_CORRIDOR PLACE_DENSITY TIMING_DRIVEN ROUTE_LAYERS
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 export STAGE_DIR = $(BUILD)
@@ -30,7 +30,7 @@ endef
 
 # SYNTHESIS
 $(BUILD)/synth.key: FORCE
-	$(call key,flow/synth.tcl $(RTL_FILES),$(LANES) $(ABC_PERIOD_PS) $(ABC_SCRIPT) $(DONT_USE_CELLS) $(RTL_FILES))
+	$(call key,flow/synth.tcl $(RTL_FILES),$(LANES) $(ABC_PERIOD_PS) $(ABC_SCRIPT) $(ADDER_TREE) $(DONT_USE_CELLS) $(RTL_FILES))
 $(BUILD)/synth.v: $(BUILD)/synth.key
 	yosys -q -l $(BUILD)/synth.log -c flow/synth.tcl
 synth: $(BUILD)/synth.v

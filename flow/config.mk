@@ -2,6 +2,7 @@
 LANES ?= 8
 ABC_PERIOD_PS = 8333
 ABC_SCRIPT ?= abc_speed
+ADDER_TREE ?= han-carlson
 DONT_USE_CELLS = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 SRAM_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 

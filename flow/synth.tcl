@@ -21,8 +21,14 @@ read_slang --top $::env(TOP) {*}$lanes {*}$::env(RTL_FILES)
 hierarchy -check -top $::env(TOP)
 
 # GENERIC SYNTHESIS
+# Carry chains are built as parallel-prefix trees of the kind that ADDER_TREE names. Yosys's own choice,
+# Brent-Kung, doubles the carry depth, which left the lane accumulators and the NCOs over the period.
+set adders [list]
+if {$::env(ADDER_TREE) ne ""} {
+    set adders [list -extra-map +/choices/$::env(ADDER_TREE).v]
+}
 synth -top $::env(TOP) -flatten -run :fine
-synth -top $::env(TOP) -flatten -run fine:check
+synth -top $::env(TOP) -flatten {*}$adders -run fine:check
 opt -purge
 
 # Name every register after the signal it drives, so the netlist keeps the RTL's register names.
