@@ -6,6 +6,9 @@ CTS_CLUSTER_DIAMETER = 60
 CTS_BUF_DISTANCE = 100
 SRAM_CLOCK_EARLY = 0.5
 HOLD_MARGIN = 0.05
+# Hold repair sessions after the tree, one mode and one corner each (mode SDC:corner), in this order.
+HOLD_RUNS = $(FLOW_SDC):fast $(FLOW_SDC):slow flow/sdc/shift.sdc:fast flow/sdc/shift.sdc:slow \
+    flow/sdc/capture.sdc:fast flow/sdc/capture.sdc:slow
 
 # ROUTING
 GRT_ADJUST_METAL2 = 0.65
@@ -32,14 +35,15 @@ SIGNOFF_OUT ?= build/signoff/$(TOP)-$(notdir $(BUILD))
 export CTS_INPUT CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SRAM_CLOCK_EARLY HOLD_MARGIN
 export GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER FINISH_INPUT FILL_CELLS VIEW_SDC
 
-.PHONY: cts route eco finish gds views signoff
+.PHONY: cts route eco finish gds views check-routed check-routed-selftest signoff
 
 # CLOCK TREE
 $(BUILD)/cts.key: $(BUILD)/$(CTS_INPUT).odb FORCE
-	$(call key,$< flow/common.tcl flow/corners.tcl flow/cts.tcl flow/hold_fast.tcl flow/corner_check.tcl $(SDC_FILES),$(CTS_INPUT) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(SRAM_CLOCK_EARLY) $(HOLD_MARGIN) $(FLOW_SDC))
+	$(call key,$< flow/common.tcl flow/corners.tcl flow/cts.tcl flow/hold_mode.tcl flow/corner_check.tcl $(SDC_FILES),$(CTS_INPUT) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(SRAM_CLOCK_EARLY) $(HOLD_MARGIN) $(FLOW_SDC) $(HOLD_RUNS))
 $(BUILD)/cts.odb: $(BUILD)/cts.key
 	$(OPENROAD) -log $(BUILD)/cts.log flow/cts.tcl
-	CHECK_STAGE=cts $(OPENROAD) -log $(BUILD)/cts_hold.log flow/hold_fast.tcl
+	$(foreach run,$(HOLD_RUNS),CHECK_STAGE=cts MODE_SDC=$(word 1,$(subst :, ,$(run))) VIEW_CORNER=$(word 2,$(subst :, ,$(run))) \
+	    $(OPENROAD) -log $(BUILD)/cts_hold_$(notdir $(basename $(word 1,$(subst :, ,$(run)))))_$(word 2,$(subst :, ,$(run))).log flow/hold_mode.tcl &&) true
 	VIEW_CORNER=slow CHECK_STAGE=cts $(OPENROAD) -log $(BUILD)/cts_slow.log flow/corner_check.tcl
 	VIEW_CORNER=fast CHECK_STAGE=cts $(OPENROAD) -log $(BUILD)/cts_fast.log flow/corner_check.tcl
 cts: $(BUILD)/cts.odb
@@ -84,8 +88,19 @@ gds: $(BUILD)/final.gds
 # HAND-OFF VIEWS
 $(BUILD)/views/$(TOP).lef: $(BUILD)/final.odb flow/corners.tcl flow/views.tcl $(SDC_FILES)
 	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) $(OPENROAD) -log $(BUILD)/views_$(corner).log flow/views.tcl &&) true
+	cp $(BUILD)/scan_chains.txt $(BUILD)/scan_modes.txt $(BUILD)/views/
 views: $(BUILD)/views/$(TOP).lef $(BUILD)/final.gds
 
+# ROUTED CHECKS
+check-routed: $(BUILD)/final.odb
+	CHECK_ODB=$< openroad -exit -no_splash scripts/check_routed.tcl
+
+check-routed-selftest: $(BUILD)/final.odb
+	scripts/check_routed_selftest.sh $<
+
 # SIGN-OFF
-signoff: $(BUILD)/final.gds views check-floorplan check-scan scan-shift fourstate
-	signoff run signoff/georgina.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)
+# The project's own checks run on the final netlist first, then the sign-off command.
+signoff: $(BUILD)/final.gds views check-floorplan check-scan check-routed
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v
+	$(MAKE) fourstate FOURSTATE_NETLIST=$(BUILD)/final.v
+	signoff run signoff/georgina.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)

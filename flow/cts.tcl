@@ -163,8 +163,13 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_half]
 set_false_path -hold -from [get_clocks clk_half] -to [get_clocks {clk_core out_clk}]
 
 # TIMING REPAIR
+# Slew and capacitance first: the SRAM inputs allow 0.595 ns of slew at the slow corner and their outputs
+# 64 fF, which long nets and hold delay cells exceed. Hold delay cells go in after setup repair, so the
+# design repair runs again behind them.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffering
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 check_placement -verbose
 global_connect

@@ -1,16 +1,26 @@
 source flow/common.tcl
 source flow/corners.tcl
 
-# Hold between the core and the 60 MHz domain is repaired with the fast corner alone, where the generated
-# clocks carry their own latency. The slow-corner report that follows shows what it cost in setup.
+# Hold repair with one corner and one mode loaded. With two corners in one session the generated clocks take
+# the slow corner's source latency at the fast corner too, so the crossings between the core clock and the
+# 60 MHz domain are repaired here, where each corner carries its own latency. The test modes time every clock
+# as one 25 MHz group, so scan hops and functional crossings between the trees get hold checks that the
+# flow's functional constraints don't make.
 set stage $::env(CHECK_STAGE)
-load_one_corner $stage fast $::env(FLOW_SDC)
+set corner $::env(VIEW_CORNER)
+set mode_sdc $::env(MODE_SDC)
+load_one_corner $stage $corner $mode_sdc
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+set report [open $stage_dir/${stage}_hold_[file rootname [file tail $mode_sdc]]_$corner.rpt w]
+puts $report "before [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]]"
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 detailed_placement
 check_placement
 global_connect
+estimate_parasitics -placement
+puts $report "after [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]]"
+close $report
 
 save_stage $stage
