@@ -8,6 +8,8 @@ PYTHON ?= python3
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["flow"]["sdc"][0])')
 SDC_FILES := $(wildcard flow/sdc/*.sdc)
+# The stages before the clock tree read only the flow's own SDC and the files that it sources.
+FLOW_SDC_FILES := $(FLOW_SDC) $(shell sed -n 's/^source \(flow\/sdc\/.*\.sdc\)$$/\1/p' $(FLOW_SDC))
 
 export TOP THREADS LANES ABC_PERIOD_PS ABC_SCRIPT ADDER_TREE DONT_USE_CELLS SRAM_MACROS RTL_FILES FLOW_SDC
 export CORE_UTILIZATION CORE_ASPECT PAD_TO_CORE MACRO_HALO MACRO_CORRIDOR PLACE_DENSITY TIMING_DRIVEN ROUTE_LAYERS
@@ -37,7 +39,7 @@ synth: $(BUILD)/synth.v
 
 # FLOORPLAN
 $(BUILD)/floorplan.key: $(BUILD)/synth.v FORCE
-	$(call key,$< flow/common.tcl flow/floorplan.tcl $(SDC_FILES),$(CORE_UTILIZATION) $(CORE_ASPECT) $(PAD_TO_CORE) $(MACRO_HALO) $(MACRO_CORRIDOR) $(FLOW_SDC))
+	$(call key,$< flow/common.tcl flow/floorplan.tcl $(FLOW_SDC_FILES),$(CORE_UTILIZATION) $(CORE_ASPECT) $(PAD_TO_CORE) $(MACRO_HALO) $(MACRO_CORRIDOR) $(FLOW_SDC))
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.key
 	$(OPENROAD) -log $(BUILD)/floorplan.log flow/floorplan.tcl
 floorplan: $(BUILD)/floorplan.odb
@@ -58,7 +60,7 @@ pdn: $(BUILD)/pdn.odb
 
 # PLACEMENT
 $(BUILD)/place.key: $(BUILD)/pdn.odb FORCE
-	$(call key,$< flow/common.tcl flow/place.tcl $(SDC_FILES),$(PLACE_DENSITY) $(TIMING_DRIVEN) $(FLOW_SDC))
+	$(call key,$< flow/common.tcl flow/place.tcl $(FLOW_SDC_FILES),$(PLACE_DENSITY) $(TIMING_DRIVEN) $(FLOW_SDC))
 $(BUILD)/placed.odb: $(BUILD)/place.key
 	$(OPENROAD) -log $(BUILD)/place.log flow/place.tcl
 	@! grep -E 'WARNING STA-[0-9]+\].* not found' $(BUILD)/place.log || { echo 'constraints name objects that do not exist'; rm -f $@; exit 1; }

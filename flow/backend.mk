@@ -57,7 +57,7 @@ route: $(BUILD)/route.odb
 
 # ECO
 $(BUILD)/eco.key: $(BUILD)/route.odb FORCE
-	$(call key,$< flow/common.tcl flow/corners.tcl flow/eco.tcl flow/corner_check.tcl $(SDC_FILES),$(ROUTE_LAYERS) $(HOLD_MARGIN) $(FLOW_SDC))
+	$(call key,$< flow/common.tcl flow/corners.tcl flow/eco.tcl flow/corner_check.tcl $(SDC_FILES),$(ROUTE_LAYERS) $(GRT_ADJUST_METAL2) $(GRT_ADJUST_METAL3) $(GRT_ADJUST_UPPER) $(HOLD_MARGIN) $(FLOW_SDC))
 $(BUILD)/eco.odb: $(BUILD)/eco.key
 	$(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl
 	VIEW_CORNER=slow CHECK_STAGE=eco $(OPENROAD) -log $(BUILD)/eco_slow.log flow/corner_check.tcl

@@ -18,45 +18,60 @@ puts $report "routed"
 report_corners $report
 set setup_slack [sta::worst_slack_scene [sta::find_scene slow] max]
 set hold_slack [sta::worst_slack_scene [sta::find_scene fast] min]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts $report "slew_and_capacitance_violations $electrical"
 
 # REPAIR
-# Only cells that the repair adds, resizes or moves lose their wires, so the rest of the routing stays.
-if {$setup_slack < 0 || $hold_slack < 0} {
-    set before [dict create]
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-    }
-
-    global_route -start_incremental
-    repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffering
+# The repair sees the extracted wires of the first route. Long routed nets behind weak drivers are rebuffered
+# here, which the stages before routing could not see.
+if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -repair_tns 100 -max_passes 10
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
     detailed_placement
+    check_placement
+    global_connect
 
-    set touched 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr touched
-            }
+    # SECOND ROUTE
+    # An incremental detailed route could not read back the router's off-grid steps at the SRAM and pad
+    # pins (DRT-1010 on 62 nets in pnr3), and with those nets cleared it did not converge (340,818 markers
+    # after its first pass). Every signal net is therefore routed again from a fresh global route.
+    set cleared 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
         }
     }
-    puts $report "rerouted_nets $touched"
-    global_route -end_incremental
-    detailed_route -output_drc $stage_dir/eco_drc.rpt \
-        -droute_end_iter 64 -verbose 1
-    if {[check_antennas] > 0} {
+    puts $report "rerouted_nets $cleared"
+    set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
+    set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
+    set_global_routing_layer_adjustment Metal4 $::env(GRT_ADJUST_UPPER)
+    set_global_routing_layer_adjustment Metal5 $::env(GRT_ADJUST_UPPER)
+    global_route -congestion_iterations 50 -congestion_report_file $stage_dir/eco_congestion.rpt
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    check_placement
+    detailed_route -output_drc $stage_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    set antenna_rounds 0
+    while {[check_antennas] > 0 && $antenna_rounds < 3} {
         repair_antennas sg13g2_antennanp
-        detailed_route -output_drc $stage_dir/eco_drc.rpt \
-            -droute_end_iter 64 -verbose 1
+        detailed_route -output_drc $stage_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+        incr antenna_rounds
     }
+    puts $report "antenna_rounds $antenna_rounds"
 }
 puts $report "antenna_violations [check_antennas]"
+set markers 0
+if {[file exists $stage_dir/eco_drc.rpt]} {
+    set drc [open $stage_dir/eco_drc.rpt]
+    foreach line [split [read $drc] "\n"] {
+        if {[string match "violation type*" $line]} {
+            incr markers
+        }
+    }
+    close $drc
+}
+puts $report "router_violations $markers"
 close $report
 
 save_stage eco
