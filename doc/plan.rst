@@ -572,14 +572,16 @@ cells, which is the core width plus twice the core-to-pad clearance. With a
 Floorplan
 ---------
 
-The core area is (standard-cell area + macro area) / 0.52. In run5 the
-standard cells that reach the floorplan, with the synthesis buffers removed,
-cover 0.685 mm2, which gives (0.685 + 1.180) / 0.52 = 3.587 mm2. At an aspect
-ratio of 0.97, snapped to the row and site grid, the core is
-1,920.96 x 1,867.32 um (494 rows) with a utilization of 0.520 at floorplan.
-Each side of the ring adds 140 um for the seal ring and bond pad, 180 um of pad
-cell and the 60 um clearance, snapped to the grid, so the die is
-2,681.28 x 2,630.88 um.
+The core area is (standard-cell area + macro area) / 0.52. In pnr3 (the
+frozen RTL with Han-Carlson carry trees) the standard cells that reach the
+floorplan, with the synthesis buffers removed, cover 0.700 mm2, which gives
+(0.700 + 1.180) / 0.52 = 3.616 mm2. At an aspect ratio of 0.97, snapped to the
+row and site grid, the core is 1,928.64 x 1,874.88 um (496 rows) with a
+utilization of 0.520 at floorplan. Each side of the ring adds 140 um for the
+seal ring and bond pad, 180 um of pad cell and the 60 um clearance, snapped to
+the grid, so the die is 2,688.96 x 2,638.44 um. run5, with Yosys's own carry
+trees, had 0.685 mm2 of cells and a core of 1,920.96 x 1,867.32 um, and the
+positions below are still those of run5.
 
 The macros are unrotated, R0 with pins down or MX with pins up, so their Metal2
 pins are reached in the preferred direction. They sit in five rows of two,
@@ -823,9 +825,14 @@ fits the 3-byte delay fields of the record.
 Status
 ------
 
-The RTL is not frozen. Figures in this note that name a run come from it, and
-bench figures name their test. The others are derived here from the
-datasheets and Liberty views.
+The RTL is frozen at commit da3712e. The reports since then (pnr3 and its
+sign-off run) call for changes to constraints, placement and the clock tree,
+and none to the RTL. A later RTL change needs a reason from a report, a review
+or a failing test. At freeze, 52% starting utilization gives a core of
+1,928.64 x 1,874.88 um and a die of 2,688.96 x 2,638.44 um (pnr3).
+
+Figures in this note that name a run come from it, and bench figures name
+their test. The others are derived here from the datasheets and Liberty views.
 
 ``LANES`` is 8. The standard-cell count is already above 32,000 at 4 lanes, so
 the lane count was set by the dump limit, not by the size target. Synthesis
@@ -838,6 +845,8 @@ Placed at 8 lanes, run6 meets the trial target of 5% of the period at the slow
 corner in ``func`` (WNS -0.21 ns, TNS -0.32 ns, ideal clocks), and its global
 route has no overflow.
 
-The floorplan above is the one that the flow built in run5 (core
-1,920.96 x 1,867.32 um, die 2,681.28 x 2,630.88 um). The outline is fixed at
-RTL freeze.
+With Han-Carlson carry trees (run9) synthesis gives 38,309 cells, 20% above
+the planned 32,000, and the
+placement meets the period with ideal clocks. After routing, pnr3 misses
+setup by 1.28 ns at the slow corner, in ``u_fold_b15``, whose logic the placer
+split over the bands on both sides of its macro (``runs/pnr3.rst``).

@@ -35,7 +35,7 @@ SIGNOFF_OUT ?= build/signoff/$(TOP)-$(notdir $(BUILD))
 export CTS_INPUT CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SRAM_CLOCK_EARLY HOLD_MARGIN
 export GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER FINISH_INPUT FILL_CELLS VIEW_SDC
 
-.PHONY: cts route eco finish gds views check-routed check-routed-selftest signoff
+.PHONY: cts route eco finish gds picture views check-routed check-routed-selftest signoff
 
 # CLOCK TREE
 $(BUILD)/cts.key: $(BUILD)/$(CTS_INPUT).odb FORCE
@@ -84,6 +84,12 @@ $(BUILD)/final.gds: $(BUILD)/gds.key
 	    -rd width=$$2 -rd height=$$1 -rd input=$(BUILD)/final_cells.gds -rd output=$(BUILD)/final_sealed.gds >> $(BUILD)/gds.log 2>&1
 	$(KLAYOUT) -zz -r flow/gds/fill.py -rd input_file=$(BUILD)/final_sealed.gds -rd output=$@ >> $(BUILD)/gds.log 2>&1
 gds: $(BUILD)/final.gds
+
+# LAYOUT PICTURE
+# Routing layers over the floorplan, from the stream before fill, for runs/.
+$(BUILD)/routed.png: $(BUILD)/final.gds flow/gds/picture.py
+	$(KLAYOUT) -zz -r flow/gds/picture.py -rd input_file=$(BUILD)/final_cells.gds -rd output=$@ -rd size=600 > $(BUILD)/picture.log 2>&1
+picture: $(BUILD)/routed.png
 
 # HAND-OFF VIEWS
 $(BUILD)/views/$(TOP).lef: $(BUILD)/final.odb flow/corners.tcl flow/views.tcl $(SDC_FILES)

@@ -101,11 +101,56 @@ reports, over a core of 1,920.96 x 1,867.32 um.
      - none
      - 2,129,327
      - register tree delayed to the 60 MHz domain; scan1's chains
+   * - run7
+     - clock tree
+     - 36,828
+     - -3.66
+     - -570.27
+     - 0.05
+     - not run
+     - none
+     - 2,116,073
+     - scan paths timed against the core clock in the flow SDC
+   * - run8
+     - placement
+     - 38,443
+     - 0.00
+     - 0.00
+     - -0.45
+     - not run
+     - none
+     - 2,025,018
+     - Kogge-Stone carry trees
+   * - run9
+     - placement
+     - 38,309
+     - 0.00
+     - 0.00
+     - -0.46
+     - not run
+     - none
+     - 2,024,433
+     - Han-Carlson carry trees, the flow's setting
+   * - pnr3
+     - GDS and sign-off
+     - 38,309
+     - -1.28
+     - -14.07
+     - -0.03
+     - 0
+     - 0 router markers
+     - 2,121,477
+     - u_fold_b15's logic split over two bands; ECO routes again
 
 Cells are standard cells without pads, ties and buffers, as ``flow/synth.tcl``
 counts them. run1's figures are those of its second placement, with setup
 repair; its first placement, without any timing repair, read WNS -8.81 ns and
 TNS -12,428 ns.
+
+run7 and pnr3 are timed like pnr1 and pnr2, pnr3 after its ECO round with
+extracted parasitics, and its area is that after the tree. run8 and run9 are
+placements at four threads, run7 and pnr3 ran at eight (``runs/run7.rst``,
+``runs/pnr3.rst``).
 
 pnr1 and pnr2 are timed after the clock tree with propagated clocks, one
 corner a session: WNS and TNS at slow_1p08V_125C, hold at fast_1p32V_m40C.
