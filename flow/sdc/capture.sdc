@@ -15,19 +15,24 @@ set outside [at_mean_arrival clk_core]
 set_input_delay {*}$outside -max 10.0 [get_ports {scan_en rst_n trst_n}]
 set_input_delay {*}$outside -min 1.0 [get_ports {scan_en rst_n trst_n}]
 
+# trst_n only resets the TAP, whose flops are in tck, so it stays asynchronous as in func.
+set_max_delay 8.333 -ignore_clock_latency -from [get_ports trst_n]
+set_false_path -hold -from [get_ports trst_n]
+
 # CAPTURE BY DOMAIN
 # The tester pulses one clock domain in each capture cycle, clk_core first, then smp_clk, then tck. A path
 # between domains is then launched and captured by pulses at least one test period apart, so it has no hold
-# relation, and its delay keeps the functional crossings' bound.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks {smp_clk tck}]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks {smp_clk tck}]
+# relation, and its delay keeps the functional crossings' bound. The exceptions name registers, so that the
+# ports keep their own budgets.
+set_max_delay 8.333 -ignore_clock_latency -from [all_registers -clock clk_core] -to [all_registers -clock {smp_clk tck}]
+set_false_path -hold -from [all_registers -clock clk_core] -to [all_registers -clock {smp_clk tck}]
 
 # Sample domain into the core and the TAP
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks {clk_core tck}]
-set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks {clk_core tck}]
+set_max_delay 8.333 -ignore_clock_latency -from [all_registers -clock smp_clk] -to [all_registers -clock {clk_core tck}]
+set_false_path -hold -from [all_registers -clock smp_clk] -to [all_registers -clock {clk_core tck}]
 
 # TAP into the core and the sample domain
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks {clk_core smp_clk}]
-set_false_path -hold -from [get_clocks tck] -to [get_clocks {clk_core smp_clk}]
+set_max_delay 8.333 -ignore_clock_latency -from [all_registers -clock tck] -to [all_registers -clock {clk_core smp_clk}]
+set_false_path -hold -from [all_registers -clock tck] -to [all_registers -clock {clk_core smp_clk}]
 
 source flow/sdc/margins.sdc

@@ -17,18 +17,23 @@ set outside [at_mean_arrival clk_core]
 set_input_delay {*}$outside -max 10.0 [get_ports {rst_n trst_n}]
 set_input_delay {*}$outside -min 1.0 [get_ports {rst_n trst_n}]
 
+# trst_n only resets the TAP, whose flops are in tck, so it stays asynchronous as in func.
+set_max_delay 8.333 -ignore_clock_latency -from [get_ports trst_n]
+set_false_path -hold -from [get_ports trst_n]
+
 # HOLD BETWEEN DOMAINS
 # Every flop takes its scan data pin in shift. A scan hop between domains passes a lockup latch that the
 # launching clock opens on its falling edge, half a test period after the launch, so it keeps about 16 ns of
 # hold margin over the 4 ns between the clk_core tree and the short smp_clk and tck trees. The D pins are not
 # read in shift, though the flops' Liberty checks them whatever SCE holds. Hold between domains is therefore
-# not checked here. Setup stays, at the full test period.
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks {smp_clk tck}]
+# not checked here. Setup stays, at the full test period. The exceptions name registers, so that the scan
+# ports keep their hold checks.
+set_false_path -hold -from [all_registers -clock clk_core] -to [all_registers -clock {smp_clk tck}]
 
 # Sample domain into the core and the TAP
-set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks {clk_core tck}]
+set_false_path -hold -from [all_registers -clock smp_clk] -to [all_registers -clock {clk_core tck}]
 
 # TAP into the core and the sample domain
-set_false_path -hold -from [get_clocks tck] -to [get_clocks {clk_core smp_clk}]
+set_false_path -hold -from [all_registers -clock tck] -to [all_registers -clock {clk_core smp_clk}]
 
 source flow/sdc/margins.sdc
