@@ -34,6 +34,19 @@ Each check that the project writes was run once on a bad input, and failed.
      - that RTL
      - ``record 9: peak 7 is 567552757, expected 105216``
 
+   * - ``make check-scan-selftest`` on pnr3's stitched database
+     - a lockup latch bypassed and a synchronizer split across chains
+     - ``FAIL chain 5 changes from clk_core to clk_half at ... without a
+       lockup latch``, ``FAIL chain 3 leaves synchronizer first stage ...``
+   * - ``make check-routed-selftest`` on pnr3's final database
+     - 25 mm spurs on the scan_out nets, a 10 um TopMetal1 piece on one of
+       them, a 3 ns SRAM clock target, impossible output limits, and a copy
+       without any signal wire
+     - ``FAIL scan nets ... (13.39%) ... 5% or more``, ``FAIL 1 signal or
+       clock nets have wire above Metal5: scan_out_gate_0_X``, ``FAIL 10 SRAM
+       clocks ... target 3.00``, ``FAIL 16 result outputs trail out_clk ...
+       limit 0.010 ns`` and ``... limit 5.000 ns``, ``FAIL no detailed
+       routing in the database``
    * - placement stage, unconstrained endpoints
      - the flow SDC without the sample inputs' input delays
      - ``unconstrained endpoints: {u_core.capture_data[0]$_DFF_PN0_/D} ...``

@@ -114,5 +114,45 @@ Own checks on pnr3's final database (``make check-routed``):
     ok   16 result outputs trail out_clk by at most 3.494 ns (sts_dump) at the slow corner, limit 8.917 ns
     ok   16 result outputs trail out_clk by at least 0.398 ns (upl_epoch) at the fast corner, limit 0.050 ns
 
+On the final netlist, the shift simulation and the four-state simulation pass,
+and their self-tests fail on a cut chain, two swapped flops and an unreset
+error flag (``make scan-shift``, ``make fourstate`` and their ``-selftest``
+targets with ``build/georgina/final.v``):
+
+::
+
+    loaded 1150 cycles, 0 flop mismatches
+    SCAN SHIFT PASSED: six chains of 1149 1149 1150 1149 1149 1149 flops
+    FOUR-STATE PASSED: no control output unknown in 640 samples
+
+First sign-off run on the routed database
+-----------------------------------------
+
+While the ECO stage ran, ``signoff run`` was made on pnr3's routed database
+without the ECO round (``FINISH_INPUT=route``, five jobs, 64 minutes for the
+DRC decks alone). It passed lock, design, size, structure, placement,
+antenna, equiv, crossings, grid, bench, power, coverage, macros, ir, lvs,
+parasitics, corners, exceptions and mutants. The DRC decks found three faults
+of our own fill and one of the floorplan:
+
+::
+
+    GFil.j   253372  Min. GatPoly:filler extension over Activ:filler (end cap) = 0.18
+    M2.j          1  Min. global Metal2 density [%]: 35.00
+    M2Fil.h       9  Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 um2 [%]: 25.00
+    M3Fil.h       1  (as M2Fil.h, Metal3)
+    M5Fil.h       2  (as M2Fil.h, Metal5)
+    metal1_drw_Offgrid  34  at x 370.63 um and 1922.85 um
+
+The fill now draws the GatPoly square 0.2 um wider than the Activ square on
+each side, keeps 0.45 um from drawn metal instead of 0.8 um, and puts 1 um
+squares in the gaps that the 3 um squares leave (not on Metal4, which would
+then come within 1% of its 60% maximum). On the same database, the kit's
+density deck alone (``run_drc.py --density_only``) then passed, with Metal2
+at 37.8% and Metal4 at 57.2%. The off-grid Metal1 is the ends of the standard
+cell rails at the keep-out, whose side is 0.2 x 1,928.64 = 385.728 um and is
+not snapped to the 5 nm grid. That fix changes the floorplan and is not in
+pnr3.
+
 .. image:: pnr3-routed.png
    :width: 500
