@@ -21,8 +21,11 @@ the working tree) and from the bench.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 8.333 ns, slow corner, 5% OCV, 250 ps uncertainty | -1.28 ns, TNS -14.07 ns in `u_fold_b15` (open) | pnr3, extracted |
-| Hold, fast corner | 0 ns | -0.03 ns after the ECO (open) | pnr3, extracted |
+| Core clock, setup | 8.333 ns, slow corner, 5% OCV, 250 ps uncertainty | -1.66 ns in `u_fold_b15` (open) | sign-off run |
+| Hold, every mode and corner | 0 ns | -0.10 ns at worst, in shift and capture (open) | sign-off run |
+| Power, workload | for the IR limit | 90.4 mW | sign-off run |
+| Static IR drop | 1.6% at the workload's power | 0.97% (11.6 mV) | sign-off run |
+| DRC, LVS | no marker, ports and nets match | 34 off-grid Metal1 markers (open), LVS passed | sign-off run |
 | Standard cells | about 32,000 | 38,309 at LANES = 8 (20% over, see below) | run9 |
 | Utilization at floorplan | 52% | 52.0% | pnr3 |
 | Core and die at RTL freeze | from 52% | core 1,928.64 x 1,874.88 um, die 2,688.96 x 2,638.44 um | pnr3 |
@@ -32,7 +35,7 @@ the working tree) and from the bench.
 | Samples lost at full rate | 0 | 0 | bench `test=workload` |
 | Dump at 8 lanes | 6,200 cycles | 5,974 cycles | bench `test=workload` |
 | MBIST | 20,000 cycles | 6,160 cycles | bench `test=mbist` |
-| Coverage | 90% lines and branches | passed | `--only coverage` |
+| Coverage | 90% lines and branches | 99.0% of lines, 98.5% of branches | sign-off run |
 | Mutants | 85% of 30, 70% of 20 control | 26 of 30, 18 of 20 | `--only mutants` |
 | Scan chains | six, within 10 flops | 1,149 to 1,150 flops, 9 lockup latches | `make check-scan` |
 | Scan wirelength | under 5% of signal wire | 4.05% | `make check-routed` |
@@ -51,21 +54,25 @@ The RTL is frozen at commit da3712e, with the outline above.
 
 ## What is closed and what is open
 
-The design is not signed off. The full sign-off run passes lock, design,
-bench, coverage, mutants, size, equiv, rtl, structure, crossings, placement,
-macros, grid, antenna, power, ir, lvs, corners, parasitics and exceptions.
-What fails stands in `signoff/pending` with its figure:
+The design is not signed off. The whole sign-off run (`runs/signoff.rst`)
+passes lock, design, bench, gatesim (the MBIST runs on the final netlist
+among them), coverage, mutants, size, equiv, rtl, structure, crossings,
+placement, macros, grid, antenna, power, ir, lvs, corners, parasitics,
+exceptions and goals. What fails stands in `signoff/pending` with its figure:
 
 - setup in `u_fold_b15`, whose logic the placer split over the bands on both
   sides of its macro, and the slew and capacitance at its SRAM pins;
 - the port budgets, which count from the mean clock arrival, while sign-off
   times pad ports against the pin edge (sdc, and the capture-mode setup and
   recovery on scan_en and rst_n);
-- five scan and reset ports that lose their hold check to the test modes'
-  hold exceptions between clocks (constrained);
+- five scan and reset ports that lost their hold check to the test modes'
+  hold exceptions between clocks (constrained); the SDC has been mended since
+  the run, and the early run passes, but no whole run has confirmed it;
 - the falling-edge sample capture flops, 1.11 ns from the smp_clk port-register
   mean (clocks);
-- small hold misses (up to 0.11 ns) in func, shift and capture;
+- small hold misses (up to 0.10 ns) in shift and capture;
+- 34 off-grid Metal1 markers at the rail ends beside the keep-out, whose side
+  is not snapped to the 5 nm grid (drc);
 - the `top_layer` item of routing, which counts the bond pads' TopMetal2 port
   pins. That row is a tool row: our own `make check-routed` checks instead
   that every signal and clock wire lies on Metal1 to Metal5.
@@ -99,7 +106,7 @@ hand-off views (`build/georgina/views`: LEF, Liberty and SPEF for each corner,
 netlist, SDC, scan chain order and test-mode settings), our own checks
 (`check-floorplan`, `check-scan`, `check-routed`, the shift simulation through
 every chain and the four-state simulation, both on the final netlist), and
-then `signoff run` in all five modes. It takes about two and a half hours at
+then `signoff run` in all five modes. It took 2 hours 17 minutes at
 eight threads, most of it in the router and the DRC decks.
 
 Other targets: `make synth floorplan scan pdn place grt image stitch cts route
