@@ -15,8 +15,44 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) -balance_levels -apply_ndr none -repair_clock_nets
 
+# LONE SINKS ON TRUNKS
+# The tree builder hangs a few registers straight on a trunk net between leaf buffers, where the trunk's far
+# end gives them up to 225 ps of clock slew at typical (pnr3). Each gets a leaf buffer of its own beside it.
+set lone_sinks [list]
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} {
+        continue
+    }
+    set buffers 0
+    set sinks [list]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match clkbuf_* [$inst getName]]} {
+            incr buffers
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
+            lappend sinks $inst
+        }
+    }
+    if {$buffers >= 2} {
+        lappend lone_sinks {*}$sinks
+    }
+}
+set lone 0
+foreach inst $lone_sinks {
+    set name clock_lone_$lone
+    incr lone
+    set box [$inst getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [$inst getName]/CLK] -buffer_name $name -net_name ${name}_net \
+        -location [list [microns [$box xMin]] [microns [$box yMax]]]
+    estimate_parasitics -placement
+}
+puts "lone trunk sinks given a leaf buffer: [llength $lone_sinks]"
+
 # CONSTRAINTS WITH THE TREE
-# Port budgets now count from the registers' mean clock arrival.
+# Port budgets count from the clock pins, so reading the SDC again gives the propagated latencies.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
@@ -148,6 +184,84 @@ foreach inst [insts_of RM_IHPSG13_2P_*] {
 estimate_parasitics -placement
 set chains [balance_chains $chains]
 report_chains $skew_report $chains
+# SAMPLE PORT REGISTERS
+# The falling-edge capture flops sit below an inverter that the tree builder takes for a sink at one of its
+# leaves, so they were clocked 1.1 ns after the rising-edge port registers (pnr3), where 0.6 ns around the
+# port registers' mean is allowed. The inverter moves to the clock pad's net, and delay chains ahead of the
+# rising registers' leaves bring both groups to one mean.
+proc port_registers {net depth} {
+    set found [list]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+            if {[[$iterm getMTerm] getName] eq "D"} {
+                lappend found $inst
+            }
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {$depth < 4 && [$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend found {*}[port_registers [$output getNet] [expr {$depth + 1}]]
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+proc mean_fall_arrival_ns {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property [get_pins $pin] arrival_max_fall]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+set sample_registers [list]
+foreach pad [$block getInsts] {
+    if {[string match pad_smp_data_* [$pad getName]] || [$pad getName] eq "pad_smp_frame"} {
+        lappend sample_registers {*}[port_registers [[$pad findITerm p2c] getNet] 0]
+    }
+}
+set rising_pins [dict create]
+set falling_pins [list]
+foreach inst [lsort -unique $sample_registers] {
+    if {[regexp {\$_S?DFFE?_N} [$inst getName]]} {
+        lappend falling_pins [$inst getName]/CLK
+        set falling_inst $inst
+    } else {
+        dict lappend rising_pins [[[$inst findITerm CLK] getNet] getName] [$inst getName]/CLK
+    }
+}
+if {[llength $falling_pins] == 0 || [dict size $rising_pins] == 0} {
+    error "sample port registers not found: [llength $falling_pins] falling, [dict size $rising_pins] rising leaves"
+}
+
+set driver [[[$falling_inst findITerm CLK] getNet] getFirstOutput]
+while {[string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+}
+set inverter [$driver getInst]
+if {![string match sg13g2_inv_* [[$inverter getMaster] getName]]} {
+    error "falling-edge sample registers are clocked through [$inverter getName], not an inverter"
+}
+set inverter_input [$inverter findITerm A]
+$inverter_input disconnect
+$inverter_input connect [[[$block findInst pad_smp_clk] findITerm p2c] getNet]
+estimate_parasitics -placement
+
+set falling_mean [mean_fall_arrival_ns $falling_pins]
+set chains [dict create]
+dict for {leaf pins} $rising_pins {
+    dict set chains $leaf [list $pins $pins $falling_mean]
+}
+set chains [balance_chains $chains]
+report_chains $skew_report $chains
+puts $skew_report [format "sample port registers: %d falling at %.3f ns through %s" [llength $falling_pins] \
+    [mean_fall_arrival_ns $falling_pins] [$inverter getName]]
+
 puts $skew_report "balance cells [llength $skew_cells]"
 close $skew_report
 global_connect

@@ -7,17 +7,16 @@ set_case_analysis 1 [get_ports test_mode]
 source flow/sdc/ports.sdc
 source flow/sdc/budgets_test.sdc
 
-# TEST CONTROLS
+# SCAN ENABLE
 # scan_en falls after the last shift and rises after the capture pulse. It is left free here, so the capture
-# paths, the last shift and the enable itself are all timed. rst_n reaches the flops directly while the reset
-# synchronizers are bypassed.
-set outside [at_mean_arrival clk_core]
-set_input_delay {*}$outside -max 10.0 [get_ports {scan_en rst_n trst_n}]
-set_input_delay {*}$outside -min 1.0 [get_ports {scan_en rst_n trst_n}]
+# paths, the last shift and the enable itself are all timed.
+set_input_delay -clock clk_core -max 10.0 [get_ports scan_en]
+set_input_delay -clock clk_core -min 1.0 [get_ports scan_en]
 
-# trst_n only resets the TAP, whose flops are in tck, so it stays asynchronous as in func.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports trst_n]
-set_false_path -hold -from [get_ports trst_n]
+# RESETS
+# rst_n is released with the clocks stopped and reaches the flops directly while the reset synchronizers are
+# bypassed, so it is bounded as an asynchronous input, as in func. trst_n only resets the TAP.
+source flow/sdc/resets.sdc
 
 # CAPTURE BY DOMAIN
 # The tester pulses one clock domain in each capture cycle, clk_core first, then smp_clk, then tck. A path

@@ -11,9 +11,8 @@ source flow/sdc/budgets_func.sdc
 # Left free in the flow, so that its tree is buffered and shift paths get hold repair. The sign-off modes hold
 # it by case analysis instead. The tester changes it only with the clocks stopped and gives it 30 ns of the
 # 40 ns shift period, so a 1 ns budget against the core clock keeps its paths timed without costing repair.
-set outside [at_mean_arrival clk_core]
-set_input_delay {*}$outside -max 1.0 [get_ports scan_en]
-set_input_delay {*}$outside -min 1.0 [get_ports scan_en]
+set_input_delay -clock clk_core -max 1.0 [get_ports scan_en]
+set_input_delay -clock clk_core -min 1.0 [get_ports scan_en]
 
 # The enable reaches the TAP's and the sample domain's flops too, which the crossing bounds below would time
 # against one core period. Its setup belongs to the shift mode, where it has 30 ns, and its hold stays here.
@@ -32,6 +31,6 @@ set_false_path -setup -to [get_pins -hierarchical */SCD]
 # output delay is 0 ns and the path starts on a clock-tree leaf.
 set_false_path -to $scan_outputs
 
-source flow/sdc/async_func.sdc
+source flow/sdc/resets.sdc
 source flow/sdc/crossings.sdc
 source flow/sdc/margins.sdc

@@ -7,6 +7,6 @@ set_case_analysis 0 [get_ports scan_en]
 
 source flow/sdc/ports.sdc
 source flow/sdc/budgets_func.sdc
-source flow/sdc/async_func.sdc
+source flow/sdc/resets.sdc
 source flow/sdc/crossings.sdc
 source flow/sdc/margins.sdc

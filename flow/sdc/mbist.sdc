@@ -12,6 +12,6 @@ set_case_analysis 1 [get_pins {u_core.bist_en$_DFF*/Q}]
 
 source flow/sdc/ports.sdc
 source flow/sdc/budgets_func.sdc
-source flow/sdc/async_func.sdc
+source flow/sdc/resets.sdc
 source flow/sdc/crossings.sdc
 source flow/sdc/margins.sdc

@@ -11,15 +11,10 @@ set_case_analysis 1 [get_ports scan_en]
 source flow/sdc/ports.sdc
 source flow/sdc/budgets_test.sdc
 
-# TEST CONTROLS
-# rst_n reaches the flops directly while the reset synchronizers are bypassed.
-set outside [at_mean_arrival clk_core]
-set_input_delay {*}$outside -max 10.0 [get_ports {rst_n trst_n}]
-set_input_delay {*}$outside -min 1.0 [get_ports {rst_n trst_n}]
-
-# trst_n only resets the TAP, whose flops are in tck, so it stays asynchronous as in func.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports trst_n]
-set_false_path -hold -from [get_ports trst_n]
+# RESETS
+# rst_n is released with the clocks stopped and reaches the flops directly while the reset synchronizers are
+# bypassed, so it is bounded as an asynchronous input, as in func. trst_n only resets the TAP.
+source flow/sdc/resets.sdc
 
 # HOLD BETWEEN DOMAINS
 # Every flop takes its scan data pin in shift. A scan hop between domains passes a lockup latch that the
