@@ -108,37 +108,88 @@ foreach flop $flops {
     }
 }
 
-# CHAIN STRIPES
-# Units are split by x into six stripes of equal flop count, west to east, in the order of the scan_in
-# and scan_out pads.
+# PAD POINTS
 proc center {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc pin_center {inst pin} {
+    set box [[$inst findITerm $pin] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc closest {point entries} {
+    return [tcl::mathfunc::min {*}[lmap entry $entries {distance $point $entry}]]
+}
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set scan_in [$block findInst pad_scan_in_$chain]
+    set scan_out [$block findInst pad_scan_out_$chain]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+        error "no scan pads for chain $chain"
+    }
+    dict set in_point $chain [pin_center $scan_in p2c]
+    dict set out_point $chain [pin_center $scan_out c2p]
+}
+
+# FALLING-EDGE GROUPS
+# A falling-edge flop may follow only falling-edge flops, so every falling group leads a chain. It goes whole
+# to the chain whose scan_in pad is nearest, and the stripes below are cut around it.
 set placed_units [list]
 foreach unit $units {
     lassign [center [lindex $unit 0]] x y
     lappend placed_units [list $x $y $unit]
 }
-set placed_units [lsort -integer -index 0 $placed_units]
+
+set falling [dict create]
+set rising_units [list]
+foreach entry $placed_units {
+    lassign [dict get $domain_of [[lindex $entry 2 0] getName]] clock edge
+    if {$edge eq "fall"} {
+        dict lappend falling $clock $entry
+    } else {
+        lappend rising_units $entry
+    }
+}
+
+set fixed [lrepeat $chains 0]
+dict for {clock entries} $falling {
+    set reaches [list]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        lappend reaches [closest [dict get $in_point $chain] $entries]
+    }
+    set best [lsearch -exact $reaches [tcl::mathfunc::min {*}$reaches]]
+    foreach entry $entries {
+        dict lappend members $best/$clock/fall $entry
+        lset fixed $best [expr {[lindex $fixed $best] + [llength [lindex $entry 2]]}]
+    }
+}
+
+# CHAIN STRIPES
+# The other units are split by x into six stripes, west to east in the order of the pads, so that each chain
+# comes to the same flop count with its falling group.
 set total [llength $flops]
 set count 0
 set stripe 0
-foreach entry $placed_units {
-    if {$count >= round(double($stripe + 1) * $total / $chains)} {
+foreach entry [lsort -integer -index 0 $rising_units] {
+    while {$stripe < $chains - 1
+           && $count + [tcl::mathop::+ {*}[lrange $fixed 0 $stripe]] >= round(double($stripe + 1) * $total / $chains)} {
         incr stripe
     }
     set unit [lindex $entry 2]
-    set clock_edge [dict get $domain_of [[lindex $unit 0] getName]]
-    dict lappend members $stripe/[join $clock_edge /] $entry
+    dict lappend members $stripe/[join [dict get $domain_of [[lindex $unit 0] getName]] /] $entry
     incr count [llength $unit]
 }
 
-# SERPENTINE ORDER
-# Each clock group of a stripe is walked in horizontal bands of alternating direction. The band height
-# balances the sweep across the stripe against the zigzag within a band.
-proc serpentine {entries southward} {
+# SERPENTINE WALKS
+# A clock group is walked in horizontal bands of alternating direction. The band height balances the sweep
+# across the group against the zigzag within a band.
+proc serpentine {entries eastward} {
     set xs [lmap entry $entries {lindex $entry 0}]
     set ys [lmap entry $entries {lindex $entry 1}]
     set width [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], 1)}]
@@ -149,22 +200,63 @@ proc serpentine {entries southward} {
     foreach entry $entries {
         lassign $entry x y
         set row [expr {int(($top - $y) / $band)}]
-        set along [expr {$row % 2 ? -$x : $x}]
+        set along [expr {($row % 2) != $eastward ? $x : -$x}]
         lappend keyed [list $row $along $entry]
     }
     set keyed [lsort -integer -index 1 $keyed]
     set keyed [lsort -integer -index 0 $keyed]
-    if {!$southward} {
-        set keyed [lreverse $keyed]
-    }
     return [lmap item $keyed {lindex $item 2}]
 }
 
-# Windowed 2-opt and single-unit moves remove most crossings and detours that the bands leave.
-proc distance {a b} {
-    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+proc path_length {entries} {
+    set length 0
+    for {set index 1} {$index < [llength $entries]} {incr index} {
+        incr length [distance [lindex $entries $index-1] [lindex $entries $index]]
+    }
+    return $length
 }
 
+proc shorter {walk other} {
+    if {![llength $walk] || [path_length $other] < [path_length $walk]} {
+        return $other
+    }
+    return $walk
+}
+
+# Twelve walks per group: straight down or up, starting at either end of the top band, and down one half of
+# the group and back up the other, or up and back down. A turn takes the second half's band direction that
+# meets the first half's end.
+proc walks {entries} {
+    set found [list]
+    foreach eastward {1 0} {
+        set down [serpentine $entries $eastward]
+        lappend found $down [lreverse $down]
+    }
+    if {[llength $entries] < 8} {
+        return $found
+    }
+    set sorted [lsort -integer -index 0 $entries]
+    set middle [expr {[llength $sorted] / 2}]
+    set west [lrange $sorted 0 $middle-1]
+    set east [lrange $sorted $middle end]
+    foreach {first second} [list $west $east $east $west] {
+        foreach eastward {1 0} {
+            set down [serpentine $first $eastward]
+            set up [lreverse $down]
+            set turn_south ""
+            set turn_north ""
+            foreach second_eastward {1 0} {
+                set back [serpentine $second $second_eastward]
+                set turn_south [shorter $turn_south [concat $down [lreverse $back]]]
+                set turn_north [shorter $turn_north [concat $up $back]]
+            }
+            lappend found $turn_south $turn_north
+        }
+    }
+    return $found
+}
+
+# Windowed 2-opt and single-unit moves remove most crossings and detours that the bands leave.
 proc two_opt {entries window} {
     set n [llength $entries]
     set improved 1
@@ -230,29 +322,172 @@ proc move_units {entries window} {
     return $entries
 }
 
-# Falling-edge groups lead, so that no falling-edge flop follows a rising-edge one, and the first rising
-# group is the clock of the last falling group.
-proc group_order {stripe} {
+# A walk is tidied between fixed ends, the pad or the neighbouring group on either side.
+proc polish {entries before after} {
+    set anchored [concat [list [list {*}[lrange $before 0 1] {}]] $entries [list [list {*}[lrange $after 0 1] {}]]]
+    set anchored [move_units [two_opt $anchored 80] 30]
+    return [lrange $anchored 1 end-1]
+}
+
+# CHAIN ENDS
+# A chain starts on a falling-edge flop if it holds any and ends on a rising-edge one. Its head must lie within
+# one stripe width (a sixth of the core width) of the closest flop that may start it, seen from the scan_in pad,
+# and its tail within one stripe width of the closest flop that may end it, seen from the scan_out pad.
+set end_margin [expr {[[$block getCoreArea] dx] / $chains}]
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set starts [list]
+    set ends [list]
+    foreach key [dict keys $members $chain/*] {
+        if {[string match */fall $key]} {
+            lappend starts {*}[dict get $members $key]
+        } else {
+            lappend ends {*}[dict get $members $key]
+        }
+    }
+    if {![llength $starts]} {
+        set starts $ends
+    }
+    if {![llength $ends]} {
+        set ends $starts
+    }
+    dict set head_limit $chain [expr {[closest [dict get $in_point $chain] $starts] + $end_margin}]
+    dict set tail_limit $chain [expr {[closest [dict get $out_point $chain] $ends] + $end_margin}]
+}
+
+# GROUP ORDER
+# Falling groups lead, and the first rising group is the clock of the last falling group, so that change needs
+# no latch. The other rising groups may come in any order. The largest of them may also be cut at the bottom,
+# middle or top of the others into a north and a south part with the others between, so that both ends of a
+# chain can reach their pads at the cost of one more latch.
+proc permutations {items} {
+    if {[llength $items] < 2} {
+        return [list $items]
+    }
+    set found [list]
+    foreach item $items {
+        foreach rest [permutations [lsearch -all -inline -not -exact $items $item]] {
+            lappend found [linsert $rest 0 $item]
+        }
+    }
+    return $found
+}
+
+proc group_entries {chain group} {
+    global members
+    lassign $group clock edge part cut
+    set entries [dict get $members $chain/$clock/$edge]
+    if {$part eq "north"} {
+        return [lmap entry $entries {expr {[lindex $entry 1] > $cut ? $entry : [continue]}}]
+    } elseif {$part eq "south"} {
+        return [lmap entry $entries {expr {[lindex $entry 1] <= $cut ? $entry : [continue]}}]
+    }
+    return $entries
+}
+
+proc group_orders {chain} {
     global members
     set falling [list]
     set rising [list]
-    foreach key [lsort [dict keys $members $stripe/*]] {
+    foreach key [lsort [dict keys $members $chain/*]] {
         lassign [split $key /] - clock edge
         if {$edge eq "fall"} {
-            lappend falling $clock
+            lappend falling [list $clock fall all 0]
         } else {
-            lappend rising $clock
+            lappend rising [list $clock rise all 0]
         }
     }
-    set order [lmap clock $falling {list $clock fall}]
-    if {[llength $falling] && [lindex $falling end] in $rising} {
-        set first [lindex $falling end]
-        set rising [linsert [lsearch -all -inline -not -exact $rising $first] 0 $first]
+    set lead $falling
+    if {[llength $falling]} {
+        set same [list [lindex $falling end 0] rise all 0]
+        if {$same in $rising} {
+            lappend lead $same
+            set rising [lsearch -all -inline -not -exact $rising $same]
+        }
     }
-    foreach clock $rising {
-        lappend order [list $clock rise]
+    set orders [lmap rest [permutations $rising] {concat $lead $rest}]
+    if {[llength $rising] < 2} {
+        return $orders
     }
-    return $order
+
+    set sizes [lmap group $rising {llength [group_entries $chain $group]}]
+    set largest [lindex $rising [lsearch -exact $sizes [tcl::mathfunc::max {*}$sizes]]]
+    set others [lsearch -all -inline -not -exact $rising $largest]
+    set ys [list]
+    foreach group $others {
+        lappend ys {*}[lmap entry [group_entries $chain $group] {lindex $entry 1}]
+    }
+    set low [tcl::mathfunc::min {*}$ys]
+    set high [tcl::mathfunc::max {*}$ys]
+    foreach cut [list $low [expr {($low + $high) / 2}] $high] {
+        set north [list [lindex $largest 0] rise north $cut]
+        set south [list [lindex $largest 0] rise south $cut]
+        if {![llength [group_entries $chain $north]] || ![llength [group_entries $chain $south]]} {
+            continue
+        }
+        foreach order [permutations [concat [list $north $south] $others]] {
+            if {abs([lsearch -exact $order $north] - [lsearch -exact $order $south]) > 1} {
+                lappend orders [concat $lead $order]
+            }
+        }
+    }
+    return $orders
+}
+
+proc group_walks {chain group} {
+    global walk_cache
+    if {![dict exists $walk_cache $chain $group]} {
+        dict set walk_cache $chain $group [walks [group_entries $chain $group]]
+    }
+    return [dict get $walk_cache $chain $group]
+}
+set walk_cache [dict create]
+
+# The walks are chosen group by group from the scan_in pad on, keeping for each walk of a group the best way to
+# reach its end. A way is better if it oversteps the end limits by less, then if it is shorter.
+proc cheaper {a b fields} {
+    foreach x [lrange $a 0 $fields-1] y [lrange $b 0 $fields-1] {
+        if {$x != $y} {
+            return [expr {$x < $y}]
+        }
+    }
+    return 0
+}
+
+proc cheapest {chain order} {
+    global in_point out_point head_limit tail_limit
+    set states [list [list 0 0 [dict get $in_point $chain] {}]]
+    foreach group $order {
+        set next [list]
+        set index 0
+        foreach walk [group_walks $chain $group] {
+            set length [path_length $walk]
+            set best ""
+            foreach state $states {
+                lassign $state excess cost point choices
+                set hop [distance $point [lindex $walk 0]]
+                if {![llength $choices]} {
+                    set excess [expr {max(0, $hop - [dict get $head_limit $chain])}]
+                }
+                set way [list $excess [expr {$cost + $hop + $length}] [lindex $walk end] [linsert $choices end $index]]
+                if {$best eq "" || [cheaper $way $best 2]} {
+                    set best $way
+                }
+            }
+            lappend next $best
+            incr index
+        }
+        set states $next
+    }
+    set best ""
+    foreach state $states {
+        lassign $state excess cost point choices
+        set hop [distance $point [dict get $out_point $chain]]
+        set way [list [expr {$excess + max(0, $hop - [dict get $tail_limit $chain])}] [expr {$cost + $hop}] $choices]
+        if {$best eq "" || [cheaper $way $best 2]} {
+            set best $way
+        }
+    }
+    return $best
 }
 
 set tie_master [$db findMaster sg13g2_tiehi]
@@ -279,23 +514,40 @@ if {$and_master eq "NULL" || $scan_enable eq "NULL"} {
 for {set chain 0} {$chain < $chains} {incr chain} {
     set scan_in [$block findInst pad_scan_in_$chain]
     set scan_out [$block findInst pad_scan_out_$chain]
-    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
-        error "no scan pads for chain $chain"
-    }
 
     # ORDER
-    set ordered [list]
-    set southward 1
-    foreach group [group_order $chain] {
-        set entries [dict get $members $chain/[join $group /]]
-        set entries [move_units [two_opt [serpentine $entries $southward] 80] 30]
-        foreach entry $entries {
-            foreach flop [lindex $entry 2] {
-                lappend ordered $flop
+    # Ends within their limits come first, then fewer clock changes, then the shorter chain.
+    set best ""
+    foreach order [group_orders $chain] {
+        lassign [cheapest $chain $order] excess length choices
+        set changes 0
+        for {set index 1} {$index < [llength $order]} {incr index} {
+            if {[lindex $order $index 0] ne [lindex $order $index-1 0]} {
+                incr changes
             }
         }
-        set southward [expr {!$southward}]
+        set candidate [list $excess $changes $length $order $choices]
+        if {$best eq "" || [cheaper $candidate $best 3]} {
+            set best $candidate
+        }
     }
+    lassign $best - - - order choices
+    set chosen [lmap group $order index $choices {lindex [group_walks $chain $group] $index}]
+    set ordered [list]
+    set point [dict get $in_point $chain]
+    for {set index 0} {$index < [llength $chosen]} {incr index} {
+        if {$index + 1 < [llength $chosen]} {
+            set after [lindex $chosen $index+1 0]
+        } else {
+            set after [dict get $out_point $chain]
+        }
+        set entries [polish [lindex $chosen $index] $point $after]
+        foreach entry $entries {
+            lappend ordered {*}[lindex $entry 2]
+        }
+        set point [lindex $entries end]
+    }
+    dict set chain_flops $chain $ordered
 
     # STITCH
     set previous [[$scan_in findITerm p2c] getNet]
@@ -376,7 +628,14 @@ foreach flop $flops {
 }
 set report [open $stage_dir/stitch.rpt w]
 dict for {chain length} $lengths {
-    puts $report "chain $chain length $length"
+    set ordered [dict get $chain_flops $chain]
+    set longest 0
+    for {set index 1} {$index < [llength $ordered]} {incr index} {
+        set longest [expr {max($longest, [distance [center [lindex $ordered $index-1]] [center [lindex $ordered $index]]])}]
+    }
+    puts $report [format "chain %d length %d head_um %.0f tail_um %.0f longest_hop_um %.0f" $chain $length \
+        [microns [distance [dict get $in_point $chain] [center [lindex $ordered 0]]]] \
+        [microns [distance [center [lindex $ordered end]] [dict get $out_point $chain]]] [microns $longest]]
 }
 puts $report "lockup_latches $lockups"
 puts $report "synchronizers $synchronizers"
