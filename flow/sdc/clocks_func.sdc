@@ -19,3 +19,10 @@ create_clock -name smp_clk -period 20.0 [get_ports smp_clk]
 
 # TEST ACCESS CLOCK
 create_clock -name tck -period 50.0 [get_ports tck]
+
+# PROPAGATED CLOCKS
+# Once the tree is built, the flow sets ::clock_tree_built before it reads this file again, and every clock
+# is then timed through the tree.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
