@@ -39,7 +39,7 @@ synth: $(BUILD)/synth.v
 
 # FLOORPLAN
 $(BUILD)/floorplan.key: $(BUILD)/synth.v FORCE
-	$(call key,$< flow/common.tcl flow/floorplan.tcl $(FLOW_SDC_FILES),$(CORE_UTILIZATION) $(CORE_ASPECT) $(PAD_TO_CORE) $(MACRO_HALO) $(MACRO_CORRIDOR) $(FLOW_SDC))
+	$(call key,$< flow/common.tcl flow/regions.tcl flow/floorplan.tcl $(FLOW_SDC_FILES),$(CORE_UTILIZATION) $(CORE_ASPECT) $(PAD_TO_CORE) $(MACRO_HALO) $(MACRO_CORRIDOR) $(FLOW_SDC))
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.key
 	$(OPENROAD) -log $(BUILD)/floorplan.log flow/floorplan.tcl
 floorplan: $(BUILD)/floorplan.odb
@@ -60,7 +60,7 @@ pdn: $(BUILD)/pdn.odb
 
 # PLACEMENT
 $(BUILD)/place.key: $(BUILD)/pdn.odb FORCE
-	$(call key,$< flow/common.tcl flow/place.tcl $(FLOW_SDC_FILES),$(PLACE_DENSITY) $(TIMING_DRIVEN) $(FLOW_SDC))
+	$(call key,$< flow/common.tcl flow/regions.tcl flow/place.tcl $(FLOW_SDC_FILES),$(PLACE_DENSITY) $(TIMING_DRIVEN) $(FLOW_SDC))
 $(BUILD)/placed.odb: $(BUILD)/place.key
 	$(OPENROAD) -log $(BUILD)/place.log flow/place.tcl
 	@! grep -E 'WARNING STA-[0-9]+\].* not found' $(BUILD)/place.log || { echo 'constraints name objects that do not exist'; rm -f $@; exit 1; }
@@ -102,7 +102,7 @@ function:
 ci: model-check function
 	$(MAKE) place check-floorplan check-floorplan-selftest early stitch check-scan check-scan-selftest
 
-include flow/scan.mk flow/backend.mk
+include flow/scan.mk flow/backend.mk flow/antenna.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -491,9 +491,20 @@ Scan:
   chain. The domains counted are ``clk_core``, the 60 MHz branch behind
   ``clk_mux2``, ``smp_clk`` and ``tck``. The latch's GATE_N takes the clock of
   the domain that launches into it.
-- The falling-edge flops (channel A capture in ``smp_capture``) are grouped at
-  the head of their chain. A falling-edge flop after a rising-edge flop would
-  take the same bit in the same cycle.
+- The falling-edge flops (channel A capture in ``smp_capture`` and the TAP's
+  ``tdo_c2p``) lead their chain. A falling-edge flop after a rising-edge flop
+  of the same clock would take the same bit in the same cycle. Behind a lockup
+  latch from another clock, the latch would open at the falling edge at which
+  the flop samples, so the stage would rest on the skew between the two trees.
+  Each falling group therefore goes whole to the chain whose ``scan_in`` pad is
+  nearest (``smp_capture`` to chain 0, ``tdo_c2p`` to chain 5).
+- The other flops are split by x into six stripes, west to east in the order
+  of the pads, so that every chain has the same flop count with its falling
+  group. Each clock group of a stripe is walked in serpentine bands, straight
+  down or up, or down one half and back up the other. The group order and the
+  walks are chosen with the two pads as fixed ends. Where the smaller groups
+  sit at mid-height, the largest group may be cut into a north and a south part
+  around them, at the cost of one more latch.
 - A synchronizer's stages are stitched one after another. A chain changes
   domain or ends only after a last stage, never after a first stage.
 - Long hops in shift are hold-sensitive and are fixed with hold buffers on the
@@ -505,6 +516,17 @@ Scan:
   pin timing and arrive about 4 ns before the ``clk_core`` tree, so a capture
   of every domain at once would need about 5 ns of hold delay on each
   crossing. Those paths are bounded as in ``func`` instead.
+
+Chain ends. A chain cannot start nearer its ``scan_in`` pad than the closest
+flop that may lead it (a falling-edge flop if the chain holds one), nor end
+nearer its ``scan_out`` pad than the closest rising-edge flop that is not a
+synchronizer first stage. A walk's first and last bands run across a stripe,
+which is a sixth of the core width (321 um). We therefore require the head and
+the tail to lie within a sixth of the core width of those closest flops,
+measured from the pad pins. A hop across the die adds about the core height
+(1875 um) and fails this bound. The two falling-edge heads sit by the west pads
+and by the JTAG pads, so their ``scan_in`` routes are long and are timed as
+inputs on the falling edge.
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``clk_gate``, with the test enable
 (SCE) on ``scan_en``. The post-correlator lanes are gated off outside the dump.
@@ -590,6 +612,18 @@ the east macro at x = 782.88, so the corridors of all five rows share one 80 um
 vertical channel (x = 702.83 to 782.88). The 256-word rows end at x = 1,485.71
 and with the 40 um halo at 1,525.71, so the east column is about 395 um wide.
 
+Pins on tracks. The signal pins are Metal2 rectangles 0.26 um wide on the
+macro's own 0.51 um pitch, at the pin edge, and the Metal2 tracks run every
+0.48 um from x = 0. The pitches repeat together only every 8.16 um, so no
+origin puts more than 9 pin centres of the 376 (512x32) or 372 (256x32) on a
+track centre. Each master is therefore shifted east of its site-grid origin by
+the multiple of 5 nm, under one track pitch, that puts the most pin centres on
+a track centre, then the most pins that hold a 0.20 um wire on a track, then
+the least shift: 0.21 um for the 512x32 macro (centres on track 2 to 9, wire on
+track 49 to 55) and 0.13 um for the 256x32 macro (6 to 9, 51 to 58). R0 and MX
+keep the x of every pin, so one shift serves both. "Flush west" means within
+this shift of the core edge.
+
 The height left by the macro rows and the back-to-back gap, 976.87 um in run5,
 is split between the bands in the ratio 340:360:260, which gives 346.0, 366.3
 and 264.6 um. Row origins are then snapped to the 3.78 um row grid. The table
@@ -655,11 +689,110 @@ merge, peak search, CRT, ``result_tx``, the uplink and ``mbist_ctrl``, with
   need no region of their own. They take the read word from the merge point
   through the pipelined broadcast. Global placement runs at a target density of
   0.60.
-- The process-monitor keep-out is a square of side 0.2 x 1,920.96 = 384.19 um
-  at the northeast core corner (x 1,536.77 to 1,920.96, y 1,483.13 to
-  1,867.32 in run5). It is a hard placement blockage with routing blockage on
+- The process-monitor keep-out is a square at the northeast core corner of at
+  least a fifth of the core width, 0.2 x 1,928.64 = 385.728 um. That side is
+  not on the 5 nm grid, and the rails that the power grid trims 0.22 um short
+  of the Metal1 blockage ended off the grid (34 DRC markers in pnr3). The side
+  is rounded up to whole sites, 804 x 0.48 = 385.92 um (x 1,542.72 to 1,928.64,
+  y 1,488.96 to 1,874.88 from the core origin). Its west edge is then on the
+  site grid, so the rows it cuts end exactly on it and the rails end on the
+  5 nm grid. Rounding y up to whole rows instead (389.34 um) would leave a
+  rectangle, so the square keeps 385.92 um in y, on the 5 nm grid, and the row
+  it falls in is cut, as is any row whose top rail would come within the
+  blockage's spacing. It is a hard placement blockage with routing blockage on
   Metal1 to Metal5 and no Metal5 strap inside. R5 ends at x = 1,508.37 with its
   halo, so no macro reaches it.
+- Every coordinate the floorplan sets is on the 5 nm grid: pad locations,
+  macro origins, row ends, the keep-out and the fences. The floorplan check
+  also tests the power grid's wires.
+
+Fold-unit fences. In pnr3 the placer split fold unit B15 over the bands on
+both sides of its macro (263 cells below, 277 above), which cost -1.66 ns of
+setup and put 318.6 fF on the SRAM DOUT pins against a 64 fF limit. Each fold
+unit therefore has an exclusive fence on its macro's pin side: a region as
+wide as the macro, rounded out to whole sites, that starts at the first row
+past the 40 um halo and runs away from the macro for as many whole rows as the
+unit needs. The need is the unit's cell area at floorplan (15,700 to
+19,500 um2) plus 25% for growth, at a density of 0.5 of the fence's row area,
+so the fences start at 0.39 to 0.40 and stay under the placer's target density
+of 0.60. In placement the groups grew by 21 to 29% (the buffers of
+timing-driven placement and repair, and the cells that join them) and ended
+at 0.47 to 0.51; the clock tree and hold repair add more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 16 16 18
+
+   * - Fence
+     - x (um)
+     - y (um)
+     - Rows
+     - Cells (um2)
+     - Density at floorplan
+   * - A23, A19
+     - 0 to 685.92, 782.88 to 1,468.80
+     - 260.82 to 321.30
+     - 16, 16
+     - 16,281, 16,467
+     - 0.39, 0.40
+   * - A15, A11
+     - 0 to 703.20, 782.88 to 1,486.08
+     - 468.72, 453.60 to 525.42
+     - 15, 19
+     - 15,869, 19,450
+     - 0.40, 0.39
+   * - A7, B7
+     - 0 to 703.20, 782.88 to 1,486.08
+     - 922.32 to 986.58, 979.02
+     - 17, 15
+     - 17,952, 15,698
+     - 0.40, 0.39
+   * - B15, B11
+     - 0 to 703.20, 782.88 to 1,486.08
+     - 1,152.90, 1,141.56 to 1,209.60
+     - 15, 18
+     - 15,929, 18,812
+     - 0.40, 0.39
+   * - B23, B19
+     - 0 to 685.92, 782.88 to 1,468.80
+     - 1,549.80 to 1,610.28
+     - 16, 16
+     - 16,063, 16,241
+     - 0.39, 0.39
+
+The fences leave 35 to 39 rows of band 1, 43 to 44 of band 2 and 32 of band 3
+for the logic of the bands. A unit's group holds its named cells (everything
+under ``u_fold_<unit>`` but the macro), the anonymous logic whose whole fanout
+ends at the unit's registers or macro, and any cell whose connections go
+mostly to the unit. A register that synthesis merged with other units' (it
+keeps one unit's name but reaches another unit) stays out. The scan stage
+remakes every register and repair, the clock tree and hold repair add cells
+without a group, so every stage runs ``join_fences`` (``flow/regions.tcl``)
+before global and detailed placement. It takes in only cells that lie within
+50 um of the fence, so it never drags a cell across the chip.
+
+The global placer of this OpenROAD runs a placer per fence, and two of its
+habits are worked round in ``fenced_global_placement``. Each fence's placer
+counts the keep-out's placement blockage (149,000 um2) against its own free
+area, so every fence had a negative target density and diverged (GPL-0302,
+GPL-0305); the blockage is lifted during global placement, when the keep-out
+holds no rows anyway. The timing-driven and routability passes start on the
+overflow averaged over the eleven placers without weight, so they came at
+iteration 5 on a heap, and the resizer failed on it (RSZ-2008). The placement
+therefore runs once without those modes and then again from its result with
+them.
+
+The floorplan check reports, for each fold unit, the share of its cells on the
+pin side (the band from the pin edge to the next macro row), leaving out cells
+that also reach another unit. A fenced unit has all of them in its fence, so
+the share is 100% unless a fence leaks or is missing. Of a unit's own cells,
+the ones that serve logic outside its band are the collar's status registers
+(``fail_q`` and nine ``fail_addr_q``, 10 of about 510, 2%), which pnr3 put by
+their reader in band 1. The bound allows these and as many again, 1 - 2 x 2%
+= 96%, taken down to 95%. pnr3 fails it on B15 (46.6%), A7 (90.9%, its address
+pipeline drawn to channel A's broadcast in band 1) and B11 (94.9%). The read
+side has no allowance: every cell on a DOUT net, and every register behind one,
+must be on the pin side (15 of 66 were not in B15 in pnr3).
 
 Signals route on Metal1 to Metal5 only. The macros block Metal1 to Metal4, so
 traffic between bands uses the corridor and the east column.

@@ -40,7 +40,7 @@ export GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER FINISH_INPUT FILL_CE
 
 # CLOCK TREE
 $(BUILD)/cts.key: $(BUILD)/$(CTS_INPUT).odb FORCE
-	$(call key,$< flow/common.tcl flow/corners.tcl flow/cts.tcl flow/hold_mode.tcl flow/corner_check.tcl $(SDC_FILES),$(CTS_INPUT) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(SRAM_CLOCK_EARLY) $(HOLD_MARGIN) $(TEST_HOLD_MARGIN) $(FLOW_SDC) $(HOLD_RUNS))
+	$(call key,$< flow/common.tcl flow/corners.tcl flow/regions.tcl flow/cts.tcl flow/hold_mode.tcl flow/corner_check.tcl $(SDC_FILES),$(CTS_INPUT) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(SRAM_CLOCK_EARLY) $(HOLD_MARGIN) $(TEST_HOLD_MARGIN) $(FLOW_SDC) $(HOLD_RUNS))
 $(BUILD)/cts.odb: $(BUILD)/cts.key
 	$(OPENROAD) -log $(BUILD)/cts.log flow/cts.tcl
 	$(foreach run,$(HOLD_RUNS),CHECK_STAGE=cts MODE_SDC=$(word 1,$(subst :, ,$(run))) VIEW_CORNER=$(word 2,$(subst :, ,$(run))) \
@@ -58,7 +58,7 @@ route: $(BUILD)/route.odb
 
 # ECO
 $(BUILD)/eco.key: $(BUILD)/route.odb FORCE
-	$(call key,$< flow/common.tcl flow/corners.tcl flow/eco.tcl flow/corner_check.tcl $(SDC_FILES),$(ROUTE_LAYERS) $(GRT_ADJUST_METAL2) $(GRT_ADJUST_METAL3) $(GRT_ADJUST_UPPER) $(HOLD_MARGIN) $(FLOW_SDC))
+	$(call key,$< flow/common.tcl flow/corners.tcl flow/regions.tcl flow/eco.tcl flow/corner_check.tcl $(SDC_FILES),$(ROUTE_LAYERS) $(GRT_ADJUST_METAL2) $(GRT_ADJUST_METAL3) $(GRT_ADJUST_UPPER) $(HOLD_MARGIN) $(FLOW_SDC))
 $(BUILD)/eco.odb: $(BUILD)/eco.key
 	$(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl
 	VIEW_CORNER=slow CHECK_STAGE=eco $(OPENROAD) -log $(BUILD)/eco_slow.log flow/corner_check.tcl

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/corners.tcl
+source flow/regions.tcl
 
 load_corners $::env(CTS_INPUT) 0
 set block [ord::get_db_block]
@@ -266,6 +267,7 @@ puts $skew_report "balance cells [llength $skew_cells]"
 close $skew_report
 global_connect
 set_dont_touch [get_cells $skew_cells]
+join_fences
 detailed_placement
 estimate_parasitics -placement
 
@@ -284,6 +286,7 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffering
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
 repair_design -slew_margin 10 -cap_margin 10
+join_fences
 detailed_placement
 check_placement -verbose
 global_connect

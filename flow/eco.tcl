@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/corners.tcl
+source flow/regions.tcl
 
 load_corners route
 set block [ord::get_db_block]
@@ -50,6 +51,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
             repair_timing -setup -repair_tns 100 -max_passes 10
             repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
         }
+        join_fences
         detailed_placement
     }
     check_placement

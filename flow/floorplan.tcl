@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/regions.tcl
 
 load_lefs
 load_libs
@@ -64,12 +65,19 @@ make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site I
 # Pads of a side are placed in order (west and east from south, north and south from west), as one group at
 # a fixed pitch around a centre. The 1 um over the pad width leaves room for a filler between any two pads,
 # which the supply pads need against their neighbours.
+# Every coordinate the floorplan sets is snapped to the 5 nm manufacturing grid.
+set mfg_grid 0.005
+proc on_grid {value} {
+    global mfg_grid
+    return [expr {round($value / $mfg_grid) * $mfg_grid}]
+}
+
 proc place_side {row names centre low high} {
-    set pitch [expr {min(90.0, ($high - $low) / [llength $names])}]
+    set pitch [on_grid [expr {min(90.0, ($high - $low) / [llength $names])}]]
     set start [expr {$centre - $pitch * [llength $names] / 2.0}]
-    set start [expr {max($low, min($start, $high - $pitch * [llength $names]))}]
+    set start [on_grid [expr {max($low, min($start, $high - $pitch * [llength $names]))}]]
     foreach name $names {
-        place_pad -row $row -location [expr {$start + ($pitch - 80.0) / 2.0}] pad_$name
+        place_pad -row $row -location [on_grid [expr {$start + ($pitch - 80.0) / 2.0}]] pad_$name
         set start [expr {$start + $pitch}]
     }
 }
@@ -174,18 +182,77 @@ proc find_macro {unit} {
     return [lindex $found 0]
 }
 
+# The macro pins are Metal2 rectangles 0.26 um wide on the macro's own 0.51 um pitch, and Metal2 tracks run
+# every 0.48 um from x = 0, so no offset puts more than a few pin centres on track centres. Each master is
+# shifted east from its site-grid position by the offset (a multiple of 5 nm below one track pitch) that puts
+# the most pin centres on a track centre, and among those the most pins with a minimum-width wire on a track
+# wholly inside the pin, and among those the smallest. R0 and MX keep the x of every pin, so one offset per
+# master serves both orientations.
+proc pin_centres {master} {
+    set centres [list]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "Metal2"} {
+                    lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+                }
+            }
+        }
+    }
+    return $centres
+}
+
+# Pins with their centre on a track, and pins that hold a 0.20 um wire on a track, at a shift of dx dbu.
+proc pins_on_track {centres dx} {
+    set pitch [dbu 0.48]
+    set room [expr {([dbu 0.26] - [dbu 0.20]) / 2}]
+    set exact 0
+    set inside 0
+    foreach centre $centres {
+        set offset [expr {($centre + $dx) % $pitch}]
+        set offset [expr {min($offset, $pitch - $offset)}]
+        incr exact [expr {$offset == 0}]
+        incr inside [expr {$offset <= $room}]
+    }
+    return [list $exact $inside]
+}
+
+set track_shift [dict create]
+foreach name $::env(SRAM_MACROS) {
+    set master [[ord::get_db] findMaster $name]
+    set centres [pin_centres $master]
+    set best {-1 -1}
+    set best_dx 0
+    for {set dx 0} {$dx < [dbu 0.48]} {incr dx [dbu $mfg_grid]} {
+        set score [pins_on_track $centres $dx]
+        if {[lindex $score 0] > [lindex $best 0] || ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] > [lindex $best 1])} {
+            set best $score
+            set best_dx $dx
+        }
+    }
+    dict set track_shift $name [list $best_dx [llength $centres] [pins_on_track $centres 0] $best]
+}
+
 foreach row $macro_rows y $row_y {
     lassign $row west east orientation
     foreach unit [list $west $east] x [list 0.0 $east_x] {
         set inst [find_macro $unit]
-        place_macro -macro_name [$inst getName] -location [list [expr {$core_x + $x}] [expr {$core_y + $y}]] -orientation $orientation -exact
+        set dx [microns [lindex [dict get $track_shift [[$inst getMaster] getName]] 0]]
+        place_macro -macro_name [$inst getName] -location [list [on_grid [expr {$core_x + $x + $dx}]] [on_grid [expr {$core_y + $y}]]] \
+            -orientation $orientation -exact
         $inst setPlacementStatus FIRM
     }
 }
 
 # KEEP-OUT
-# Northeast corner for the process monitor: no cells, and no wires below TopMetal1.
-set keepout_side [expr {0.2 * $core_width}]
+# Northeast corner for the process monitor: no cells, and no wires below TopMetal1. The requirement is a square of
+# a fifth of the core width. Its side is rounded up to whole sites, so the west edge falls on the site grid: the
+# rows it cuts end exactly on it, and the rails that the grid trims at the routing blockage end on the 5 nm grid.
+# The square keeps that side in y too; its south edge, on the 5 nm grid, falls inside a row, which is cut.
+set keepout_side [expr {ceil(0.2 * $core_width / $site_width - 1e-9) * $site_width}]
 set keepout [list [dbu [expr {$core_x + $core_width - $keepout_side}]] [dbu [expr {$core_y + $core_height - $keepout_side}]] \
     [dbu [expr {$core_x + $core_width}]] [dbu [expr {$core_y + $core_height}]]]
 odb::dbBlockage_create $block {*}$keepout
@@ -202,7 +269,9 @@ cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 80
 lassign $keepout keepout_x1 keepout_y1 keepout_x2 keepout_y2
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= $keepout_y1 || [$box yMin] >= $keepout_y2 || [$box xMax] <= $keepout_x1} {
+    # A row is cut also when its top rail (0.22 um over the row edge) would come within the blockage's 0.22 um
+    # spacing, since the grid would trim that rail over the cells of the row.
+    if {[$box yMax] + [dbu 0.44] <= $keepout_y1 || [$box yMin] >= $keepout_y2 || [$box xMax] <= $keepout_x1} {
         continue
     }
     set site [$row getSite]
@@ -213,6 +282,85 @@ foreach row [$block getRows] {
     odb::dbRow_destroy $row
 }
 
+# FOLD-UNIT FENCES
+# Each fold unit gets an exclusive fence on the pin side of its macro, as wide as the macro and starting at the
+# first row past the halo. join_fences (flow/regions.tcl) fills the group with the unit's named cells (everything
+# under u_fold_<unit> but the macro, and but registers that synthesis merged with another unit's) and the
+# anonymous logic that serves only the unit. The fence is made deep enough for the group's cell area plus a
+# margin for growth, at the planned density (implementation plan, Floorplan).
+set core [$block getCoreArea]
+set fence_density 0.5
+set fence_margin 0.25
+set fence_groups [dict create]
+foreach unit $fold_units {
+    set region [odb::dbRegion_create $block fold_$unit]
+    $region setRegionType EXCLUSIVE
+    set group [odb::dbGroup_create $block fold_$unit]
+    $region addGroup $group
+    dict set fence_groups $unit $group
+}
+join_fences
+
+set fence_report [list]
+set fence_boxes [list]
+foreach unit $fold_units {
+    set group [dict get $fence_groups $unit]
+    set area 0.0
+    foreach inst [$group getInsts] {
+        set master [$inst getMaster]
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    set macro [find_macro $unit]
+    set box [$macro getBBox]
+    # Site columns over the macro's width, and whole rows from the halo outward.
+    set x1 [expr {$core_x + floor(([microns [$box xMin]] - $core_x) / $site_width + 1e-9) * $site_width}]
+    set x2 [expr {$core_x + ceil(([microns [$box xMax]] - $core_x) / $site_width - 1e-9) * $site_width}]
+    set rows [expr {int(ceil($area * (1.0 + $fence_margin) / $fence_density / ($x2 - $x1) / $row_height))}]
+    if {[$macro getOrient] eq "R0"} {
+        set y2 [expr {$core_y + floor(([microns [$box yMin]] - $halo - $core_y) / $row_height + 1e-9) * $row_height}]
+        set y1 [expr {$y2 - $rows * $row_height}]
+    } else {
+        set y1 [expr {$core_y + ceil(([microns [$box yMax]] + $halo - $core_y) / $row_height - 1e-9) * $row_height}]
+        set y2 [expr {$y1 + $rows * $row_height}]
+    }
+    set fence [list [dbu [on_grid $x1]] [dbu [on_grid $y1]] [dbu [on_grid $x2]] [dbu [on_grid $y2]]]
+    # The fence must lie on rows only: clear of every macro's halo, of the keep-out and of the other fences.
+    lassign $fence fx1 fy1 fx2 fy2
+    foreach other [insts_of RM_IHPSG13_2P_*] {
+        set near [$other getBBox]
+        if {$fx1 < [$near xMax] + [dbu $halo] && [$near xMin] - [dbu $halo] < $fx2
+            && $fy1 < [$near yMax] + [dbu $halo] && [$near yMin] - [dbu $halo] < $fy2} {
+            error "fence of $unit ($rows rows) reaches the halo of [$other getName]"
+        }
+    }
+    foreach other $fence_boxes {
+        lassign $other ox1 oy1 ox2 oy2
+        if {$fx1 < $ox2 && $ox1 < $fx2 && $fy1 < $oy2 && $oy1 < $fy2} {
+            error "fence of $unit overlaps another fence"
+        }
+    }
+    if {$fx2 > $keepout_x1 && $fy2 > $keepout_y1} {
+        error "fence of $unit reaches the keep-out"
+    }
+    if {$fy1 < [$core yMin] || $fy2 > [$core yMax]} {
+        error "fence of $unit leaves the core"
+    }
+    lappend fence_boxes $fence
+    odb::dbBox_create [$group getRegion] {*}$fence
+    # Free row area inside the fence.
+    set row_area 0.0
+    foreach row [$block getRows] {
+        set rbox [$row getBBox]
+        set w [expr {min($fx2, [$rbox xMax]) - max($fx1, [$rbox xMin])}]
+        set h [expr {min($fy2, [$rbox yMax]) - max($fy1, [$rbox yMin])}]
+        if {$w > 0 && $h > 0} {
+            set row_area [expr {$row_area + [microns $w] * [microns $h]}]
+        }
+    }
+    lappend fence_report [format "fence %s cells %d area_um2 %.0f box_um %.2f %.2f %.2f %.2f rows %d row_area_um2 %.0f density %.3f" \
+        $unit [llength [$group getInsts]] $area [expr {$x1 - $core_x}] [expr {$y1 - $core_y}] [expr {$x2 - $core_x}] [expr {$y2 - $core_y}] \
+        $rows $row_area [expr {$area / $row_area}]]
+}
 
 # REPORT
 set report [open $stage_dir/floorplan.rpt w]
@@ -224,6 +372,14 @@ puts $report [format "die_um %.2f %.2f" $die_width $die_height]
 puts $report [format "utilization %.3f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $report [format "bands_um %.1f %.1f %.1f" $band1 $band2 [expr {$free - $band1 - $band2}]]
 puts $report [format "keepout_um %.2f" $keepout_side]
+dict for {name shift} $track_shift {
+    lassign $shift dx pins before after
+    puts $report [format "macro_shift %s dx_um %.3f signal_pins %d centre_on_track %d to %d wire_on_track %d to %d" \
+        $name [microns $dx] $pins [lindex $before 0] [lindex $after 0] [lindex $before 1] [lindex $after 1]]
+}
+foreach line $fence_report {
+    puts $report $line
+}
 close $report
 
 save_stage floorplan

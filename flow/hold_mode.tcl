@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/corners.tcl
+source flow/regions.tcl
 
 # Hold repair with one corner and one mode loaded. With two corners in one session the generated clocks take
 # the slow corner's source latency at the fast corner too, so the crossings between the core clock and the
@@ -19,6 +20,7 @@ puts $report "before [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]]"
 # after this repair (pnr3), and their setup has most of the 40 ns test period to spare.
 set margin [expr {$mode_sdc eq $::env(FLOW_SDC) ? $::env(HOLD_MARGIN) : $::env(TEST_HOLD_MARGIN)}]
 repair_timing -hold -hold_margin $margin -max_buffer_percent 10
+join_fences
 detailed_placement
 check_placement
 global_connect

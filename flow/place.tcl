@@ -3,25 +3,29 @@ source flow/common.tcl
 load_stage pdn
 set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
 set_dont_use $::env(DONT_USE_CELLS)
+source flow/regions.tcl
+join_fences
 
 # GLOBAL PLACEMENT
 set driven [list]
 if {$::env(TIMING_DRIVEN)} {
     set driven [list -timing_driven]
 }
-global_placement -density $::env(PLACE_DENSITY) -routability_driven {*}$driven
+fenced_global_placement -density $::env(PLACE_DENSITY) -routability_driven {*}$driven
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
 
 # SETUP REPAIR
+join_fences
 detailed_placement
 estimate_parasitics -placement
 # Rebuffering strung dozens of buffers along adder carries here, so the repair sizes and swaps only.
 repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffering
 
 # LEGALIZATION
+join_fences
 detailed_placement
 optimize_mirroring
 check_placement -verbose

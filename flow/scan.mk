@@ -1,6 +1,6 @@
 # SCAN CHAINS
 $(BUILD)/stitch.key: $(BUILD)/placed.odb FORCE
-	$(call key,$< flow/common.tcl flow/stitch.tcl,)
+	$(call key,$< flow/common.tcl flow/regions.tcl flow/stitch.tcl,)
 $(BUILD)/stitched.odb: $(BUILD)/stitch.key
 	$(OPENROAD) -log $(BUILD)/stitch.log flow/stitch.tcl
 $(BUILD)/stitched.v $(BUILD)/scan_chains.txt: $(BUILD)/stitched.odb ;

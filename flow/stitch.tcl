@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/regions.tcl
 
 load_stage placed
 set block [ord::get_db_block]
@@ -610,6 +611,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 close $chain_file
 
 # LEGALIZATION
+join_fences
 detailed_placement
 check_placement -verbose
 global_connect

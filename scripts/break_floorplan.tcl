@@ -15,6 +15,33 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
 }
 
+# Add a routing blockage 1 nm off the manufacturing grid.
+set core [$block getCoreArea]
+odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal1] \
+    [expr {[$core xMin] + 1001}] [expr {[$core yMin] + 1000}] [expr {[$core xMin] + 2000}] [expr {[$core yMin] + 2000}]
+
+# Move fold unit b15's cells to the far side of its macro, mirrored about the macro.
+set macro "NULL"
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match u_core.u_fold_b15.* [$inst getName]]} {
+        set macro $inst
+    }
+}
+set mbox [$macro getBBox]
+foreach inst [$block getInsts] {
+    if {$inst eq $macro || ![string match u_core.u_fold_b15.* [$inst getName]] || ![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$macro getOrient] eq "MX"} {
+        set y [expr {[$mbox yMin] - ([$box yMax] - [$mbox yMax])}]
+    } else {
+        set y [expr {[$mbox yMax] + ([$mbox yMin] - [$box yMax])}]
+    }
+    $inst setPlacementStatus PLACED
+    $inst setLocation [$box xMin] $y
+}
+
 # SCAN CHAINS
 # Bypass one lockup latch, and move a synchronizer's second stage one place down its chain.
 proc scan_input {net skip} {
@@ -56,6 +83,30 @@ foreach first [$block getInsts] {
     [$second findITerm SCD] connect [[$third findITerm Q] getNet]
     $fourth_input connect [[$second findITerm Q] getNet]
     break
+}
+
+# SCAN CHAIN ENDS
+# Move chain 0's last flop onto its first, and chain 1's first flop onto its last.
+proc chain_ends {index} {
+    set block [ord::get_db_block]
+    foreach iterm [[[[$block findInst pad_scan_in_$index] findITerm p2c] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            set head [$iterm getInst]
+        }
+    }
+    foreach iterm [[[[$block findInst scan_out_gate_$index] findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set tail [$iterm getInst]
+        }
+    }
+    return [list $head $tail]
+}
+
+if {[$block findInst scan_out_gate_0] ne "NULL"} {
+    lassign [chain_ends 0] head tail
+    $tail setLocation {*}[$head getLocation]
+    lassign [chain_ends 1] head tail
+    $head setLocation {*}[$tail getLocation]
 }
 
 write_db $::env(BROKEN_ODB)

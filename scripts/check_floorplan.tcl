@@ -207,7 +207,8 @@ foreach inst $macros {
         fail "macro $name is $orientation, planned $wanted"
     }
     set box [$inst getBBox]
-    if {$column == 0 && [$box xMin] != [$core xMin]} {
+    # Flush west, up to the shift (under one track pitch) that puts pins on Metal2 tracks.
+    if {$column == 0 && ([$box xMin] < [$core xMin] || [$box xMin] - [$core xMin] >= round(0.48 * [$block getDbUnitsPerMicron]))} {
         fail "macro $name is not flush with the west core edge"
     }
     dict lappend row_of $row [$box yMin]
@@ -226,6 +227,238 @@ for {set index 1} {$index < [llength $order]} {incr index} {
 }
 if {$failures == $before} {
     pass "10 macros in five rows, flush west, R0 or MX as planned"
+}
+
+# FOLD UNITS
+# Each fold unit must sit on its macro's pin side (R0 south, MX north): the band from the pin edge to the next
+# macro edge it faces, or to the core edge. Its cells are the instances named u_core.u_fold_<unit>.* other than
+# the macro, counted by their centres, and the share on the pin side must reach the bound derived in
+# the implementation plan. A cell whose outputs reach, through logic, the registers or macro of another fold unit (scan
+# pins aside) serves more than its unit and is left out: synthesis merges equal registers of several units
+# into one that keeps a single unit's name, and the MBIST status chain runs from collar to collar. The read
+# side is checked on its own: every cell on the macro's read-data nets (A_DOUT, B_DOUT), and every register
+# that such a cell drives, must be on the pin side.
+set fold_bound 0.95
+
+proc fold_unit_name {name} {
+    if {[regexp {^u_core\.u_fold_([ab][0-9]+)\.} $name -> unit]} {
+        return $unit
+    }
+    return ""
+}
+
+proc is_endpoint {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isBlock] || [$master isPad] || [regexp {^sg13g2_(s?df|dl[lh]|s?lgcp)} [$master getName]]}]
+}
+
+# The fold units whose registers or macros a net reaches through combinational cells.
+set reached_memo [dict create]
+proc units_reached {net} {
+    global reached_memo
+    if {[dict exists $reached_memo $net]} {
+        return [dict get $reached_memo $net]
+    }
+    dict set reached_memo $net {}
+    set units [list]
+    if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] <= 200} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SCD SCE}} {
+                continue
+            }
+            set cell [$iterm getInst]
+            if {[is_endpoint $cell]} {
+                set unit [fold_unit_name [$cell getName]]
+                if {$unit ne "" && $unit ni $units} {
+                    lappend units $unit
+                }
+                continue
+            }
+            foreach out [$cell getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    foreach unit [units_reached [$out getNet]] {
+                        if {$unit ni $units} {
+                            lappend units $unit
+                        }
+                    }
+                }
+            }
+        }
+    }
+    dict set reached_memo $net $units
+    return $units
+}
+
+proc is_shared {inst unit} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            foreach other [units_reached [$iterm getNet]] {
+                if {$other ne $unit} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+set macro_boxes [lmap inst $macros {$inst getBBox}]
+set fold_seen 0
+set fold_worst 1.0
+foreach macro $macros {
+    if {![regexp {^u_core\.u_fold_([ab][0-9]+)\.} [$macro getName] -> unit]} {
+        continue
+    }
+    incr fold_seen
+    set box [$macro getBBox]
+    if {[$macro getOrient] eq "MX"} {
+        set side north
+        set low [$box yMax]
+        set high [$core yMax]
+        foreach near $macro_boxes {
+            if {[$near yMin] >= [$box yMax]} {
+                set high [expr {min($high, [$near yMin])}]
+            }
+        }
+    } else {
+        set side south
+        set high [$box yMin]
+        set low [$core yMin]
+        foreach near $macro_boxes {
+            if {[$near yMax] <= [$box yMin]} {
+                set low [expr {max($low, [$near yMax])}]
+            }
+        }
+    }
+    set total 0
+    set inside 0
+    set shared 0
+    foreach inst [$block getInsts] {
+        if {$inst eq $macro || ![string match "u_core.u_fold_${unit}.*" [$inst getName]] || ![$inst isPlaced]} {
+            continue
+        }
+        if {[is_shared $inst $unit]} {
+            incr shared
+            continue
+        }
+        set cell [$inst getBBox]
+        set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+        incr total
+        incr inside [expr {$y > $low && $y < $high}]
+    }
+    set read_side [dict create]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![string match {[AB]_DOUT*} [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        foreach load [$net getITerms] {
+            set cell [$load getInst]
+            if {$cell eq $macro} {
+                continue
+            }
+            dict set read_side $cell 1
+            if {[is_endpoint $cell]} {
+                continue
+            }
+            foreach out [$cell getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    foreach next [[$out getNet] getITerms] {
+                        if {[$next isInputSignal] && [is_endpoint [$next getInst]] && ![[[$next getInst] getMaster] isBlock]} {
+                            dict set read_side [$next getInst] 1
+                        }
+                    }
+                }
+            }
+        }
+    }
+    set far 0
+    foreach cell [dict keys $read_side] {
+        set y [expr {([[$cell getBBox] yMin] + [[$cell getBBox] yMax]) / 2}]
+        incr far [expr {$y <= $low || $y >= $high}]
+    }
+    if {!$total} {
+        fail "fold unit $unit has no placed cells"
+        continue
+    }
+    set share [expr {double($inside) / $total}]
+    set fold_worst [expr {min($fold_worst, $share)}]
+    set message [format "fold unit %s: %d of %d cells (%.1f%%) on the pin side (%s), %d shared left out, %d of %d read-side cells off it" \
+        $unit $inside $total [expr {100.0 * $share}] $side $shared $far [dict size $read_side]]
+    if {$share < $fold_bound || $far} {
+        fail "$message, bound [format %.0f%% [expr {100 * $fold_bound}]] and none"
+    } else {
+        pass $message
+    }
+    set group [$block findGroup fold_$unit]
+    if {$group eq "NULL" || [$group getRegion] eq "NULL"} {
+        fail "fold unit $unit has no fence"
+    }
+}
+if {$fold_seen != 10} {
+    fail "$fold_seen fold-unit macros, planned 10"
+}
+
+# MANUFACTURING GRID
+# Rows, blockages, fences, fixed instances (pads, corners, macros) and the grid's wires lie on the 5 nm grid.
+proc off_grid {args} {
+    foreach value $args {
+        if {$value % 5} {
+            return 1
+        }
+    }
+    return 0
+}
+set off [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[off_grid [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        dict lappend off row [$row getName]
+    }
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[off_grid [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        dict lappend off blockage [$box xMin]
+    }
+}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[off_grid [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        dict lappend off obstruction [[$box getTechLayer] getName]
+    }
+}
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        if {[off_grid [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+            dict lappend off fence [$region getName]
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER} || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} {
+        if {[off_grid {*}[$inst getLocation]]} {
+            dict lappend off instance [$inst getName]
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [off_grid [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+                dict lappend off "grid wire" "[[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+            }
+        }
+    }
+}
+if {[dict size $off]} {
+    dict for {kind items} $off {
+        fail "[llength $items] $kind coordinates off the 5 nm grid, first [lindex $items 0]"
+    }
+} else {
+    pass "rows, blockages, fences, fixed instances and grid wires on the 5 nm grid"
 }
 
 # SCAN CHAINS
@@ -281,6 +514,7 @@ proc is_flop {cell} {
 
 # A chain is walked from its scan_in pad through scan data pins and lockup latches to a scan_out pad.
 set lengths [list]
+set chain_flops [dict create]
 set before $failures
 set lockups 0
 foreach index {0 1 2 3 4 5} {
@@ -335,6 +569,7 @@ foreach index {0 1 2 3 4 5} {
     if {![llength $flops]} {
         continue
     }
+    dict set chain_flops $index $flops
     if {$end ne "pad_scan_out_$index"} {
         fail "scan chain $index ends at [expr {$end eq {} ? {no scan_out pad} : $end}]"
     }
@@ -387,6 +622,56 @@ if {$stitched == 0} {
     fail "scan chain lengths $lengths differ by more than 10"
 } elseif {$failures == $before} {
     pass "six scan chains of $lengths flops, $lockups lockup latches at their clock changes"
+}
+
+# SCAN CHAIN ENDS
+# Falling-edge flops must start a chain, and a synchronizer first stage may not end one. Within that, a head must
+# lie within a sixth of the core width of the closest flop that could start the chain, measured from the scan_in
+# pad, and a tail likewise from the scan_out pad.
+proc pin_center {inst pin} {
+    set box [[$inst findITerm $pin] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc reach {point cell} {
+    set box [$cell getBBox]
+    return [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - [lindex $point 0]) + abs(([$box yMin] + [$box yMax]) / 2 - [lindex $point 1])}]]
+}
+
+set end_margin [expr {$core_width / 6}]
+set before $failures
+set checked 0
+foreach index {0 1 2 3 4 5} {
+    if {![dict exists $chain_flops $index]} {
+        continue
+    }
+    set flops [dict get $chain_flops $index]
+    set scan_out [$block findInst pad_scan_out_$index]
+    if {$scan_out eq "NULL"} {
+        fail "no pad_scan_out_$index"
+        continue
+    }
+    set starts [lmap cell $flops {expr {[lindex [domain $cell] 1] eq "fall" ? $cell : [continue]}}]
+    set ends [lmap cell $flops {expr {[lindex [domain $cell] 1] eq "rise" && ![string match *stage1_q* [$cell getName]] ? $cell : [continue]}}]
+    if {![llength $starts]} {
+        set starts $flops
+    }
+    if {![llength $ends]} {
+        set ends $flops
+    }
+    foreach role {head tail} pad [list [$block findInst pad_scan_in_$index] $scan_out] pin {p2c c2p} \
+            cell [list [lindex $flops 0] [lindex $flops end]] candidates [list $starts $ends] {
+        set point [pin_center $pad $pin]
+        set limit [expr {[tcl::mathfunc::min {*}[lmap candidate $candidates {reach $point $candidate}]] + $end_margin}]
+        set distance [reach $point $cell]
+        if {$distance > $limit} {
+            fail [format "scan chain %d %s %.0f um from [$pad getName], limit %.0f um" $index $role $distance $limit]
+        }
+    }
+    incr checked
+}
+if {$checked && $failures == $before} {
+    pass [format "scan chain heads and tails within %.0f um of the closest flops to their pads" $end_margin]
 }
 
 # ROUTING LAYERS
