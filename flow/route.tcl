@@ -7,6 +7,40 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
 set report [open $stage_dir/route.rpt w]
 
+# SRAM INPUT DIODES
+# check_antennas leaves out the metal inside a macro (ANTENNAMAXAREACAR in the SRAM LEFs, up to 82), so the
+# address inputs reached ratios of 263 in the strict antenna deck (pnr3). Every SRAM input with a driver gets a
+# diode next to its pin, in its fold unit's fence.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach macro [insts_of RM_IHPSG13_2P_*] {
+    regexp {u_fold_([^.]+)\.} [$macro getName] -> unit
+    set group [$block findGroup fold_$unit]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {[[$iterm getMTerm] getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set diode [odb::dbInst_create $block $diode_master sram_diode_$diodes]
+        incr diodes
+        [$diode findITerm A] connect $net
+        if {$group ne "NULL"} {
+            $group addInst $diode
+        }
+        set pin [$iterm getBBox]
+        $diode setLocation [$pin xMin] [$pin yMin]
+        $diode setPlacementStatus PLACED
+    }
+}
+puts $report "sram_diodes $diodes"
+detailed_placement
+check_placement
+global_connect
+
 # GLOBAL ROUTE
 # Metal2 and Metal3 carry the pin access under the cells, so they keep less of their capacity for through
 # routes. Without -allow_congestion the stage stops on any overflow that is left.
