@@ -22,12 +22,20 @@ set hold_slack [sta::worst_slack_scene [sta::find_scene fast] min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts $report "slew_and_capacitance_violations $electrical"
 
-# REPAIR ON GLOBAL ROUTES
-# The SRAM pins can be reached only from the band in front of them, so many routes go round a macro row.
-# Repair on the extracted first route alone plans its buffers on Steiner lines through the macros and cannot
-# rebuffer (RSZ-0075), which left 141 SRAM pins over their slew limit in pnr3. Every signal wire is cleared,
-# and each round repairs on a fresh global route, since buffers move the routes.
+# REPAIR
+# The repair sees the extracted wires of the first route. A repair on fresh global routes, which would see the
+# routes round the macro rows, rerouted incrementally after every buffer and had not ended after 25 minutes
+# (pnr4a), so the SRAM inputs get their own buffers at placement instead.
 if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -repair_tns 100 -max_passes 10
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+    join_fences
+    detailed_placement
+    check_placement
+    global_connect
+
+    # SECOND ROUTE
     # An incremental detailed route could not read back the router's off-grid steps at the SRAM and pad
     # pins (DRT-1010 on 62 nets in pnr3), and with those nets cleared it did not converge (340,818 markers
     # after its first pass). Every signal net is therefore routed again from a fresh global route.
@@ -43,21 +51,6 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
     set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
     set_global_routing_layer_adjustment Metal4 $::env(GRT_ADJUST_UPPER)
     set_global_routing_layer_adjustment Metal5 $::env(GRT_ADJUST_UPPER)
-    foreach margin {10 20} {
-        global_route -congestion_iterations 50
-        estimate_parasitics -global_routing
-        repair_design -slew_margin $margin -cap_margin $margin
-        if {$margin == 10} {
-            repair_timing -setup -repair_tns 100 -max_passes 10
-            repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
-        }
-        join_fences
-        detailed_placement
-    }
-    check_placement
-    global_connect
-
-    # SECOND ROUTE
     global_route -congestion_iterations 50 -congestion_report_file $stage_dir/eco_congestion.rpt
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
     check_placement

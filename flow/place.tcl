@@ -17,6 +17,44 @@ fenced_global_placement -density $::env(PLACE_DENSITY) -routability_driven {*}$d
 estimate_parasitics -placement
 repair_design
 
+# SRAM INPUT BUFFERS
+# An SRAM pin can be reached only from the band in front of its macro, so a net from elsewhere runs round the
+# row's end, which the placement estimate does not see (141 SRAM inputs over the 0.595 ns slew limit in pnr3,
+# up to 2.41 ns). Every driven SRAM input gets a buffer of its own beside the pin, in its fold unit's fence,
+# and later repair leaves it in place.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set sram_buffers 0
+foreach macro [insts_of RM_IHPSG13_2P_*] {
+    regexp {u_fold_([^.]+)\.} [$macro getName] -> unit
+    set group [[ord::get_db_block] findGroup fold_$unit]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {[[$iterm getMTerm] getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set name sram_input_$sram_buffers
+        incr sram_buffers
+        set buffer [odb::dbInst_create [ord::get_db_block] $buffer_master $name]
+        set pin_net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+        $iterm disconnect
+        $iterm connect $pin_net
+        [$buffer findITerm X] connect $pin_net
+        [$buffer findITerm A] connect $net
+        if {$group ne "NULL"} {
+            $group addInst $buffer
+        }
+        set box [$iterm getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
+    }
+}
+puts "SRAM input buffers: $sram_buffers"
+
 # SETUP REPAIR
 join_fences
 detailed_placement
