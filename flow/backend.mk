@@ -6,7 +6,6 @@ CTS_CLUSTER_DIAMETER = 60
 CTS_BUF_DISTANCE = 100
 SRAM_CLOCK_EARLY = 0.5
 HOLD_MARGIN = 0.05
-TEST_HOLD_MARGIN = 0.2
 # Hold repair sessions after the tree, one mode and one corner each (mode SDC:corner), in this order.
 HOLD_RUNS = $(FLOW_SDC):fast $(FLOW_SDC):slow flow/sdc/shift.sdc:fast flow/sdc/shift.sdc:slow \
     flow/sdc/capture.sdc:fast flow/sdc/capture.sdc:slow
@@ -33,14 +32,14 @@ STREAM_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_i
     $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
 SIGNOFF_OUT ?= build/signoff/$(TOP)-$(notdir $(BUILD))
 
-export CTS_INPUT CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SRAM_CLOCK_EARLY HOLD_MARGIN TEST_HOLD_MARGIN
+export CTS_INPUT CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SRAM_CLOCK_EARLY HOLD_MARGIN
 export GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER FINISH_INPUT FILL_CELLS VIEW_SDC
 
 .PHONY: cts route eco finish gds picture views check-routed check-routed-selftest signoff
 
 # CLOCK TREE
 $(BUILD)/cts.key: $(BUILD)/$(CTS_INPUT).odb FORCE
-	$(call key,$< flow/common.tcl flow/corners.tcl flow/regions.tcl flow/cts.tcl flow/hold_mode.tcl flow/corner_check.tcl $(SDC_FILES),$(CTS_INPUT) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(SRAM_CLOCK_EARLY) $(HOLD_MARGIN) $(TEST_HOLD_MARGIN) $(FLOW_SDC) $(HOLD_RUNS))
+	$(call key,$< flow/common.tcl flow/corners.tcl flow/regions.tcl flow/cts.tcl flow/hold_mode.tcl flow/corner_check.tcl $(SDC_FILES),$(CTS_INPUT) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(SRAM_CLOCK_EARLY) $(HOLD_MARGIN) $(FLOW_SDC) $(HOLD_RUNS))
 $(BUILD)/cts.odb: $(BUILD)/cts.key
 	$(OPENROAD) -log $(BUILD)/cts.log flow/cts.tcl
 	$(foreach run,$(HOLD_RUNS),CHECK_STAGE=cts MODE_SDC=$(word 1,$(subst :, ,$(run))) VIEW_CORNER=$(word 2,$(subst :, ,$(run))) \

@@ -16,10 +16,7 @@ estimate_parasitics -placement
 
 set report [open $stage_dir/${stage}_hold_[file rootname [file tail $mode_sdc]]_$corner.rpt w]
 puts $report "before [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]]"
-# The test modes keep a wider hold margin, since the routed parasitics moved their hops by up to 0.1 ns
-# after this repair (pnr3), and their setup has most of the 40 ns test period to spare.
-set margin [expr {$mode_sdc eq $::env(FLOW_SDC) ? $::env(HOLD_MARGIN) : $::env(TEST_HOLD_MARGIN)}]
-repair_timing -hold -hold_margin $margin -max_buffer_percent 10
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 join_fences
 detailed_placement
 check_placement
