@@ -24,6 +24,7 @@ repair_design
 # and later repair leaves it in place.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set sram_buffers 0
+set sram_buffer_insts [list]
 foreach macro [insts_of RM_IHPSG13_2P_*] {
     regexp {u_fold_([^.]+)\.} [$macro getName] -> unit
     set group [[ord::get_db_block] findGroup fold_$unit]
@@ -50,8 +51,13 @@ foreach macro [insts_of RM_IHPSG13_2P_*] {
         set box [$iterm getBBox]
         $buffer setLocation [$box xMin] [$box yMin]
         $buffer setPlacementStatus PLACED
-        $buffer setDoNotTouch 1
+        lappend sram_buffer_insts $buffer
     }
+}
+# Supplies first, since a dont-touch instance takes no new connection.
+global_connect
+foreach buffer $sram_buffer_insts {
+    $buffer setDoNotTouch 1
 }
 puts "SRAM input buffers: $sram_buffers"
 
