@@ -20,11 +20,10 @@ repair_design
 # SRAM INPUT BUFFERS
 # An SRAM pin can be reached only from the band in front of its macro, so a net from elsewhere runs round the
 # row's end, which the placement estimate does not see (141 SRAM inputs over the 0.595 ns slew limit in pnr3,
-# up to 2.41 ns). Every driven SRAM input gets a buffer of its own beside the pin, in its fold unit's fence,
-# and later repair leaves it in place.
+# up to 2.41 ns). Every driven SRAM input gets a buffer of its own beside the pin, in its fold unit's fence.
+# They stay free for repair, since hold repair on the write data inserts its delay cells ahead of them.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set sram_buffers 0
-set sram_buffer_insts [list]
 foreach macro [insts_of RM_IHPSG13_2P_*] {
     regexp {u_fold_([^.]+)\.} [$macro getName] -> unit
     set group [[ord::get_db_block] findGroup fold_$unit]
@@ -51,13 +50,7 @@ foreach macro [insts_of RM_IHPSG13_2P_*] {
         set box [$iterm getBBox]
         $buffer setLocation [$box xMin] [$box yMin]
         $buffer setPlacementStatus PLACED
-        lappend sram_buffer_insts $buffer
     }
-}
-# Supplies first, since a dont-touch instance takes no new connection.
-global_connect
-foreach buffer $sram_buffer_insts {
-    $buffer setDoNotTouch 1
 }
 puts "SRAM input buffers: $sram_buffers"
 

@@ -89,8 +89,12 @@ route). In pnr4a's ECO stage it rerouted incrementally after every buffer
 (``updateDirtyRoutes`` under ``repair_design``, one thread) and had not
 finished its first round after 25 minutes, so we stopped it. The ECO stage
 repairs on the extracted route again, and every driven SRAM input now gets a
-``sg13g2_buf_2`` beside its pin at placement, in its unit's fence, marked
-dont-touch. The nets that run round a row then end in a standard-cell input.
+``sg13g2_buf_2`` beside its pin at placement, in its unit's fence. The nets
+that run round a row then end in a standard-cell input. The buffers are left
+free for repair. Marked dont-touch, they stopped the first closure run twice:
+``global_connect`` left their supplies open, and the tree stage's hold repair
+failed on a write-data driver whose only load was one of them
+(``[ERROR RSZ-3009] insert_buffer failed on drvr_pin '_104953_/X'``).
 
 Fold-unit fences
 ----------------
