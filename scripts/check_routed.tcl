@@ -519,6 +519,9 @@ if {$corner eq "slow"} {
     set side min
     set limit [env_or OUTPUT_TRAIL_MIN 0.05]
 }
+# The fast session reads no timing before this point, and get_property on a pin before the first search
+# crashed it (signal 11 in pinVertices, pnr5), so the search runs first.
+sta::worst_slack_cmd $side
 set clock_arrival [get_property $clock_pin arrival_${side}_rise]
 set trails [list]
 set untimed [list]
