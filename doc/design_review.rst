@@ -185,7 +185,7 @@ Each was fixed in the specification before any RTL was written.
 Changes after the review
 ------------------------
 
-Two changes of the architecture were made during the first implementation. We
+Five changes of the architecture were made during the implementation. We
 worked cases through each in the same way before keeping it.
 
 .. list-table::
@@ -221,3 +221,44 @@ worked cases through each in the same way before keeping it.
      - medium
      - Kept, with the duty cycle in the interface specification.
      - ``test=loopback``, ``test=park``, the ``func`` timing of every run
+   * - h
+     - Port budgets were first counted from the mean clock arrival at the
+       port registers. On a padded die the interface specification gives the
+       delays at the chip pins, where sign-off also times them, so the mean
+       hid the whole clock insertion (4.6 ns on ``clk_core`` and 1.2 ns on
+       ``smp_clk`` at slow). The case that could break it: at the pin edge,
+       a scan input reaching a chain head near its pad meets a capture
+       clock 3 ns later at slow, so it fails hold, and the falling-edge
+       sample capture flops, which sat 1.1 ns behind the rising ones, leave
+       the port-register window of 0.6 ns.
+     - high
+     - Every port delay counts from its clock at the clock pad. The flow's
+       hold repair now sees the scan-input hold, the sample flops' inverter
+       hangs on the pad net, and ``rst_n`` is bounded as an asynchronous
+       input in shift and capture.
+     - sign-off sdc, constrained, slack and clocks in every mode
+   * - i
+     - The placer was free to put a fold unit's logic on either side of its
+       macro. The case that broke it: band 2 holds the logic of four units,
+       so ``u_fold_b15`` spilled over its macro into band 3 (277 of 540
+       cells), and its 24 read-data nets ran round the macro row (1.2 mm,
+       319 fF against 64 fF, and -1.66 ns of setup).
+     - high
+     - Each unit has an exclusive fence on its macro's pin side, sized from
+       its cell area. The floorplan check holds every unit to 95% of its cells
+       on the pin side. Every unit then has all its cells there (pnr5), but
+       the strip-shaped fences string ``u_fold_b11``'s fold loop along
+       700 um, and its setup fell to -5.24 ns. The fence shape is open.
+     - ``make check-floorplan``, sign-off electrical and slack
+   * - j
+     - Chains were ordered by stripes with alternating group directions, so
+       a chain could end at the north edge and cross the die to its south
+       ``scan_out`` pad (2.3 mm on chain 4). The case that limits any order:
+       a falling-edge group must lead its chain, so ``tdo_c2p`` at the TAP
+       is always a head far from every north ``scan_in`` pad.
+     - low
+     - Group walks and order are chosen with the pads as fixed ends, and each
+       falling group leads the chain whose ``scan_in`` pad is nearest. The
+       scan check bounds each head and tail to one stripe width beyond the
+       closest flop that may end there.
+     - ``make check-scan``, the shift simulation

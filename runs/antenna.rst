@@ -1,7 +1,7 @@
 Strict antenna check of the sign-off GDS
 ========================================
 
-We checked the GDS of the sign-off run at f8cec62 (``runs/signoff.rst``) with
+We checked the GDS of the sign-off run at f8cec62 (``runs/pnr3-signoff.rst``) with
 a stricter copy of the kit's antenna deck. The kit's ``antenna.drc`` takes any
 diffusion on a gate's net as protection, whatever layer joins it. A net whose
 driver is reached only through Metal4 therefore passes at every layer, even
@@ -295,13 +295,28 @@ A margin alone is the weaker fix. ``repair_antennas -ratio_margin 45`` would
 cover the largest pin area (82.4 of 200) but act on every net, and only on the
 global-route estimate.
 
+pnr5
+----
+
+The diodes are in the route stage since 135dc97. ``make antenna-strict`` on
+pnr5's GDS (``runs/signoff.rst``) took about half an hour beside the sign-off
+runs and passed:
+
+::
+
+    Ant.b_Metal3             200       220        2      0      202.8
+    ANTENNA STRICT PASSED: 10 markers, none over the allowed ratio
+
+The 10 markers are the same two input stages counted at Metal3 to TopMetal2,
+both at 202.8, under the 220 that may stand. No SRAM address input is among
+the markers any more. The address nets now end in a buffer beside each pin
+(``runs/pnr4.rst``), so the diodes guard short nets.
+
 Not checked
 -----------
 
-- The fix went into ``flow/route.tcl`` after this run. The next whole
-  run must pass ``make antenna-strict`` with no marker over 220, and its
-  electrical check must be read for the address nets, whose slews already miss
-  (``runs/signoff.rst``).
+- The fix went into ``flow/route.tcl`` after this run, and pnr5 passed
+  (above). pnr5's electrical check has no SRAM pin over its limit.
 - The first attempt wrote no report. The deck reads a relative report path
   from the layout's folder and could not write there, yet klayout exited with
   0, and only the step after it failed. The target now passes absolute paths,

@@ -3,7 +3,7 @@ pnr3: the stitched design to a GDS, with an ECO round
 
 pnr3 is run9's placement (Han-Carlson carry trees) taken through
 ``make stitch cts route eco finish gds views`` at eight threads. Its sign-off
-run stands in ``runs/signoff.rst``. A first sign-off run was also made on
+run stands in ``runs/pnr3-signoff.rst``. A first sign-off run was also made on
 pnr3's routed database before the ECO round (``FINISH_INPUT=route``), and
 several figures below come from it.
 

@@ -1,7 +1,7 @@
 pnr4: pin-edge budgets, fold-unit fences and the trials before the closure run
 ==========================================================================
 
-pnr4 covers the changes between the first full pass (pnr3, ``runs/signoff.rst``
+pnr4 covers the changes between the first full pass (pnr3, ``runs/pnr3-signoff.rst``
 before this run) and the closure run pnr5. Each was judged on pnr3's databases
 or on a trial build before it went into the flow. pnr4a is a trial without
 fences, built from pnr3's netlist through the ECO stage at eight threads.

@@ -141,14 +141,47 @@ reports, over a core of 1,920.96 x 1,867.32 um.
      - 0 router markers
      - 2,121,477
      - u_fold_b15's logic split over two bands; ECO routes again
+   * - pnr4a
+     - detailed route, ECO stopped
+     - 38,309
+     - -1.10
+     - -63.52
+     - 0.05
+     - 0
+     - 0 router markers
+     - not read
+     - pin-edge budgets; ECO repair on global routes too slow
+   * - pnr4b
+     - clock tree, stopped in a hold session
+     - 38,309
+     - -2.44
+     - -76.20
+     - -0.02
+     - not run
+     - not run
+     - not read
+     - fold-unit fences; 0.2 ns test-mode hold margin overfills them
+   * - pnr5
+     - GDS and sign-off
+     - 38,309
+     - -4.63
+     - -218.95
+     - -0.11
+     - 0
+     - 0 router markers
+     - 2,143,928
+     - fences cost b11's fold loop 5 ns; SRAM pins clean
 
 Cells are standard cells without pads, ties and buffers, as ``flow/synth.tcl``
 counts them. run1's figures are those of its second placement, with setup
 repair; its first placement, without any timing repair, read WNS -8.81 ns and
 TNS -12,428 ns.
 
-run7 and pnr3 are timed like pnr1 and pnr2, pnr3 after its ECO round with
-extracted parasitics, and its area is that after the tree. run8 and run9 are
+run7 and pnr3 are timed like pnr1 and pnr2, pnr3 and pnr5 after their ECO
+round with extracted parasitics, and their area is that after the tree. pnr4a
+is timed after its tree and hold sessions, one corner a session, and pnr4b
+after its tree, both corners in one session (``runs/pnr4.rst``, and
+``runs/signoff.rst`` for pnr5). run8 and run9 are
 placements at four threads, run7 and pnr3 ran at eight (``runs/run7.rst``,
 ``runs/pnr3.rst``).
 
