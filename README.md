@@ -76,7 +76,8 @@ The design is not signed off. pnr5 passes lock, design,
 bench, gatesim (the MBIST runs on the final netlist among them), coverage,
 mutants, size, equiv, rtl, structure, crossings, placement, macros, grid,
 antenna, power, ir, lvs, corners, parasitics, sdc, constrained, exceptions
-and goals, and its DRC decks find no marker. Since pnr3 the port
+and goals. Its DRC decks find no marker, and its drc check failed only on
+pnr3's pending row, which has since been removed. Since pnr3 the port
 budgets count from the clock pins (sdc and constrained now pass), the sample
 capture flops sit inside the port-register window, the rail ends beside the
 keep-out are on the grid, and no SRAM pin is over its slew or capacitance
