@@ -12,6 +12,10 @@ CORE_ASPECT = 0.97
 PAD_TO_CORE = 60
 MACRO_HALO = 40
 MACRO_CORRIDOR = 80
+# Fold-unit fences: rows of the strip along the pin edge, and the width of the block beyond it as a share of the
+# macro's (flow/floorplan.tcl).
+FENCE_STRIP_ROWS = 5
+FENCE_BLOCK_SHARE = 0.45
 
 # PLACEMENT
 PLACE_DENSITY = 0.60

@@ -52,6 +52,37 @@ foreach inst $lone_sinks {
 }
 puts "lone trunk sinks given a leaf buffer: [llength $lone_sinks]"
 
+# CLOCK GATE OUTPUTS
+# The kit has one clock gate, sg13g2_slgcp_1, and the placer puts it by its enable logic, while the tree builder
+# puts the gated tree's root buffer at the centre of the gated registers. Lane 3's gate drove 295 um of wire to
+# that buffer (222 fF routed, 1.40 ns of slew at slow in pnr5): its registers were clocked 1.8 ns after the other
+# port registers in capture mode, and 16 of its clock pins broke the typical slew limit. The divider's gate drove
+# the 60 MHz mux 750 um away the same way. Each gate whose output net runs further than one leaf cluster gets a
+# strong buffer beside its output pin, ahead of the balance below.
+set gate_buffers 0
+foreach inst [insts_of sg13g2_slgcp_*] {
+    set net [[$inst findITerm GCLK] getNet]
+    set origin [[$inst findITerm GCLK] getBBox]
+    set loads [list]
+    set reach 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            set box [$iterm getBBox]
+            set reach [expr {max($reach, abs([$box xCenter] - [$origin xCenter]) + abs([$box yCenter] - [$origin yCenter]))}]
+        }
+    }
+    if {[microns $reach] <= $::env(CTS_CLUSTER_DIAMETER)} {
+        continue
+    }
+    set name clock_gate_out_$gate_buffers
+    incr gate_buffers
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -buffer_name $name -net_name ${name}_net \
+        -location [list [microns [$origin xCenter]] [microns [$origin yCenter]]]
+    estimate_parasitics -placement
+}
+puts "clock gates given an output buffer: $gate_buffers"
+
 # CONSTRAINTS WITH THE TREE
 # Port budgets count from the clock pins, so reading the SDC again gives the propagated latencies.
 set ::clock_tree_built 1

@@ -26,8 +26,10 @@ puts $report "slew_and_capacitance_violations $electrical"
 # The repair sees the extracted wires of the first route. A repair on fresh global routes, which would see the
 # routes round the macro rows, rerouted incrementally after every buffer and had not ended after 25 minutes
 # (pnr4a), so the SRAM inputs get their own buffers at placement instead.
+# Slew and capacitance are repaired to 75% of their limits: the second route below differs from the first, and
+# with a 10% margin pnr5 had 70 misses before this repair and 80 after the second route.
 if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
-    repair_design -slew_margin 10 -cap_margin 10
+    repair_design -slew_margin 25 -cap_margin 25
     repair_timing -setup -repair_tns 100 -max_passes 10
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
     join_fences

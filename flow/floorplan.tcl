@@ -283,14 +283,22 @@ foreach row [$block getRows] {
 }
 
 # FOLD-UNIT FENCES
-# Each fold unit gets an exclusive fence on the pin side of its macro, as wide as the macro and starting at the
-# first row past the halo. join_fences (flow/regions.tcl) fills the group with the unit's named cells (everything
-# under u_fold_<unit> but the macro, and but registers that synthesis merged with another unit's) and the
-# anonymous logic that serves only the unit. The fence is made deep enough for the group's cell area plus a
-# margin for growth, at the planned density (implementation plan, Floorplan).
+# Each fold unit gets an exclusive fence on the pin side of its macro, starting at the first row past the halo.
+# join_fences (flow/regions.tcl) fills the group with the unit's named cells (everything under u_fold_<unit> but
+# the macro, and but registers that synthesis merged with another unit's); the unit's anonymous logic stays free
+# beside it. The fence is made big enough for the group's cell area plus a margin for growth, at the planned
+# density (implementation plan, Floorplan), in two boxes:
+# - a strip as wide as the macro and FENCE_STRIP_ROWS deep along the pin edge, for the registers and buffers
+#   that sit at the bit-sliced data pins, which span the macro's whole width;
+# - a block of FENCE_BLOCK_SHARE of the macro's width, centred on it beyond the strip, for the rest.
+# The fold loop gathers the high bits, decides the step and clamp and drives all 32 result bits in one cycle.
+# In a strip alone, with its logic fenced too (pnr5), its gates lay along 700 um and it missed setup by 5.24 ns;
+# the block lets its registers, and the free logic between them, stay compact (runs/pnr6.rst).
 set core [$block getCoreArea]
 set fence_density 0.5
 set fence_margin 0.25
+set strip_rows $::env(FENCE_STRIP_ROWS)
+set block_share $::env(FENCE_BLOCK_SHARE)
 set fence_groups [dict create]
 foreach unit $fold_units {
     set region [odb::dbRegion_create $block fold_$unit]
@@ -315,51 +323,68 @@ foreach unit $fold_units {
     # Site columns over the macro's width, and whole rows from the halo outward.
     set x1 [expr {$core_x + floor(([microns [$box xMin]] - $core_x) / $site_width + 1e-9) * $site_width}]
     set x2 [expr {$core_x + ceil(([microns [$box xMax]] - $core_x) / $site_width - 1e-9) * $site_width}]
-    set rows [expr {int(ceil($area * (1.0 + $fence_margin) / $fence_density / ($x2 - $x1) / $row_height))}]
+    set needed [expr {$area * (1.0 + $fence_margin) / $fence_density}]
+    set block_sites [expr {int(round($block_share * ($x2 - $x1) / $site_width))}]
+    set bx1 [expr {$core_x + round((($x1 + $x2) / 2.0 - $block_sites * $site_width / 2.0 - $core_x) / $site_width) * $site_width}]
+    set bx2 [expr {$bx1 + $block_sites * $site_width}]
+    set strip_area [expr {($x2 - $x1) * $strip_rows * $row_height}]
+    set block_rows [expr {max(0, int(ceil(($needed - $strip_area) / ($bx2 - $bx1) / $row_height)))}]
+    set rows [expr {$strip_rows + $block_rows}]
     if {[$macro getOrient] eq "R0"} {
         set y2 [expr {$core_y + floor(([microns [$box yMin]] - $halo - $core_y) / $row_height + 1e-9) * $row_height}]
-        set y1 [expr {$y2 - $rows * $row_height}]
+        set ys [expr {$y2 - $strip_rows * $row_height}]
+        set y1 [expr {$ys - $block_rows * $row_height}]
+        set boxes [list [list $x1 $ys $x2 $y2] [list $bx1 $y1 $bx2 $ys]]
     } else {
         set y1 [expr {$core_y + ceil(([microns [$box yMax]] + $halo - $core_y) / $row_height - 1e-9) * $row_height}]
-        set y2 [expr {$y1 + $rows * $row_height}]
+        set ys [expr {$y1 + $strip_rows * $row_height}]
+        set y2 [expr {$ys + $block_rows * $row_height}]
+        set boxes [list [list $x1 $y1 $x2 $ys] [list $bx1 $ys $bx2 $y2]]
     }
-    set fence [list [dbu [on_grid $x1]] [dbu [on_grid $y1]] [dbu [on_grid $x2]] [dbu [on_grid $y2]]]
-    # The fence must lie on rows only: clear of every macro's halo, of the keep-out and of the other fences.
-    lassign $fence fx1 fy1 fx2 fy2
-    foreach other [insts_of RM_IHPSG13_2P_*] {
-        set near [$other getBBox]
-        if {$fx1 < [$near xMax] + [dbu $halo] && [$near xMin] - [dbu $halo] < $fx2
-            && $fy1 < [$near yMax] + [dbu $halo] && [$near yMin] - [dbu $halo] < $fy2} {
-            error "fence of $unit ($rows rows) reaches the halo of [$other getName]"
-        }
-    }
-    foreach other $fence_boxes {
-        lassign $other ox1 oy1 ox2 oy2
-        if {$fx1 < $ox2 && $ox1 < $fx2 && $fy1 < $oy2 && $oy1 < $fy2} {
-            error "fence of $unit overlaps another fence"
-        }
-    }
-    if {$fx2 > $keepout_x1 && $fy2 > $keepout_y1} {
-        error "fence of $unit reaches the keep-out"
-    }
-    if {$fy1 < [$core yMin] || $fy2 > [$core yMax]} {
-        error "fence of $unit leaves the core"
-    }
-    lappend fence_boxes $fence
-    odb::dbBox_create [$group getRegion] {*}$fence
-    # Free row area inside the fence.
     set row_area 0.0
-    foreach row [$block getRows] {
-        set rbox [$row getBBox]
-        set w [expr {min($fx2, [$rbox xMax]) - max($fx1, [$rbox xMin])}]
-        set h [expr {min($fy2, [$rbox yMax]) - max($fy1, [$rbox yMin])}]
-        if {$w > 0 && $h > 0} {
-            set row_area [expr {$row_area + [microns $w] * [microns $h]}]
+    set box_text [list]
+    foreach item $boxes {
+        lassign $item bxa bya bxb byb
+        if {$byb - $bya < 1e-6} {
+            continue
         }
+        set fence [list [dbu [on_grid $bxa]] [dbu [on_grid $bya]] [dbu [on_grid $bxb]] [dbu [on_grid $byb]]]
+        # The fence must lie on rows only: clear of every macro's halo, of the keep-out and of the other fences.
+        lassign $fence fx1 fy1 fx2 fy2
+        foreach other [insts_of RM_IHPSG13_2P_*] {
+            set near [$other getBBox]
+            if {$fx1 < [$near xMax] + [dbu $halo] && [$near xMin] - [dbu $halo] < $fx2
+                && $fy1 < [$near yMax] + [dbu $halo] && [$near yMin] - [dbu $halo] < $fy2} {
+                error "fence of $unit ($rows rows) reaches the halo of [$other getName]"
+            }
+        }
+        foreach other $fence_boxes {
+            lassign $other ox1 oy1 ox2 oy2
+            if {$fx1 < $ox2 && $ox1 < $fx2 && $fy1 < $oy2 && $oy1 < $fy2} {
+                error "fence of $unit overlaps another fence"
+            }
+        }
+        if {$fx2 > $keepout_x1 && $fy2 > $keepout_y1} {
+            error "fence of $unit reaches the keep-out"
+        }
+        if {$fy1 < [$core yMin] || $fy2 > [$core yMax]} {
+            error "fence of $unit leaves the core"
+        }
+        odb::dbBox_create [$group getRegion] {*}$fence
+        lappend fence_boxes $fence
+        # Free row area inside the fence.
+        foreach row [$block getRows] {
+            set rbox [$row getBBox]
+            set w [expr {min($fx2, [$rbox xMax]) - max($fx1, [$rbox xMin])}]
+            set h [expr {min($fy2, [$rbox yMax]) - max($fy1, [$rbox yMin])}]
+            if {$w > 0 && $h > 0} {
+                set row_area [expr {$row_area + [microns $w] * [microns $h]}]
+            }
+        }
+        lappend box_text [format "%.2f %.2f %.2f %.2f" [expr {$bxa - $core_x}] [expr {$bya - $core_y}] [expr {$bxb - $core_x}] [expr {$byb - $core_y}]]
     }
-    lappend fence_report [format "fence %s cells %d area_um2 %.0f box_um %.2f %.2f %.2f %.2f rows %d row_area_um2 %.0f density %.3f" \
-        $unit [llength [$group getInsts]] $area [expr {$x1 - $core_x}] [expr {$y1 - $core_y}] [expr {$x2 - $core_x}] [expr {$y2 - $core_y}] \
-        $rows $row_area [expr {$area / $row_area}]]
+    lappend fence_report [format "fence %s cells %d area_um2 %.0f boxes_um %s rows %d+%d row_area_um2 %.0f density %.3f" \
+        $unit [llength [$group getInsts]] $area [join $box_text " / "] $strip_rows $block_rows $row_area [expr {$area / $row_area}]]
 }
 
 # REPORT

@@ -13,6 +13,10 @@ if {$::env(TIMING_DRIVEN)} {
 }
 fenced_global_placement -density $::env(PLACE_DENSITY) -routability_driven {*}$driven
 
+# SCAN ENABLE TREE
+source flow/trees.tcl
+build_buffer_tree [[[[ord::get_db_block] findInst pad_scan_en] findITerm p2c] getNet] -prefix scan_en_tree
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design

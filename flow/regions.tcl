@@ -1,9 +1,9 @@
 # FOLD-UNIT FENCES
 # Each fold unit is placed in a fence on the pin side of its macro (implementation plan, Floorplan). The floorplan makes
-# one region and one group per unit, named fold_<unit>. Synthesis names only the unit's registers after the unit;
-# its combinational cells, and the buffers that repair and the clock tree add later, have no such name, and the
-# scan stage remakes every register outside any group. They join a fence through join_fences, which the floorplan
-# runs once and every later stage runs before global placement and before each detailed_placement.
+# one region and one group per unit, named fold_<unit>. Synthesis names only the unit's registers after the unit,
+# and the scan stage remakes every register outside any group. They join their fence through join_fences, which
+# the floorplan runs once and every later stage runs before global placement and before each detailed_placement.
+# The unit's combinational cells, and the buffers that repair and the clock tree add later, stay free.
 
 set fold_units {a23 a19 a15 a11 a7 b7 b15 b11 b23 b19}
 
@@ -86,25 +86,21 @@ proc fold_units_reached {net memo_name} {
     return $units
 }
 
-# A free cell can join a fence in three ways: by its name, as part of a cone, or by vote.
-# - Name: a cell named after the unit, unless it also serves another unit (see NAME below).
-# - Cone: a combinational cell (or buffer) whose whole fanout ends, through other combinational cells, only at
-#   registers of that fence or at its macro. This takes in the unit's anonymous logic, the buffers that repair
-#   puts on its internal nets and the clock buffers that feed only its registers.
-# - Vote: any other free cell whose connections go to that fence and no other, mostly: over its signal nets
-#   of at most max_fanout pins, none is on another fence's members or macro, and the pins on this fence's
-#   outnumber the other pins (free cells, pads, other macros). This is repeated on the neighbours of every
-#   cell that joins.
-# A cell that serves two fences, a long-haul buffer (one pin in the fence and one outside) and a cell on a
-# high-fanout net stay free, and so does a placed cell more than -near um (50) outside the fence. Returns the
-# number of cells that joined; -verbose prints them per fence.
+# A free cell joins a fence by its name: a cell named after the unit, unless it also serves another unit (see
+# NAME below). Synthesis names only registers and the flow's own cells after a unit, so the fence holds the
+# unit's registers, latches and clock gates, its collar and its read-data capture registers, and the SRAM input
+# buffers and diodes that place.tcl and route.tcl add to it. The anonymous logic between them, and the buffers
+# that repair and the clock tree add, stay free and are placed next to the fence by the timing-driven placer.
+# pnr4b and pnr5 also let a cell join as part of a cone (its whole fanout ending at the fence's registers or
+# macro) or by a vote of its neighbours; that forced the fold loop's logic into the fence and cost it 1 to 5 ns
+# of setup, where name-only membership in the same fence shape left it at -0.51 ns (runs/pnr6.rst).
+# A placed cell more than -near um (50) outside the fence stays free. Returns the number of cells that joined;
+# -verbose prints them per fence.
 proc join_fences {args} {
-    set max_fanout 40
     set near 50.0
     set verbose 0
     for {set index 0} {$index < [llength $args]} {incr index} {
         switch -- [lindex $args $index] {
-            -max_fanout { set max_fanout [lindex $args [incr index]] }
             -near { set near [lindex $args [incr index]] }
             -verbose { set verbose 1 }
             default { error "join_fences: unknown option [lindex $args $index]" }
@@ -172,194 +168,6 @@ proc join_fences {args} {
             dict unset free_set $inst
             dict incr joined fold_$unit
         }
-    }
-
-    # CONE
-    # Labels run backwards from the inputs of the fences' endpoints (member registers, latches and clock gates,
-    # and the macros) through the drivers of those inputs: a cell reached from one fence carries its name, from
-    # two it is "mixed". A labelled cell then keeps its label only if every pin it drives belongs to an endpoint
-    # of that fence or to a cell that keeps the same label; a cell that fails passes the failure to its drivers.
-    set label [dict create]
-    set work [list]
-    dict for {inst name} $owner {
-        set master [$inst getMaster]
-        if {[$master isSequential] || [$master isBlock]} {
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isInputSignal]} {
-                    lappend work [$iterm getNet] $name
-                }
-            }
-        }
-    }
-    set seen [dict create]
-    while {[llength $work]} {
-        set next [list]
-        foreach {net mark} $work {
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}
-                || ([dict exists $seen $net] && [dict get $seen $net] in [list $mark mixed])} {
-                continue
-            }
-            dict set seen $net [expr {[dict exists $seen $net] ? "mixed" : $mark}]
-            set iterm [$net getFirstOutput]
-            if {$iterm eq "NULL" || ![dict exists $free_set [$iterm getInst]]} {
-                continue
-            }
-            set cell [$iterm getInst]
-            if {![dict exists $label $cell]} {
-                dict set label $cell $mark
-            } elseif {[dict get $label $cell] ne $mark} {
-                # A cell that serves two places fails, and its drivers are no longer led by it.
-                dict set label $cell mixed
-                continue
-            } else {
-                continue
-            }
-            foreach input [$cell getITerms] {
-                if {[$input isInputSignal]} {
-                    lappend next [$input getNet] $mark
-                }
-            }
-        }
-        set work $next
-    }
-    # Cells that drive anything outside their fence lose their label, and so do their labelled drivers.
-    set failed [list]
-    dict for {cell mark} $label {
-        if {$mark eq "mixed"} {
-            lappend failed $cell
-            continue
-        }
-        foreach iterm [$cell getITerms] {
-            set net [$iterm getNet]
-            if {![$iterm isOutputSignal] || $net eq "NULL"} {
-                continue
-            }
-            if {[llength [$net getBTerms]]} {
-                lappend failed $cell
-                break
-            }
-            set outside 0
-            foreach pin [$net getITerms] {
-                set sink [$pin getInst]
-                if {$sink eq $cell || ![$pin isInputSignal]} {
-                    continue
-                }
-                if {!(([dict exists $owner $sink] && [dict get $owner $sink] eq $mark)
-                      || ([dict exists $label $sink] && [dict get $label $sink] eq $mark))} {
-                    set outside 1
-                    break
-                }
-            }
-            if {$outside} {
-                lappend failed $cell
-                break
-            }
-        }
-    }
-    while {[llength $failed]} {
-        set next [list]
-        foreach cell $failed {
-            if {![dict exists $label $cell]} {
-                continue
-            }
-            dict unset label $cell
-            foreach input [$cell getITerms] {
-                set net [$input getNet]
-                if {![$input isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-                    continue
-                }
-                set iterm [$net getFirstOutput]
-                if {$iterm ne "NULL" && [dict exists $label [$iterm getInst]]} {
-                    lappend next [$iterm getInst]
-                }
-            }
-        }
-        set failed $next
-    }
-    dict for {cell name} $label {
-        if {![may_join $cell $name $reach_box]} {
-            continue
-        }
-        [dict get $groups $name] addInst $cell
-        dict set owner $cell $name
-        dict unset free_set $cell
-        dict incr joined $name
-    }
-
-    # VOTE
-    # The first candidates are the free neighbours of the fences' members.
-    set work [dict create]
-    dict for {inst name} $owner {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > $max_fanout} {
-                continue
-            }
-            foreach pin [$net getITerms] {
-                if {[dict exists $free_set [$pin getInst]]} {
-                    dict set work [$pin getInst] 1
-                }
-            }
-        }
-    }
-    set work [dict keys $work]
-    while {[llength $work]} {
-        set next [dict create]
-        foreach inst $work {
-            if {![dict exists $free_set $inst]} {
-                continue
-            }
-            set votes [dict create]
-            set other 0
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-                    continue
-                }
-                set pins [$net getITerms]
-                if {[llength $pins] > $max_fanout} {
-                    continue
-                }
-                foreach pin $pins {
-                    set cell [$pin getInst]
-                    if {$cell eq $inst} {
-                        continue
-                    }
-                    if {[dict exists $owner $cell]} {
-                        dict incr votes [dict get $owner $cell]
-                    } else {
-                        incr other
-                    }
-                }
-                incr other [llength [$net getBTerms]]
-            }
-            # One fence only, and more of its pins than of free cells.
-            if {[dict size $votes] != 1} {
-                continue
-            }
-            lassign [dict keys $votes] best
-            set best_votes [dict get $votes $best]
-            if {$best_votes <= $other || ![may_join $inst $best $reach_box]} {
-                continue
-            }
-            [dict get $groups $best] addInst $inst
-            dict set owner $inst $best
-            dict unset free_set $inst
-            dict incr joined $best
-            # Its free neighbours are looked at again.
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > $max_fanout} {
-                    continue
-                }
-                foreach pin [$net getITerms] {
-                    if {[dict exists $free_set [$pin getInst]]} {
-                        dict set next [$pin getInst] 1
-                    }
-                }
-            }
-        }
-        set work [dict keys $next]
     }
 
     set total 0
