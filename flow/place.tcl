@@ -15,7 +15,9 @@ fenced_global_placement -density $::env(PLACE_DENSITY) -routability_driven {*}$d
 
 # SCAN ENABLE TREE
 source flow/trees.tcl
-build_buffer_tree [[[[ord::get_db_block] findInst pad_scan_en] findITerm p2c] getNet] -prefix scan_en_tree
+set scan_enable [[[[ord::get_db_block] findInst pad_scan_en] findITerm p2c] getNet]
+unbuffer_net $scan_enable
+build_buffer_tree $scan_enable -prefix scan_en_tree
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement

@@ -1,12 +1,56 @@
 # BUFFER TREES FOR TEST NETS
-# scan_en reaches every scan flop's SCE pin (about 6,900). Left to repair_design after global placement, its
-# fanout repair strung the loads along chains of up to 60 sg13g2_buf_1 (pnr5), so the enable arrived 28 ns
+# scan_en reaches every scan flop's SCE pin (about 6,900). Left to the timing-driven global placement's repair,
+# its fanout repair strung the loads along chains of up to 60 sg13g2_buf_1 (pnr5), so the enable arrived 28 ns
 # after its pad and missed the falling-edge capture registers by 18.5 ns in capture mode. build_buffer_tree
 # gives such a net a balanced tree instead, built like a clock tree: the loads are split by location into
 # clusters of at most -fanout pins (never mixing two fences, or a fence and the free area), each cluster gets a
 # buffer at its centre, and the buffers are clustered again, level by level, until the driver has at most
 # -fanout loads left. repair_design then only has the long wires of the top levels to mend, and hold repair puts
 # its delay ahead of the whole tree.
+
+# The loads that a net reaches through buffers (the global placer's timing-driven passes keep the buffers that
+# their repair made, so scan_en arrives at the tree stage already strung on chains). The buffers and their nets
+# are removed, and every load goes back on the net. Returns the number of buffers removed.
+proc unbuffer_net {net} {
+    set block [ord::get_db_block]
+    set buffers [list]
+    set loads [list]
+    set nets [list $net]
+    while {[llength $nets]} {
+        set next [list]
+        foreach current $nets {
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set output [$inst findITerm X]
+                if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend buffers $inst
+                    lappend next [$output getNet]
+                } else {
+                    lappend loads $iterm
+                }
+            }
+        }
+        set nets $next
+    }
+    foreach iterm $loads {
+        if {[$iterm getNet] ne $net} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    foreach inst $buffers {
+        set output [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+            odb::dbNet_destroy $output
+        }
+    }
+    puts "unbuffer_net [$net getName]: [llength $buffers] buffers removed, [llength $loads] loads"
+    return [llength $buffers]
+}
 
 # Clusters of at most size points, from a list of {item x y} by recursive halving across the wider extent.
 # Each half takes a whole number of clusters, so that the clusters come out nearly equal.
