@@ -12,10 +12,9 @@
 # their repair made, so scan_en arrives at the tree stage already strung on chains). The buffers and their nets
 # are removed, and every load goes back on the net. Returns the number of buffers removed.
 proc unbuffer_net {net} {
-    set block [ord::get_db_block]
     set buffers [list]
-    set loads [list]
     set nets [list $net]
+    set loads 0
     while {[llength $nets]} {
         set next [list]
         foreach current $nets {
@@ -26,29 +25,25 @@ proc unbuffer_net {net} {
                 set inst [$iterm getInst]
                 set output [$inst findITerm X]
                 if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
-                    lappend buffers $inst
+                    lappend buffers [$inst getName]
                     lappend next [$output getNet]
                 } else {
-                    lappend loads $iterm
+                    incr loads
                 }
             }
         }
         set nets $next
     }
-    foreach iterm $loads {
-        if {[$iterm getNet] ne $net} {
-            $iterm disconnect
-            $iterm connect $net
-        }
+    # remove_buffers keeps the timing graph in step (odb::dbInst_destroy left repair_design a dead pin, signal
+    # 11). With no names it would strip every buffer in the design, the clock tree too.
+    if {[llength $buffers]} {
+        remove_buffers {*}$buffers
     }
-    foreach inst $buffers {
-        set output [[$inst findITerm X] getNet]
-        odb::dbInst_destroy $inst
-        if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
-            odb::dbNet_destroy $output
-        }
+    set left [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isInputSignal}] 0]]
+    if {$left != $loads} {
+        error "unbuffer_net [$net getName]: $left of $loads loads back on the net after removing [llength $buffers] buffers"
     }
-    puts "unbuffer_net [$net getName]: [llength $buffers] buffers removed, [llength $loads] loads"
+    puts "unbuffer_net [$net getName]: [llength $buffers] buffers removed, $loads loads"
     return [llength $buffers]
 }
 
