@@ -14,7 +14,7 @@ MACRO_HALO = 40
 MACRO_CORRIDOR = 80
 # Fold-unit fences: rows of the strip along the pin edge, and the width of the block beyond it as a share of the
 # macro's (flow/floorplan.tcl).
-FENCE_STRIP_ROWS = 5
+FENCE_STRIP_ROWS = 8
 FENCE_BLOCK_SHARE = 0.45
 
 # PLACEMENT

@@ -287,7 +287,10 @@ foreach row [$block getRows] {
 # join_fences (flow/regions.tcl) fills the group with the unit's named cells (everything under u_fold_<unit> but
 # the macro, and but registers that synthesis merged with another unit's); the unit's anonymous logic stays free
 # beside it. The fence is made big enough for the group's cell area plus a margin for growth, at the planned
-# density (implementation plan, Floorplan), in two boxes:
+# density (implementation plan, Floorplan), in two boxes. The margin is 50%: from the floorplan to the tree stage
+# a group grows by about 30% (scan flops, SRAM input buffers, ties), and the route stage adds a diode at every
+# driven SRAM input; with 25% and a 5-row strip the route stage's legalization stopped (DPL-0017, pnr6's third
+# start). The boxes:
 # - a strip as wide as the macro and FENCE_STRIP_ROWS deep along the pin edge, for the registers and buffers
 #   that sit at the bit-sliced data pins, which span the macro's whole width;
 # - a block of FENCE_BLOCK_SHARE of the macro's width, centred on it beyond the strip, for the rest.
@@ -296,7 +299,7 @@ foreach row [$block getRows] {
 # the block lets its registers, and the free logic between them, stay compact (runs/pnr6.rst).
 set core [$block getCoreArea]
 set fence_density 0.5
-set fence_margin 0.25
+set fence_margin 0.5
 set strip_rows $::env(FENCE_STRIP_ROWS)
 set block_share $::env(FENCE_BLOCK_SHARE)
 set fence_groups [dict create]
