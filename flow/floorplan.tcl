@@ -288,9 +288,8 @@ foreach row [$block getRows] {
 # the macro, and but registers that synthesis merged with another unit's); the unit's anonymous logic stays free
 # beside it. The fence is made big enough for the group's cell area plus a margin for growth, at the planned
 # density (implementation plan, Floorplan), in two boxes. The margin is 50%: from the floorplan to the tree stage
-# a group grows by about 30% (scan flops, SRAM input buffers, ties), and the route stage adds a diode at every
-# driven SRAM input; with 25% and a 5-row strip the route stage's legalization stopped (DPL-0017, pnr6's third
-# start). The boxes:
+# a group grows by about 30% (scan flops, SRAM input buffers, ties); with 25% and a 5-row strip, the rows at the
+# pins overfilled once the route stage put its diodes there (DPL-0017, pnr6's third start). The boxes:
 # - a strip as wide as the macro and FENCE_STRIP_ROWS deep along the pin edge, for the registers and buffers
 #   that sit at the bit-sliced data pins, which span the macro's whole width;
 # - a block of FENCE_BLOCK_SHARE of the macro's width, centred on it beyond the strip, for the rest.

@@ -88,9 +88,10 @@ proc fold_units_reached {net memo_name} {
 
 # A free cell joins a fence by its name: a cell named after the unit, unless it also serves another unit (see
 # NAME below). Synthesis names only registers and the flow's own cells after a unit, so the fence holds the
-# unit's registers, latches and clock gates, its collar and its read-data capture registers, and the SRAM input
-# buffers and diodes that place.tcl and route.tcl add to it. The anonymous logic between them, and the buffers
-# that repair and the clock tree add, stay free and are placed next to the fence by the timing-driven placer.
+# unit's registers, latches and clock gates, its collar and its read-data capture registers, the ties of its
+# macro's constant inputs, and the SRAM input buffers that place.tcl adds to it. The anonymous logic between
+# them, and the buffers that repair and the clock tree add, stay free and are placed next to the fence by the
+# timing-driven placer.
 # pnr4b and pnr5 also let a cell join as part of a cone (its whole fanout ending at the fence's registers or
 # macro) or by a vote of its neighbours; that forced the fold loop's logic into the fence and cost it 1 to 5 ns
 # of setup, where name-only membership in the same fence shape left it at -0.51 ns (runs/pnr6.rst).

@@ -10,12 +10,12 @@ set report [open $stage_dir/route.rpt w]
 # SRAM INPUT DIODES
 # check_antennas leaves out the metal inside a macro (ANTENNAMAXAREACAR in the SRAM LEFs, up to 82), so the
 # address inputs reached ratios of 263 in the strict antenna deck (pnr3). Every SRAM input with a driver gets a
-# diode next to its pin, in its fold unit's fence.
+# diode on its net, started at its pin. The diodes join no fence: in the fence they overfilled the rows at the
+# pins, where the SRAM input buffers, the ties and the collar registers already sit, and legalization stopped
+# (DPL-0017, pnr6's third start); free, they legalize just outside it, beside the pin's buffer.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 foreach macro [insts_of RM_IHPSG13_2P_*] {
-    regexp {u_fold_([^.]+)\.} [$macro getName] -> unit
-    set group [$block findGroup fold_$unit]
     foreach iterm [$macro getITerms] {
         set net [$iterm getNet]
         if {[[$iterm getMTerm] getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -28,9 +28,6 @@ foreach macro [insts_of RM_IHPSG13_2P_*] {
         set diode [odb::dbInst_create $block $diode_master sram_diode_$diodes]
         incr diodes
         [$diode findITerm A] connect $net
-        if {$group ne "NULL"} {
-            $group addInst $diode
-        }
         set pin [$iterm getBBox]
         $diode setLocation [$pin xMin] [$pin yMin]
         $diode setPlacementStatus PLACED
