@@ -28,14 +28,9 @@ puts $report "slew_and_capacitance_violations $electrical"
 # (pnr4a), so the SRAM inputs get their own buffers at placement instead.
 # Slew and capacitance are repaired to 75% of their limits: the second route below differs from the first, and
 # with a 10% margin pnr5 had 70 misses before this repair and 80 after the second route.
-# The buffers that this repair adds have no extracted wires, so it sizes them on wire-load models (EST-0027):
-# in pnr6 it strung sg13g2_buf_1 on long nets that the second route gave 342 fF, and setup went from -0.50 ns
-# after the first route to -2.16 ns. So every net is estimated again and repaired once more before hold.
 if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
     repair_design -slew_margin 25 -cap_margin 25
     repair_timing -setup -repair_tns 100 -max_passes 10
-    estimate_parasitics -placement
-    repair_design -slew_margin 25 -cap_margin 25
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
     join_fences
     detailed_placement
