@@ -185,7 +185,7 @@ Each was fixed in the specification before any RTL was written.
 Changes after the review
 ------------------------
 
-Five changes of the architecture were made during the implementation. We
+Seven changes were made during the implementation and the closure runs. We
 worked cases through each in the same way before keeping it.
 
 .. list-table::
@@ -246,9 +246,14 @@ worked cases through each in the same way before keeping it.
      - high
      - Each unit has an exclusive fence on its macro's pin side, sized from
        its cell area. The floorplan check holds every unit to 95% of its cells
-       on the pin side. Every unit then has all its cells there (pnr5), but
-       the strip-shaped fences string ``u_fold_b11``'s fold loop along
-       700 um, and its setup fell to -5.24 ns. The fence shape is open.
+       on the pin side. In pnr5 every unit had all its cells there, but the
+       strip-shaped fences, which also held the unit's anonymous logic,
+       strung ``u_fold_b11``'s fold loop along 700 um, and its setup fell to
+       -5.24 ns. Since pnr6 a fence is a strip along the pins plus a block
+       beyond its centre, and it holds the unit's named cells only: the
+       placed setup went from -1.02 to -0.07 ns, with every unit still
+       100% on its pin side. The fold loops then missed setup only after the
+       ECO's second route (-2.48 ns at sign-off, ``runs/pnr6.rst``).
      - ``make check-floorplan``, sign-off electrical and slack
    * - j
      - Chains were ordered by stripes with alternating group directions, so
@@ -262,3 +267,27 @@ worked cases through each in the same way before keeping it.
        scan check bounds each head and tail to one stripe width beyond the
        closest flop that may end there.
      - ``make check-scan``, the shift simulation
+   * - k
+     - ``scan_en`` was left to the flow's repair, since its setup belongs to
+       the test modes. The timing-driven placement strung its 6,902 loads on
+       chains of up to 60 ``sg13g2_buf_1``. The case that broke it: in
+       capture the enable falls 10 ns into the 40 ns period and must reach the
+       falling-edge capture registers within the half period; through the
+       chains it arrived 28 ns after its pad (-18.5 ns at ``tdo_c2p``, pnr5).
+     - high
+     - The placement stage removes the chains and builds a balanced tree of
+       four levels (``flow/trees.tcl``), so hold repair delays the whole
+       enable at its root. In pnr6 capture setup passes at every corner
+       (+1.87 ns at slow).
+     - sign-off slack in capture
+   * - l
+     - A clock gate sat by its enable logic while the tree builder put the
+       gated tree's root at the centre of its registers. The case that broke
+       it: lane 3's gate, the kit's only size, drove 295 um of clock wire
+       (1.40 ns of slew at slow), so the lane's result registers sat 1.8 ns
+       from the port-register mean in capture (1.2 ns allowed).
+     - medium
+     - The tree stage buffers every clock gate output that reaches further
+       than one leaf cluster, before the branches are balanced. In pnr6 the
+       clocks check passes in every mode and corner.
+     - sign-off clocks in every mode

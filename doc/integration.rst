@@ -12,11 +12,14 @@ pins. The die is 2,688.96 x 2,638.44 um around a core of 1,928.64 x
 over JTAG. Registers, records and pin behaviour are specified in the interface
 specification.
 
-The design is not signed off. The last whole run, pnr5 (``make signoff`` of
-efbb8bf, with its own checks and sign-off run at 0871255, release 1.0), ended
-in ``SIGNOFF FAIL``, and what it left open is listed under `Open at hand-off`_. Every
-figure that a run produced is kept in the tables that name the run, so that a
-later run can replace them.
+The design is not signed off. The last whole run, pnr6 (``make signoff`` of
+01514c0 on a clean checkout), built every stage up to the GDS and the hand-off
+views. ``make`` then stopped in our routed check, because the SRAM clocks were
+out of their window, and the simulations on the final netlist and the
+sign-off run were run on their own with the commands that ``make signoff``
+runs. The sign-off run ended in ``SIGNOFF FAIL``, and what it left open is
+listed under `Open at hand-off`_. Every figure that a run produced is kept in
+the tables that name the run, so that a later run can replace them.
 
 Pad map
 -------
@@ -25,9 +28,9 @@ Each pad is a kit cell ``sg13g2_IOPad<Cell>`` (80 x 180 um) with a
 ``bondpad_70x70`` on TopMetal2, and ``sg13g2_Corner`` and ``sg13g2_Filler*``
 cells close the ring. West and east are listed from south to north, north and
 south from west to east, in the order that ``flow/floorplan.tcl`` places them.
-The ``final.def`` of make signoff at f8cec62 and the floorplan of pnr5 have
-the same order, cells and positions. The bond pad
-positions are the pin shapes of ``georgina.lef``.
+The ``final.def`` of make signoff at f8cec62, of pnr5 and of pnr6 have the
+same order, cells and positions. The bond pad positions are the pin shapes of
+``georgina.lef``.
 
 ===  ================  ======  =====  ===============  ======  =======
 No.  West              Dir     Cell   East             Dir     Cell
@@ -85,9 +88,10 @@ No.  North           Dir     Cell   South            Dir     Cell
 There are 52 signal pads and 24 supply pads, six each of VDD, VSS, IOVDD and
 IOVSS. The result, ``out_clk`` and uplink outputs use the 30 mA cell so that
 the pad delay appears in the clock and in the data. The ``sts_*`` pins are
-timed against ``out_clk`` as well but use the 16 mA cell, and ``sts_dump`` is
-the slowest output to follow ``out_clk`` (see `Figures of the last run`_). ``tdo`` is a
-plain output and is driven at all times, never high impedance.
+timed against ``out_clk`` as well but use the 16 mA cell, and in pnr6
+``sts_error`` is the slowest output to follow ``out_clk`` (see `Figures of the
+last run`_). ``tdo`` is a plain output and is driven at all times, never high
+impedance.
 
 Supplies and power grid
 -----------------------
@@ -307,7 +311,7 @@ with GATE_N on the clock of the launching flop, one at each change of clock
 domain. In this file ``clk_half`` is the 60 MHz branch behind ``clk_mux2``,
 which is ``clk_core`` in test.
 
-Chains of pnr5 (``scan_chains.txt`` and
+Chains of pnr6 (``scan_chains.txt`` and
 ``scan_modes.txt``, chain k from ``scan_in[k]`` to ``scan_out[k]``):
 
 .. list-table::
@@ -327,31 +331,31 @@ Chains of pnr5 (``scan_chains.txt`` and
    * - 1
      - 1,149
      - 1,149
-     - ``clk_core`` (1,085), ``smp_clk`` (2), ``clk_half`` (62)
-     - 1,085 and 1,087
+     - ``clk_core`` (1,074), ``smp_clk`` (2), ``clk_half`` (73)
+     - 1,074 and 1,076
    * - 2
      - 1,150
      - 1,150
-     - ``clk_core`` (1,095), ``clk_half`` (55)
-     - 1,095
+     - ``clk_core`` (1,107), ``clk_half`` (43)
+     - 1,107
    * - 3
      - 1,149
      - 1,149
-     - ``clk_core`` (1,046), ``clk_half`` (103)
-     - 1,046
+     - ``clk_core`` (954), ``clk_half`` (184), ``tck`` (11)
+     - 954 and 1,138
    * - 4
      - 1,149
      - 1,149
-     - ``clk_half`` (357), ``clk_core`` (780), ``tck`` (12)
-     - 357 and 1,137
+     - ``clk_core`` (838), ``clk_half`` (251), ``tck`` (60)
+     - 838 and 1,089
    * - 5
      - 1,149
      - 1,148
-     - ``tck`` fall (1), ``tck`` rise (117), ``clk_half`` (191),
-       ``clk_core`` (840)
-     - 118 and 309
+     - ``tck`` fall (1), ``tck`` rise (58), ``clk_half`` (217),
+       ``clk_core`` (873)
+     - 59 and 276
 
-That is 6,895 scan flops and 9 lockup latches. Chains 0 and 5 begin with
+That is 6,895 scan flops and 10 lockup latches. Chains 0 and 5 begin with
 falling-edge flops, the 13 channel A capture flops (``fall_a_q``) and the
 ``tdo`` register (``tdo_c2p``). They take ``scan_in`` on the falling edge, so
 their first bit reaches ``scan_out`` one rising edge early, and a load needs
@@ -361,9 +365,9 @@ The chains are ordered on the placed database with their pads as fixed ends,
 so each chain starts near its ``scan_in`` pad on the north side and ends near
 its ``scan_out`` pad on the south side. A falling-edge group must lead its
 chain, and it goes whole to the chain whose ``scan_in`` pad is nearest. The
-``tdo`` register therefore heads chain 5, although it lies 2,576 um from
-``scan_in[5]``. Distances in ``stitch.rpt`` are Manhattan, from the pad pin to
-the flop centre:
+``tdo`` register therefore heads chain 5, although it lies 2,619 um from
+``scan_in[5]`` in pnr6. The distances below are pnr6's (``stitch.rpt``),
+Manhattan, from the pad pin to the flop centre:
 
 .. list-table::
    :header-rows: 1
@@ -374,29 +378,29 @@ the flop centre:
      - Tail to ``scan_out`` (um)
      - Longest hop (um)
    * - 0
-     - 1,218
-     - 352
-     - 408
+     - 1,154
+     - 370
+     - 426
    * - 1
-     - 350
-     - 846
-     - 628
-   * - 2
-     - 500
-     - 842
-     - 419
-   * - 3
-     - 550
-     - 1,013
+     - 344
      - 845
+     - 665
+   * - 2
+     - 521
+     - 867
+     - 413
+   * - 3
+     - 709
+     - 1,075
+     - 464
    * - 4
-     - 1,302
-     - 1,109
-     - 153
+     - 1,050
+     - 1,039
+     - 269
    * - 5
-     - 2,576
-     - 1,093
-     - 180
+     - 2,619
+     - 1,142
+     - 162
 
 JTAG and MBIST
 --------------
@@ -528,8 +532,8 @@ rounded up to whole sites (0.48 um), which gives 804 sites or 385.92 um. The
 core origin lies at (380.16, 381.78) um in the die, that is 140 um of seal ring
 and bond pad, 180 um of pad cell and 60 um of clearance, rounded up to the site
 width in x and to the row height (3.78 um) in y. Every coordinate that the
-floorplan sets is on the 5 nm grid. The figures below are those of pnr5
-(``floorplan.rpt``).
+floorplan sets is on the 5 nm grid. The figures below are those of pnr6
+(``floorplan.rpt`` and the blockages of ``final.def``).
 
 .. list-table::
    :header-rows: 1
@@ -558,8 +562,8 @@ from Metal1 to TopMetal2, so the keep-out is not open in the abstract, and the
 monitor has to be merged into the layout itself.
 
 The west edge lies on the site grid, and the rows that reach into the
-keep-out end on it. The off-grid Metal1 markers of make signoff at f8cec62 were rail ends at its
-385.728 um side. pnr5 has none.
+keep-out end on it. The off-grid Metal1 markers of make signoff at f8cec62
+were rail ends at its 385.728 um side. pnr5 and pnr6 have none.
 
 Hand-off views
 --------------
@@ -580,63 +584,74 @@ ring and our fill. The LEF, netlist and SDC come from the slow session.
      - abstract, 2,688.96 x 2,638.44 um, 52 signal pins and the four supply
        nets (six ports each) on the TopMetal2 bond pads
      - none
-     - pnr5
+     - pnr6
    * - ``georgina.v``
      - final netlist with scan chains, lockup latches and fill cells, and no
        supply ports
      - none
-     - pnr5
+     - pnr6
    * - ``georgina.sdc``
      - constraints as read from ``flow/sdc/func.sdc``
      - ``func``
-     - pnr5
+     - pnr6
    * - ``georgina_slow.lib``
      - timing model of the block
      - slow_1p08V_125C, ``func``
-     - pnr5
+     - pnr6
    * - ``georgina_typ.lib``
      - timing model of the block
      - typ_1p20V_25C, ``func``
-     - pnr5
+     - pnr6
    * - ``georgina_fast.lib``
      - timing model of the block (SRAM views at -55 C stand in for -40 C)
      - fast_1p32V_m40C, ``func``
-     - pnr5
+     - pnr6
    * - ``georgina_slow.spef``, ``georgina_typ.spef``, ``georgina_fast.spef``
      - parasitics of the final database, all three from one extraction with
        ``IHP_rcx_patterns.rules``
      - named by corner, same RC
-     - pnr5
+     - pnr6
    * - ``scan_chains.txt``
      - chain order and lockup latches
      - shift
-     - pnr5
+     - pnr6
    * - ``scan_modes.txt``
      - test settings, chain lengths and shift clocks
      - shift, capture
-     - pnr5
+     - pnr6
    * - ``build/georgina/final.gds``
      - layout with seal ring and fill
      - none
-     - pnr5
+     - pnr6
 
 The views carry the ``func`` constraints only. The test modes are constrained
 by ``flow/sdc/shift.sdc`` and ``flow/sdc/capture.sdc``, and MBIST and JTAG by
 ``flow/sdc/mbist.sdc`` and ``flow/sdc/jtag.sdc``. The constraint files have
 changed since make signoff at f8cec62. Port budgets count from the clock pad,
 ``rst_n`` and ``trst_n`` are asynchronous inputs in shift and capture as well,
-and the clocks are propagated once the tree is built. pnr5 is the first whole
-run on these files.
+and the clocks are propagated once the tree is built. pnr5 was the first whole
+run on these files, and pnr6 uses them unchanged.
 
-The netlist of pnr5 differs from earlier ones in two ways that an integrator
-will see:
+The netlists of pnr5 and pnr6 differ from earlier ones in ways that an
+integrator will see:
 
 - Every driven SRAM input has a buffer of its own (``sg13g2_buf_2``, named
   ``sram_input_<n>``) placed beside the pin, so the macro pin hangs on
-  ``sram_input_<n>_net``. There are 1,086 of them, and an antenna diode
-  (``sram_diode_<n>``) sits on each of those nets.
-- The cells of each fold unit lie in an exclusive region (``fold_<unit>``) on
-  the pin side of the unit's macro, which no other cell may enter.
+  ``sram_input_<n>_net``. There are 1,086 of them in pnr6, and an antenna
+  diode (``sram_diode_<n>``) sits on each of those nets.
+- The named cells of each fold unit (its registers, collar and SRAM input
+  buffers) lie in an exclusive region (``fold_<unit>``) on the pin side of the
+  unit's macro, which no other cell may enter. Since pnr6 the region is an
+  8-row strip along the pins, as wide as the macro, and a block of 45% of the
+  macro width beyond it. The unit's combinational logic and the SRAM diodes
+  are placed outside the region.
+- Since pnr6, ``scan_en`` reaches its loads through a balanced tree of 994
+  buffers in four levels (``scan_en_tree_<level>_<n>``), from
+  ``sg13g2_buf_2`` at the leaves to ``sg13g2_buf_16`` at the root, instead of
+  the chains of ``sg13g2_buf_1`` that placement makes.
+- Since pnr6, a clock gate whose output net runs further than one leaf cluster
+  (60 um) drives it through an ``sg13g2_buf_16`` (``clock_gate_out_<n>``). In
+  pnr6 only the divider's gate, on ``u_core.clk_divided``, has one.
 
 Figures of the last run
 -----------------------
@@ -650,63 +665,65 @@ Figures of the last run
      - Limit
      - Run
    * - Power on the workload (``test=workload``, ``func``, typ_1p20V_25C)
-     - 93.0 mW
+     - 91.9 mW
      -
-     - pnr5
-   * - of which standard cells (clock tree 37.7, sequential 30.9,
-       combinational 6.7 mW)
-     - 75.3 mW
+     - pnr6
+   * - of which standard cells (clock tree 36.8, sequential 31.0,
+       combinational 6.5 mW)
+     - 74.3 mW
      -
-     - pnr5
+     - pnr6
    * - of which SRAM macros
-     - 7.2 mW
+     - 7.3 mW
      -
-     - pnr5
+     - pnr6
    * - of which pad cells
      - 10.4 mW
      -
-     - pnr5
+     - pnr6
    * - Static drop, VDD, fed at the six VDD pads
-     - 1.08% (13.0 mV)
+     - 1.07% (12.9 mV)
      - 1.6% (19.2 mV)
-     - pnr5
+     - pnr6
    * - Static drop, VSS
-     - 0.85% (10.2 mV)
+     - 0.835% (10.0 mV)
      - 1.6% (19.2 mV)
-     - pnr5
+     - pnr6
    * - Result outputs after ``out_clk`` at the pins, slow corner
-     - at most 3.482 ns (``sts_busy``)
+     - at most 3.599 ns (``sts_error``)
      - 8.917 ns
-     - pnr5
+     - pnr6
    * - Result outputs after ``out_clk`` at the pins, fast corner
-     - at least 0.339 ns (``out_data[4]``)
+     - at least 0.359 ns (``out_data[1]``)
      - 0.050 ns
-     - pnr5
+     - pnr6
    * - MBIST on the final netlist, ``sts_busy`` high (test and clear sweep,
        four starting states)
      - 6,160 core cycles (51.3 us at 8.333 ns)
      - 20,000 cycles
-     - pnr5
+     - pnr6
    * - Shift through every chain on the final netlist
      - six chains of 1,149 to 1,150 flops, 0 flop mismatches
      -
-     - pnr5
+     - pnr6
    * - Control outputs in reset and release on the final netlist
      - none unknown in 640 samples
      -
-     - pnr5
+     - pnr6
    * - DRC (every deck with fill and density), LVS
      - 0 markers, LVS passed
      -
-     - pnr5
+     - pnr6
    * - Strict antenna deck (``make antenna-strict``)
-     - 2 input stages at a ratio of 202.8, none over 220
+     - 4 input stages with markers, 2 of them at a ratio of 250.5 (over 220)
+       and 2 at 201.6
      - 220
-     - pnr5
+     - pnr6
 
-The power comes from the activity of the whole ``test=workload`` bench
-(398.3 us) on the final database with typical parasitics. The drop analysis
-leaves out the current of the pad cells.
+The output delays come from our routed check on the final database. The power
+comes from the activity of the whole ``test=workload`` bench (398.3 us) on the
+final database with typical parasitics. The drop analysis leaves out the
+current of the pad cells.
 
 Open at hand-off
 ----------------
@@ -718,34 +735,42 @@ Open at hand-off
    * - Item
      - Figure
      - Run
-   * - Core setup, ``func`` and ``mbist``, slow
-     - -5.24 ns in the fold loop of ``u_fold_b11`` (305 endpoints), whose
-       gates the pin-side fence strings along 700 um
-     - pnr5
-   * - Capture mode, slow
-     - ``scan_en`` setup -18.5 ns to the falling-edge ``tdo_c2p``, through the
-       enable's chain of ``sg13g2_buf_1``
-     - pnr5
+   * - Core setup, ``func``, ``mbist`` and ``jtag``, slow
+     - -2.48 ns in the fold loop of ``u_fold_b23`` (131 endpoints), from
+       ``u_fold_b11.sample_s5[7]``, which also feeds that unit, through two
+       ``sg13g2_buf_1`` driving 380 and 245 fF
+     - pnr6
    * - Hold in shift and capture
-     - -0.13 ns at fast, ``ul_index`` to ``start_ul_q``, 15 endpoints, and
-       -0.003 ns on one lane path in ``func`` at fast
-     - pnr5
-   * - Clock pins
-     - 16 clock pins over 150 ps of slew at typical (lane 3 ``low_q[7]``,
-       205 ps), and the lane result registers 1.82 ns from the ``clk_core``
-       port-register mean in capture (limit 1.2 ns)
-     - pnr5
+     - -0.076 ns at fast, ``ul_index`` to ``start_ul_q``, 8 endpoints, and
+       -0.030 ns at typical, ``rec_taken`` to ``rec_valid``, 2 endpoints
+     - pnr6
    * - Slew and capacitance
-     - 43 slew and 24 capacitance misses on long standard-cell nets at slow
-       (``_126698_/B`` 3.74 ns, ``fanout26580/X`` 501.5 fF); no SRAM pin is
+     - 31 slew and 16 capacitance misses on long standard-cell nets at slow
+       (``place24379/A`` 4.19 ns, ``fanout27889/X`` 652.4 fF); no SRAM pin is
        over its limit
-     - pnr5
+     - pnr6
+   * - Antenna
+     - one net, ``_046345_`` into ``u_core.u_post_corr.band_q[0][63]``, at a
+       Metal2 ratio of 249.5 (limit 200), which the strict deck finds at 250.5
+     - pnr6
+   * - Parasitics
+     - one net, ``_039572_``, with partial parasitics in all three corners
+     - pnr6
+   * - SRAM clock lead
+     - the ten SRAM clocks 0.040 to 0.711 ns ahead of the ``clk_core`` mean at
+       slow, against 0.50 +- 0.25 ns, worst ``u_fold_b7`` ``B_CLK``
+     - pnr6
 
-Every other sign-off check passed in the same run: LVS and DRC, antenna,
-grid, power, drop, crossings, port budgets and constraints, and gate-level
-simulation. The open item of the routing check counts the TopMetal2 pins on
-the bond pads as wires above Metal5 and is a tool row. Our routed check finds
-all signal and clock wires on Metal1 to Metal5.
+The capture-mode setup and the clock pins, open in pnr5, pass in pnr6.
+``scan_en`` now reaches the falling-edge capture registers with 2.21 ns to
+spare at slow (pnr5: -18.5 ns), the worst clock pin has 45.9 ps of slew at
+typical (limit 150 ps), and no port register in capture is more than 0.68 ns
+from its clock's mean (limit 1.2 ns). The clocks check failed only on a
+pending row under which nothing fails any more. Every other sign-off check
+passed in pnr6: LVS and DRC, grid, power, drop, crossings, port budgets and
+constraints, and gate-level simulation. The open item of the routing check
+counts the TopMetal2 pins on the bond pads as wires above Metal5 and is a tool
+row. Our routed check finds all signal and clock wires on Metal1 to Metal5.
 
 Not checked
 -----------
@@ -766,7 +791,7 @@ Not checked
        ``sg13g2_IOPadOut16mA``
      - the LEF of the kit has no ANTENNAGATEAREA for them, so the router does
        not check them. The strict antenna deck, which reads the layout, found
-       no marker there (pnr5)
+       no marker there (pnr5 and pnr6)
    * - DRC and LVS inside the SRAM, pad, corner, filler and bond pad cells
      - they are checked as black boxes, and the 1,019 markers where a bond pad
        meets its I/O cell are not counted

@@ -709,67 +709,106 @@ merge, peak search, CRT, ``result_tx``, the uplink and ``mbist_ctrl``, with
 Fold-unit fences. In pnr3 the placer split fold unit B15 over the bands on
 both sides of its macro (263 cells below, 277 above), which cost -1.66 ns of
 setup and put 318.6 fF on the SRAM DOUT pins against a 64 fF limit. Each fold
-unit therefore has an exclusive fence on its macro's pin side: a region as
-wide as the macro, rounded out to whole sites, that starts at the first row
-past the 40 um halo and runs away from the macro for as many whole rows as the
-unit needs. The need is the unit's cell area at floorplan (15,700 to
-19,500 um2) plus 25% for growth, at a density of 0.5 of the fence's row area,
-so the fences start at 0.39 to 0.40 and stay under the placer's target density
-of 0.60. In placement the groups grew by 21 to 29% (the buffers of
-timing-driven placement and repair, and the cells that join them) and ended
-at 0.47 to 0.51; the clock tree and hold repair add more.
+unit therefore has an exclusive fence on its macro's pin side, starting at the
+first row past the 40 um halo, in two boxes: a strip of 8 rows (30.24 um) as
+wide as the macro, rounded out to whole sites, for the registers and buffers at
+the bit-sliced data pins, which span the macro's whole width; and a block of
+45% of the macro's width, centred on it beyond the strip, for as many whole
+rows as the unit still needs. The need is the area of the unit's named cells at
+floorplan (10,460 to 13,590 um2) plus 50% for growth, at a density of 0.5 of
+the fence's row area, so the fences start at 0.32 to 0.33. From floorplan to
+the tree stage a group grows by about 30% (scan flops, SRAM input buffers,
+ties): in pnr6's third start, with a 25% margin and a 5-row strip, the groups
+held 13,800 to 17,800 um2 after the tree, and the rows at the pins overfilled
+once the SRAM diodes were added (DPL-0017). The figures below are pnr6's.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 18 18 16 16 18
+   :widths: 14 22 22 12 14 16
 
    * - Fence
-     - x (um)
-     - y (um)
+     - Strip x, y (um)
+     - Block x, y (um)
      - Rows
      - Cells (um2)
      - Density at floorplan
-   * - A23, A19
-     - 0 to 685.92, 782.88 to 1,468.80
-     - 260.82 to 321.30
-     - 16, 16
-     - 16,281, 16,467
-     - 0.39, 0.40
-   * - A15, A11
-     - 0 to 703.20, 782.88 to 1,486.08
-     - 468.72, 453.60 to 525.42
-     - 15, 19
-     - 15,869, 19,450
-     - 0.40, 0.39
-   * - A7, B7
-     - 0 to 703.20, 782.88 to 1,486.08
-     - 922.32 to 986.58, 979.02
-     - 17, 15
-     - 17,952, 15,698
-     - 0.40, 0.39
-   * - B15, B11
-     - 0 to 703.20, 782.88 to 1,486.08
-     - 1,152.90, 1,141.56 to 1,209.60
-     - 15, 18
-     - 15,929, 18,812
-     - 0.40, 0.39
-   * - B23, B19
-     - 0 to 685.92, 782.88 to 1,468.80
-     - 1,549.80 to 1,610.28
-     - 16, 16
-     - 16,063, 16,241
-     - 0.39, 0.39
+   * - A23
+     - 0 to 685.92, 260.82 to 291.06
+     - 188.64 to 497.28, 291.06 to 332.64
+     - 8 + 11
+     - 10,832
+     - 0.32
+   * - A19
+     - 782.88 to 1,468.80, 260.82 to 291.06
+     - 971.52 to 1,280.16, 291.06 to 332.64
+     - 8 + 11
+     - 10,881
+     - 0.32
+   * - A15
+     - 0 to 703.20, 495.18 to 525.42
+     - 193.44 to 509.76, 461.16 to 495.18
+     - 8 + 9
+     - 10,558
+     - 0.33
+   * - A11
+     - 782.88 to 1,486.08, 495.18 to 525.42
+     - 976.32 to 1,292.64, 430.92 to 495.18
+     - 8 + 17
+     - 13,592
+     - 0.33
+   * - A7
+     - 0 to 703.20, 922.32 to 952.56
+     - 193.44 to 509.76, 952.56 to 1,001.70
+     - 8 + 13
+     - 12,175
+     - 0.33
+   * - B7
+     - 782.88 to 1,486.08, 922.32 to 952.56
+     - 976.32 to 1,292.64, 952.56 to 986.58
+     - 8 + 9
+     - 10,460
+     - 0.33
+   * - B15
+     - 0 to 703.20, 1,179.36 to 1,209.60
+     - 193.44 to 509.76, 1,145.34 to 1,179.36
+     - 8 + 9
+     - 10,558
+     - 0.33
+   * - B11
+     - 782.88 to 1,486.08, 1,179.36 to 1,209.60
+     - 976.32 to 1,292.64, 1,118.88 to 1,179.36
+     - 8 + 16
+     - 13,151
+     - 0.33
+   * - B23
+     - 0 to 685.92, 1,580.04 to 1,610.28
+     - 188.64 to 497.28, 1,542.24 to 1,580.04
+     - 8 + 10
+     - 10,783
+     - 0.33
+   * - B19
+     - 782.88 to 1,468.80, 1,580.04 to 1,610.28
+     - 971.52 to 1,280.16, 1,538.46 to 1,580.04
+     - 8 + 11
+     - 10,832
+     - 0.32
 
-The fences leave 35 to 39 rows of band 1, 43 to 44 of band 2 and 32 of band 3
-for the logic of the bands. A unit's group holds its named cells (everything
-under ``u_fold_<unit>`` but the macro), the anonymous logic whose whole fanout
-ends at the unit's registers or macro, and any cell whose connections go
-mostly to the unit. A register that synthesis merged with other units' (it
-keeps one unit's name but reaches another unit) stays out. The scan stage
-remakes every register and repair, the clock tree and hold repair add cells
-without a group, so every stage runs ``join_fences`` (``flow/regions.tcl``)
-before global and detailed placement. It takes in only cells that lie within
-50 um of the fence, so it never drags a cell across the chip.
+Coordinates are core coordinates. A unit's group holds its named cells
+(everything under ``u_fold_<unit>`` but the macro: its registers, collar,
+read-data capture registers and the ties of its macro's constant inputs) and
+the SRAM input buffers that placement adds at its macro's pins. A register
+that synthesis merged with other units' (it keeps one unit's name but reaches
+another unit) stays out. The unit's anonymous logic, and the buffers of
+repair, the clock tree and hold repair, stay free: the timing-driven placer
+keeps them beside the fence. In pnr4b and pnr5 the anonymous logic joined the
+fence too (cells whose whole fanout ends at the unit, and cells whose
+connections go mostly to it), and the fold loop's gates were then strung along
+the strip: placement trials on pnr5's netlist gave -1.02 to -4.11 ns with the
+logic in the fence and -0.51 ns with named cells only (``runs/pnr6.rst``).
+The scan stage remakes every register, so every stage runs ``join_fences``
+(``flow/regions.tcl``) before global and detailed placement. It takes in only
+cells that lie within 50 um of the fence, so it never drags a cell across the
+chip.
 
 The global placer of this OpenROAD runs a placer per fence, and two of its
 habits are worked round in ``fenced_global_placement``. Each fence's placer

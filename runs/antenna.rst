@@ -299,7 +299,7 @@ pnr5
 ----
 
 The diodes are in the route stage since 135dc97. ``make antenna-strict`` on
-pnr5's GDS (``runs/signoff.rst``) took about half an hour beside the sign-off
+pnr5's GDS (``runs/pnr5-signoff.rst``) took about half an hour beside the sign-off
 runs and passed:
 
 ::
@@ -311,6 +311,28 @@ The 10 markers are the same two input stages counted at Metal3 to TopMetal2,
 both at 202.8, under the 220 that may stand. No SRAM address input is among
 the markers any more. The address nets now end in a buffer beside each pin
 (``runs/pnr4.rst``), so the diodes guard short nets.
+
+pnr6
+----
+
+``make antenna-strict`` on pnr6's GDS (a folder holding only a link to it, four
+threads, 31 minutes) failed:
+
+::
+
+    Ant.b_Metal2             200       220        2      2      250.5
+    Ant.b_Metal4             200       220        4      2      250.5
+    gates with markers: 4
+        1085.035   1830.740  Ant.b_Metal2         250.5  m1=1.0 m2=249.5 v1=0.2 v2=0.5
+        1666.815   2041.023  Ant.b_Metal4         201.6  m1=0.9 m2=38.0 m3=139.4 m4=23.3 v1=0.4 v2=0.2 v3=0.2 v4=0.2
+    ANTENNA STRICT FAILED: 12 of 20 markers over the allowed ratio or without one
+
+The two gates at 250.5 are the D input of ``u_post_corr.band_q[0][63]``, whose
+net runs 290 um on Metal2 and which sign-off's antenna check also fails
+(249.5, ``runs/signoff.rst``). The ECO's antenna rounds gave it three diodes
+beside the flop and left it over the limit. The other two gates stand at
+201.6, under the 220 that may stand. In pnr6 the SRAM diodes lie outside the
+fences (``runs/pnr6.rst``), and no SRAM input is among the markers.
 
 Not checked
 -----------
@@ -328,5 +350,5 @@ Not checked
   this GDS. The deck copy fails to build when one of its edits matches
   nothing in the kit's deck.
 - The diode trial ran on a database without the fold-unit fences of d8d9aa8.
-  With the fences, each diode must land in its unit's fence on the pin side,
-  which the code allows for but no run has shown.
+  pnr5 placed the diodes in the fences and pnr6 outside them, and neither
+  has an SRAM input among its markers.

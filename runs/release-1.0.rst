@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 0871255. Its layout is pnr5 (``runs/signoff.rst``):
+Release 1.0 is commit 0871255. Its layout is pnr5 (``runs/pnr5-signoff.rst``):
 ``make signoff`` on a clean checkout built every stage from efbb8bf, and the
 own checks and the sign-off run ran at 0871255, which changes only
 ``scripts/check_routed.tcl``. Later commits add records and documents only.

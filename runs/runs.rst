@@ -171,17 +171,37 @@ reports, over a core of 1,920.96 x 1,867.32 um.
      - 0 router markers
      - 2,143,928
      - fences cost b11's fold loop 5 ns; SRAM pins clean
+   * - pnr6
+     - GDS and sign-off
+     - 38,309
+     - -2.16
+     - -116.06
+     - +0.01
+     - 0
+     - 0 router markers
+     - 2,137,077
+     - strip-and-block fences with named cells only; the ECO's second route costs 1.7 ns
+   * - pnr6b
+     - ECO of pnr6 again, to GDS
+     - 38,309
+     - -1.74
+     - -80.41
+     - -0.20
+     - 0
+     - 0 router markers
+     - 2,137,077
+     - estimate-based ECO repair leaves hold misses; reverted
 
 Cells are standard cells without pads, ties and buffers, as ``flow/synth.tcl``
 counts them. run1's figures are those of its second placement, with setup
 repair; its first placement, without any timing repair, read WNS -8.81 ns and
 TNS -12,428 ns.
 
-run7 and pnr3 are timed like pnr1 and pnr2, pnr3 and pnr5 after their ECO
+run7 and pnr3 are timed like pnr1 and pnr2, pnr3, pnr5, pnr6 and pnr6b after their ECO
 round with extracted parasitics, and their area is that after the tree. pnr4a
 is timed after its tree and hold sessions, one corner a session, and pnr4b
 after its tree, both corners in one session (``runs/pnr4.rst``, and
-``runs/signoff.rst`` for pnr5). run8 and run9 are
+``runs/pnr5-signoff.rst`` for pnr5 and ``runs/pnr6.rst`` for pnr6 and pnr6b). run8 and run9 are
 placements at four threads, run7 and pnr3 ran at eight (``runs/run7.rst``,
 ``runs/pnr3.rst``).
 

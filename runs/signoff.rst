@@ -1,55 +1,55 @@
-pnr5: the closure run
-=====================
+pnr6: the second closure run
+============================
 
-pnr5 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean
-checkout of efbb8bf with an empty build folder. Every stage from synthesis to
-the hand-off views was built from that commit in 92 minutes. Then the
-project's own ``check-routed`` stopped ``make``: its fast-corner session
-crashed (signal 11 in ``sta::Graph::pinVertices`` under ``get_property``) on
-its first arrival, before any search. 0871255 mends the check, which changes
-no stage input, and the checkout was brought forward to it. The own checks and
-the sign-off run were then started by hand with the commands that ``make
-signoff`` runs:
+pnr6 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean
+checkout at 01514c0, in a build folder that started empty at 56dec4e and kept
+what four stopped starts had built (``runs/pnr6.rst``). Every stage was built
+from 01514c0's content: synthesis in the first start, whose inputs are the
+same, and the floorplan and every later stage in the last start, which took
+92 minutes to the hand-off views. Then our own ``check-routed`` failed on the
+SRAM clock lead (below) and stopped ``make``. The remaining own checks and the sign-off run were started by hand with the
+commands that ``make signoff`` runs, on the same checkout and build:
 
 ::
 
-    make check-floorplan check-scan check-routed BUILD=build/georgina
     make scan-shift SCAN_NETLIST=build/georgina/final.v
     make fourstate FOURSTATE_NETLIST=build/georgina/final.v
-    signoff run signoff/georgina.toml -D build=build/georgina --out build/signoff/georgina-georgina -j 8 --record
+    signoff run signoff/georgina.toml -D build=build/georgina --out build/signoff/georgina-georgina -j 6 --record
 
-The release run (``runs/release-1.0.rst``) and ``make antenna-strict`` ran on
-the same build beside it. ``runs/signoff.csv`` is the figure record that this
-run wrote. The sign-off run took 60 minutes, 58 of them in the DRC decks.
+``runs/signoff.csv`` is the figure record that this run wrote. ``make
+antenna-strict`` ran on the same GDS beside it (``runs/antenna.rst``).
 
 Own checks
 ----------
 
-All passed on the final database and netlist:
-
 ::
 
-    CHECK FLOORPLAN PASSED                 (placed, stitched and final databases)
-    ok   fold unit b15: 506 of 506 cells (100.0%) on the pin side (south), 34 shared left out, 0 of 64 read-side cells off it
+    CHECK FLOORPLAN PASSED                 (placed and stitched databases)
+    ok   fold unit b11: 592 of 592 cells (100.0%) on the pin side (south), 31 shared left out, 0 of 64 read-side cells off it
     ok   rows, blockages, fences, fixed instances and grid wires on the 5 nm grid
-    ok   six scan chains of 1149 1149 1150 1149 1149 1149 flops, 9 lockup latches at their clock changes
+    ok   six scan chains of 1149 1149 1150 1149 1149 1149 flops, 10 lockup latches at their clock changes
     ok   scan chain heads and tails within 321 um of the closest flops to their pads
-    ok   scan nets 112.6 mm of 3262.7 mm routed signal wire (3.45%), 7282 nets, 6899 shared with functional loads, under 5%
-    ok   clk_core  5731 flops, latency 5.082 to 6.812 ns, mean 5.234 ns, skew 1.730 ns (slow, late)
-    ok   clk_half   768 flops, latency 4.728 to 4.861 ns, mean 4.775 ns, skew 0.133 ns (slow, late)
-    ok   smp_clk    266 flops, latency 1.370 to 1.838 ns, mean 1.416 ns, skew 0.468 ns (slow, late)
-    ok   tck        130 flops, latency 0.974 to 1.699 ns, mean 0.983 ns, skew 0.725 ns (slow, late)
-    ok   10 SRAM clocks 0.340 to 0.620 ns ahead of the clk_core mean, target 0.50 +-0.25 ns
-    ok   16 result outputs trail out_clk by at most 3.482 ns (sts_busy) at the slow corner, limit 8.917 ns
-    ok   16 result outputs trail out_clk by at least 0.339 ns (out_data[4]) at the fast corner, limit 0.050 ns
-    CHECK ROUTED PASSED
+    ok   signal and clock wires on Metal1 to Metal5 only
+    ok   scan nets 109.5 mm of 3215.1 mm routed signal wire (3.40%), 7157 nets, 6900 shared with functional loads, under 5%
+    ok   clk_core  5731 flops, latency 4.482 to 4.878 ns, mean 4.593 ns, skew 0.396 ns (slow, late)
+    ok   clk_half   768 flops, latency 4.559 to 4.685 ns, mean 4.599 ns, skew 0.126 ns (slow, late)
+    ok   smp_clk    266 flops, latency 1.376 to 1.841 ns, mean 1.417 ns, skew 0.466 ns (slow, late)
+    ok   tck        130 flops, latency 0.995 to 1.728 ns, mean 1.011 ns, skew 0.733 ns (slow, late)
+    FAIL 10 SRAM clocks 0.040 to 0.711 ns ahead of the clk_core mean, target 0.50 +-0.25 ns, worst u_core.u_fold_b7.u_ram.g_macro.u_macro/B_CLK
+    ok   16 result outputs trail out_clk by at most 3.599 ns (sts_error) at the slow corner, limit 8.917 ns
+    ok   16 result outputs trail out_clk by at least 0.359 ns (out_data[1]) at the fast corner, limit 0.050 ns
+    CHECK ROUTED FAILED (1)
     SCAN SHIFT PASSED: six chains of 1149 1149 1150 1149 1149 1149 flops
     FOUR-STATE PASSED: no control output unknown in 640 samples
 
-Every unit of the ten fold units now has all its cells on its pin side. The
-clk_core figures are one corner's late arrivals at the flops: the tree
-inserts 5.1 to 6.8 ns at slow, with 1.73 ns between its earliest and latest
-flops (pnr3: 4.4 to 5.1 ns, 0.74 ns).
+Every fold unit has all its cells on its pin side. The clk_core tree now
+spreads 0.40 ns over its flops at slow (pnr5: 1.73 ns), and its insertion is
+4.5 to 4.9 ns (pnr5: 5.1 to 6.8 ns). The SRAM clock lead is our own target
+from the implementation plan (useful skew for the read path): the tree stage
+balances the macros 0.5 ns ahead of the register mean on estimated wires
+(5.058 ns), and after routing the register mean fell to 4.593 ns while
+``u_fold_b7``'s macro clock did not, so its lead is 0.04 ns. Sign-off's read
+paths from the macros meet setup regardless. This check is a listed miss.
 
 Flow stages
 -----------
@@ -60,102 +60,88 @@ Flow stages
    * - Stage
      - Figure
    * - Placement
-     - WNS -1.02 ns, TNS -27.85 ns (estimate, ideal clocks), 1,086 SRAM input
-       buffers
+     - WNS -0.07 ns, TNS -0.20 ns (estimate, ideal clocks); ``scan_en`` chain
+       of 1,062 buffers replaced by a tree of 994 in four levels; 1,086 SRAM
+       input buffers
    * - Clock tree
-     - 34 lone trunk sinks given a leaf buffer, the sample flops' inverter on
-       the pad net; 1,004 hold buffers in the func fast session, 26 in shift
+     - 41 lone trunk sinks given a leaf buffer, 1 clock gate given an output
+       buffer; slow -0.044 ns (TNS -0.116 ns) after repair, hold sessions
+       +0.048 ns or better in every mode
    * - Route
-     - global route 44 s, detailed route 28 min, 1,086 SRAM diodes, 0 router
-       markers, 1 antenna left for the ECO
+     - 0 overflow, global route 31 s, detailed route 27 min, 1,086 SRAM
+       diodes outside the fences, 0 router markers, 0 antennas; extracted slow
+       setup -0.504 ns
    * - ECO
-     - routed slow WNS -5.18 ns, after the ECO -4.63 ns (two-corner session);
-       0 router markers, 0 antennas
+     - 86 design-repair and 110 hold buffers, full second route; slow setup
+       -2.163 ns, fast hold +0.011 ns, 78 slew and capacitance misses, 0
+       router markers, 1 antenna left after three rounds
 
 Sign-off
 --------
 
-The sign-off run passed lock, design, bench, gatesim, coverage, mutants,
-size, equiv, rtl, structure, crossings, placement, macros, grid, antenna,
-power, ir, lvs, corners, parasitics, sdc, constrained, exceptions and goals.
-Its DRC decks found no marker (34 off-grid markers in pnr3), and its drc check
-failed only on pnr3's pending row, which the checkout still held. Its verdict was SIGNOFF FAIL: 24 checks passed, drc failed on that row, routing, slack, clocks and electrical are open under their rows, and record wrote 17 figures to ``runs/signoff.csv``.
-The open items:
-
 ::
 
-    fail setup/func/slow_1p08V_125C: -5.2351 ns (at least 0), u_core.u_fold_b11.sample_s5[1]$_DFF_P_/Q to u_core.u_fold_b11.write1_data_q[10]$_SDFF_PP1_/D; 305 of 14873 endpoints miss
-    fail setup/capture/slow_1p08V_125C: -18.515 ns (at least 0), scan_en to tdo_c2p$_DFF_NN0_/SCE; 14 of 21783 endpoints miss
-    fail hold/shift/fast_1p32V_m40C: -0.13205 ns (at least 0), u_core.u_post_corr.ul_index[10]$_DFFE_PN0P_/Q to u_core.u_post_corr.start_ul_q[14]$_DFFE_PN0P_/D; 15 of 14853 endpoints miss
-    fail hold/func/fast_1p32V_m40C: -0.003166 ns (at least 0), u_core.u_post_corr.g_lane[3].u_lane.code$_DFF_PN0_/Q to u_core.u_post_corr.g_lane[3].u_lane.low_q[6]$_DFF_P_/D
-    fail slew/func/typ_1p20V_25C: 204.96 ps (at most 150), u_core.u_post_corr.g_lane[3].u_lane.low_q[7]$_DFF_P_/CLK; 16 of 6904 pins over
-    fail port_skew/capture/slow_1p08V_125C/clk_core: 1.8173 ns (at most 1.2), u_core.u_post_corr.g_lane[3].u_lane.result[17]$_DFFE_PP_/CLK at 6.677, mean 4.859
-    fail slew/func/slow_1p08V_125C: 43 pins over; worst _126698_/B 3.741 ns (at most 2.507)
-    fail capacitance/func/slow_1p08V_125C: 24 pins over; worst fanout26580/X 501.5 fF (at most 300)
-    fail top_layer: 52 nets above Metal5 (the bond pads' TopMetal2 pins, a tool row)
+    SIGNOFF FAIL georgina (not signed off): 23 passed; failed: antenna, parasitics, clocks; open: routing, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+    FAIL  clocks       64 of 65 items passed
+            fail pending/*: nothing fails under the pending row georgina:clocks: remove the row
+    FAIL  antenna      0 of 1 items passed
+            fail nets: 1 nets break an antenna rule: _046345_ on Metal2 at u_core.u_post_corr.band_q[0][63]$_DFF_P_/D (ratio 249.54, at most 200.00)
+    FAIL  parasitics   0 of 3 items passed
+            fail slow_1p08V_125C: 1 of 54625 loaded nets have no or partial parasitics (unrouted or open?): _039572_
+    OPEN  slack        92 of 99 items passed
+            fail setup/func/slow_1p08V_125C: -2.4832 ns (at least 0), u_core.u_fold_b11.sample_s5[7]$_DFF_P_/Q to u_core.u_fold_b23.write1_data_q[17]$_SDFF_PP1_/D; 131 of 14885 endpoints miss
+            fail hold/shift/fast_1p32V_m40C: -0.076006 ns (at least 0), u_core.u_post_corr.ul_index[17]$_DFFE_PN0P_/Q to u_core.u_post_corr.start_ul_q[21]$_DFFE_PN0P_/D; 8 of 14853 endpoints miss
+    OPEN  electrical   21 of 46 items passed
+            fail slew/func/slow_1p08V_125C: 31 pins over; worst place24379/A 4.194 ns (at most 2.507)
+            fail capacitance/func/slow_1p08V_125C: 16 pins over; worst fanout27889/X 652.4 fF (at most 300)
+
+The run passed lock, design, bench, gatesim, coverage, mutants, size, equiv,
+rtl, structure, crossings, placement, macros, grid, power, ir, drc, lvs,
+corners, sdc, constrained, exceptions and goals. Against pnr5:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - pnr3
      - pnr5
-   * - Setup, ``func`` slow
-     - -1.66 ns (``u_fold_b15``)
-     - -5.24 ns (``u_fold_b11``)
-   * - Setup, capture slow
-     - -30.4 ns
-     - -18.5 ns
-   * - Hold, worst
-     - -0.10 ns
-     - -0.13 ns
-   * - SRAM pins over slew, capacitance
-     - 141, 14
-     - 0, 0
-   * - Sample port-register skew
-     - 1.08 ns (limit 0.6)
-     - passes
-   * - ``clk_core`` latency and skew (slow, sign-off)
-     - not recorded
-     - 5.01 ns, 3.00 ns
-   * - DRC markers
-     - 34
-     - 0
-   * - Power, static drop
-     - 90.4 mW, 0.97%
+     - pnr6
+   * - setup, slow, every mode (ns)
+     - -18.51 (capture, ``scan_en``), -5.24 in ``func``
+     - -2.48 in ``func``, ``mbist`` and ``jtag``; capture +1.87
+   * - hold, worst (ns)
+     - -0.132
+     - -0.076
+   * - clocks
+     - 16 pins over 150 ps at typical, lane registers 1.82 ns off the mean
+     - passes (the row of pnr5 was stale)
+   * - standard-cell slew and capacitance misses at slow
+     - 43 and 24
+     - 31 and 16
+   * - antenna, parasitics
+     - pass
+     - one net each
+   * - power, IR drop
      - 93.0 mW, 1.08%
-   * - Wire
-     - 2.99 m
-     - 3.49 m
+     - 91.9 mW, 1.07% (12.9 mV)
+   * - cell area, routed wire (sign-off record)
+     - 992,252 um2, 3.487 m
+     - 987,449 um2, 3.427 m
 
-The fences kept every unit on its pin side, and the SRAM input buffers cured
-the SRAM pins: no SRAM pin is over its slew or capacitance limit (141 and 14
-in pnr3). The fences also cost the setup that pnr3 met. In ``u_fold_b11``
-the fold loop's gates lie along the 700 um fence, and the worst stages take 1
-to 1.5 ns on their wires:
+The clocks check fails only on the row that pnr5 left in ``signoff/pending``,
+which this checkout still held. The row is now removed, and the antenna,
+parasitics, slack and electrical rows give pnr6's figures. The antenna net runs
+290 um on Metal2 from ``_119045_`` to ``band_q[0][63]``. The ECO's antenna
+rounds put three diodes on it and could not bring it under the limit, and the
+strict deck finds the same net at 250.5 (``runs/antenna.rst``). The net that
+extraction splits (``_039572_``, five pins within 40 um) is matched by LVS in
+the GDS. We have not found why the extraction leaves its pin
+``_112544_/A_N`` apart.
 
-::
-
-    0.99    7.02 v fanout26605/X (sg13g2_buf_1)
-    1.06    8.08 ^ _111450_/Y (sg13g2_a221oi_1)        x 1198 um
-    1.47   12.60 ^ _111517_/Y (sg13g2_a221oi_1)        x 1262 um
-    0.70   14.19 v _111863_/X (sg13g2_or4_2)           x 1360 um
-    0.47   14.66 v _111872_/X (sg13g2_or4_1)           x 1788 um
-   -4.63   slack (VIOLATED)                            (ECO report, slow)
-
-The capture-mode setup miss is the ``scan_en`` chain of up to 60
-``sg13g2_buf_1`` (``runs/pnr4.rst``) into the falling-edge ``tdo_c2p``, whose
-capture edge comes half a test period after the launch. The other misses are
-small hold misses on ``start_ul_q`` in shift and capture, 16 lane clock pins
-over 150 ps at typical, the lane result registers behind their clock gates
-1.8 ns from the clk_core port-register mean in capture, and 43 slew and 24
-capacitance misses on long standard-cell nets after the ECO's second route.
-
-Not run or not checked
-----------------------
-
-- The checkout was brought forward from efbb8bf to 0871255 after the views,
-  as described above. The commits between them change only
-  ``scripts/check_routed.tcl``.
-- ``make signoff`` did not run to its end: the own checks and the sign-off run
-  were started by hand with its commands.
+The setup misses all end in fold loops behind ``sample_s5`` registers that
+synthesis shares between units, and their worst stages are buffers that the
+ECO added (``fanout27909`` and ``fanout27910``, ``sg13g2_buf_1`` on 245 and
+380 fF). The electrical misses are on the nets of such buffers too
+(``fanout27889``, 652 fF). The ECO's repair reads the first route's extracted
+wires, and a buffer that it adds has none, so it sized these on wire-load
+models. The first route read -0.504 ns of setup and 55 slew and capacitance
+misses before that repair (``runs/pnr6.rst``).

@@ -7,7 +7,7 @@ each integration and reports the round-trip delay on an 8-bit result port. The
 chip is one flat level, `georgina`, inside a 76-pad ring, with full scan, MBIST
 over JTAG and a park flag on the uplink outputs.
 
-![Routed georgina, pnr5](runs/pnr5-routed.png)
+![Routed georgina, pnr6](runs/pnr6-routed.png)
 
 The interface is specified in `doc/interface.rst`, the implementation and its
 budgets in `doc/plan.rst`, and the review of the plan in
@@ -17,39 +17,42 @@ integration and production test. Runs are recorded under `runs/`.
 
 ## Targets and results
 
-Figures come from pnr5, the closure run of `make signoff` on a clean checkout
-(`runs/signoff.rst`), and from the bench. pnr5 built every stage from
-efbb8bf, and its own checks and sign-off run ran at 0871255, which changes only
-`scripts/check_routed.tcl`.
+Figures come from pnr6, the second closure run of `make signoff` on a clean
+checkout at 01514c0 (`runs/signoff.rst`, with what changed in `runs/pnr6.rst`),
+and from the bench.
 
-| Target | Limit | Measured in pnr5 | Source |
+| Target | Limit | Measured in pnr6 | Source |
 |---|---|---|---|
-| Core clock, setup | 8.333 ns, slow corner, 5% OCV, 250 ps uncertainty | -5.24 ns in `u_fold_b11`'s fold loop (open) | sign-off |
-| Hold, every mode and corner | 0 ns | -0.13 ns at worst, in shift and capture (open) | sign-off |
-| Capture mode, 25 MHz | 40 ns | -18.5 ns from `scan_en` to `tdo_c2p` (open) | sign-off |
-| Power, workload | for the IR limit | 93.0 mW | sign-off |
-| Static IR drop | 1.6% at the workload's power | 1.08% (13.0 mV) | sign-off |
+| Core clock, setup | 8.333 ns, slow corner, 5% OCV, 250 ps uncertainty | -2.48 ns from a shared `sample_s5` register into `u_fold_b23`'s fold loop, 131 endpoints (open; pnr5 -5.24 ns) | sign-off |
+| Hold, every mode and corner | 0 ns | -0.076 ns in shift and capture at fast, 8 endpoints (open); `func` passes | sign-off |
+| Capture mode, 25 MHz | 40 ns | setup +1.87 ns at slow (pnr5 -18.5 ns from `scan_en`), hold in the row above | sign-off |
+| Clock slew and port-register skew | 150 ps at typical, Liberty limits | passes (pnr5: 16 pins over, lane registers 1.82 ns off) | sign-off |
+| Power, workload | for the IR limit | 91.9 mW | sign-off |
+| Static IR drop | 1.6% at the workload's power | 1.07% (12.9 mV) | sign-off |
 | DRC, LVS | no marker, ports and nets match | 0 DRC markers, every deck with fill and density; LVS passed | sign-off |
-| SRAM pin slew and capacitance | Liberty limits | no pin over (141 and 14 in pnr3) | sign-off |
+| Antennas | ratio 200 | one net at 249.5 on Metal2 (open) | sign-off |
+| SRAM pin slew and capacitance | Liberty limits | no pin over | sign-off |
+| Standard-cell slew and capacitance | Liberty limits | 31 slew and 16 capacitance misses at slow, on ECO buffers' nets (open) | sign-off |
 | Standard cells | about 32,000 | 38,309 at LANES = 8 (20% over, see below) | synthesis |
 | Utilization at floorplan | 52% | 52.0% | `floorplan.rpt` |
 | Core and die at RTL freeze | die area at most 7,094,700 um2 | core 1,928.64 x 1,874.88 um, die 2,688.96 x 2,638.44 um | `floorplan.rpt` |
 | Process-monitor keep-out | a fifth of the core width | 385.92 um square, rounded up to whole sites | `make check-floorplan` |
 | Fold units on their pin side | 95% of each unit's cells | 100% in every unit | `make check-floorplan` |
 | Global-route overflow | 0 | 0 | route stage |
-| Router markers, antennas | 0 | 0 and 0 | ECO stage |
-| Strict antenna deck | ratio 220 at most | 2 input stages at 202.8, none over 220 (pnr3: 16 over, up to 262.6) | `make antenna-strict` |
+| Router markers | 0 | 0 | ECO stage |
+| Strict antenna deck | ratio 220 at most | the same net at 250.5, and 2 input stages at 201.6 (open) | `make antenna-strict` |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | `make check-routed` |
 | Samples lost at full rate | 0 | 0 | bench `test=workload` |
 | Dump at 8 lanes | 6,200 cycles | 5,974 cycles | bench `test=workload` |
 | MBIST | 20,000 cycles | 6,160 cycles | bench `test=mbist` |
 | Coverage | 90% lines and branches | 99.0% of lines, 98.5% of branches | sign-off |
 | Mutants | 85% of 30, 70% of 20 control | 26 of 30, 18 of 20 | sign-off |
-| Scan chains | six, within 10 flops | 1,149 to 1,150 flops, 9 lockup latches | `make check-scan` |
+| Scan chains | six, within 10 flops | 1,149 to 1,150 flops, 10 lockup latches | `make check-scan` |
 | Scan chain ends | within a stripe width of the closest flops to their pads | all twelve ends within 321 um | `make check-scan` |
-| Scan wirelength | under 5% of signal wire | 3.45% | `make check-routed` |
-| SRAM clock lead | 0.5 ns by useful skew | 0.34 to 0.62 ns | `make check-routed` |
-| Forwarded-clock outputs | trail `out_clk` by 0.05 to 8.92 ns | 0.339 ns (fast) to 3.482 ns (slow) | `make check-routed` |
+| Scan wirelength | under 5% of signal wire | 3.40% | `make check-routed` |
+| SRAM clock lead | 0.5 ns by useful skew, within 0.25 ns | 0.04 to 0.71 ns (open, `u_fold_b7` at 0.04 ns) | `make check-routed` |
+| clk_core skew at slow | as low as the tree allows | 0.40 ns over 5,731 flops (pnr5 1.73 ns) | `make check-routed` |
+| Forwarded-clock outputs | trail `out_clk` by 0.05 to 8.92 ns | 0.359 ns (fast) to 3.599 ns (slow) | `make check-routed` |
 
 `LANES` is 8, the smallest lane count that meets the dump limit (7 lanes need
 7,136 reads). The standard-cell count is above the planned 32,000 at every lane
@@ -72,33 +75,43 @@ remain.
 
 ## What is closed and what is open
 
-The design is not signed off. pnr5 passes lock, design,
-bench, gatesim (the MBIST runs on the final netlist among them), coverage,
-mutants, size, equiv, rtl, structure, crossings, placement, macros, grid,
-antenna, power, ir, lvs, corners, parasitics, sdc, constrained, exceptions
-and goals. Its DRC decks find no marker, and its drc check failed only on
-pnr3's pending row, which has since been removed. Since pnr3 the port
-budgets count from the clock pins (sdc and constrained now pass), the sample
-capture flops sit inside the port-register window, the rail ends beside the
-keep-out are on the grid, and no SRAM pin is over its slew or capacitance
-limit. What fails stands in `signoff/pending` with its figure:
+The design is not signed off. pnr6's sign-off run gave SIGNOFF FAIL, with 23 checks passed, antenna, parasitics and clocks failed, and routing, slack and electrical open. It passes
+lock, design, bench, gatesim (the MBIST runs on the final netlist among them), coverage, mutants, size, equiv, rtl, structure, crossings, placement, macros, grid, power, ir, drc (0 markers), lvs, corners, sdc, constrained, exceptions and goals. Since pnr5 capture-mode setup and the clocks check pass: `scan_en`
+reaches its 6,902 loads through a balanced tree of four levels instead of a
+chain of buffers, and each clock gate that drives a long net has a buffer at
+its output. The fold-unit fences are a strip along the pins plus a block, and
+hold only the unit's named cells, so the fold loops are no longer strung along
+the macro (placed setup -0.07 ns, pnr5 -1.02 ns). The clocks check failed in
+that run only on pnr5's pending row, which has since been removed.
 
-- setup in `u_fold_b11` (-5.24 ns). The fences that now hold every fold unit
-  on its macro's pin side are strips as wide as the macro, and they string
-  that unit's fold loop along 700 um. The fence shape is the next step;
-- setup in the capture mode from `scan_en` to the falling-edge `tdo_c2p`
-  (-18.5 ns), through the enable's chain of `sg13g2_buf_1`, which the flow
-  does not rebuild because it leaves the enable's setup to the test modes;
-- hold up to -0.13 ns in shift and capture, and -0.003 ns on one lane path in
-  `func` at fast;
-- 16 clock pins over 150 ps at typical and the lane result registers 1.8 ns
-  from the clk_core port-register mean in capture (clocks);
-- 43 slew and 24 capacitance misses on long standard-cell nets after the
-  ECO's second route (electrical);
+What fails stands in `signoff/pending` with its figure:
+
+- setup at slow (-2.48 ns, 131 endpoints), from a `sample_s5` register that
+  synthesis shares between fold units to `u_fold_b23`'s fold loop. The first
+  route read -0.50 ns. The ECO's repair then sized its new buffers without
+  extracted wires (EST-0027), and its full second route gave their nets up to
+  652 fF. A trial that repaired on estimated wires instead (pnr6b) left hold
+  misses, and was reverted (`runs/pnr6.rst`);
+- hold up to -0.076 ns in shift and capture at fast (`ul_index` to
+  `start_ul_q`), and -0.030 ns at typical;
+- 31 slew and 16 capacitance misses at slow on those ECO buffers' nets
+  (electrical);
+- one net at an antenna ratio of 249.5 on Metal2, which the ECO's three
+  antenna rounds did not mend (antenna), and which the strict deck finds too;
+- one net that sign-off's extraction splits in two while LVS matches it
+  (parasitics), not yet explained;
 - the `top_layer` item of routing, which counts the bond pads' TopMetal2 port
   pins. That row is a tool row, tried again with signoff 1.6d: our own `make
   check-routed` checks instead that every signal and clock wire lies on
   Metal1 to Metal5.
+
+Of our own checks, `check-routed` fails on the SRAM clock lead: the tree
+stage sets the macros 0.5 ns ahead of the register mean on estimated wires,
+and after routing `u_fold_b7`'s macro leads by 0.04 ns. The ECO's second route
+is the common cause of the setup, electrical and antenna misses. The next step
+is an ECO that keeps the first route's wires and reroutes only what it
+changes, which the macros' 0.51 um pin pitch against 0.48 um tracks still
+blocks (`runs/pnr4.rst`).
 
 Surviving mutants of the default draw, each without a test that catches it,
 since none changes an output pin:
@@ -129,7 +142,7 @@ hand-off views (`build/georgina/views`: LEF, Liberty and SPEF for each corner,
 netlist, SDC, scan chain order and test-mode settings), our own checks
 (`check-floorplan`, `check-scan`, `check-routed`, the shift simulation through
 every chain and the four-state simulation, both on the final netlist), and
-then `signoff run` in all five modes. pnr5 took 92 minutes to the hand-off views at eight threads, and its sign-off run took 60 minutes more, 58 of them in the DRC decks.
+then `signoff run` in all five modes. pnr6 took 92 minutes from the floorplan to the hand-off views at eight threads, and its sign-off run took 67 minutes more at six threads, 65 of them in the DRC decks.
 
 `make antenna-strict` runs a stricter copy of the kit's antenna deck on the
 final GDS (`runs/antenna.rst`). It is not part of `make signoff` and takes
