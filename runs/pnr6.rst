@@ -4,8 +4,8 @@ pnr6: fence shape and membership, the scan_en tree and the clock gates' outputs
 pnr6 is the second closure run. It changes five things against pnr5
 (``runs/pnr5-signoff.rst``): the fold-unit fences' shape and
 membership, a balanced ``scan_en`` tree, a buffer at each clock gate's output
-when that drives a long net, and 25% margins on the ECO's slew and
-capacitance repair. The placement trials below were judged before the run.
+when that drives a long net, SRAM diodes outside the fences, and 25% margins
+on the ECO's slew and capacitance repair. The placement trials below were judged before the run.
 
 Fence trials at placement
 -------------------------
@@ -173,7 +173,8 @@ From ``place_timing.rpt``, ``cts.rpt``, ``route.rpt`` and ``eco.rpt`` of pnr6
      - -2.163 / -116.1
      - +0.011 (fast)
 
-The tree stage's hold sessions ended at +0.05 ns or better in every mode. The
+The tree stage's hold sessions, one mode and corner each, ended at +0.048 ns
+or better. The
 first route had no overflow and no router marker (3.39 m of wire, 2 antenna
 rounds).
 
