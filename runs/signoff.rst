@@ -134,8 +134,21 @@ parasitics, slack and electrical rows give pnr6's figures. The antenna net runs
 rounds put three diodes on it and could not bring it under the limit, and the
 strict deck finds the same net at 250.5 (``runs/antenna.rst``). The net that
 extraction splits (``_039572_``, five pins within 40 um) is matched by LVS in
-the GDS. We have not found why the extraction leaves its pin
-``_112544_/A_N`` apart.
+the GDS. In ``final.def`` its pin ``_112544_/A_N`` hangs on a 4.2 um Metal2
+segment that leaves a junction of six wires and vias at (1701.6, 1373.82) um:
+
+::
+
+    - _039572_ ( _112544_ A_N ) ( _139023_ A_N ) ( _139043_ A ) ( _112622_ A ) ( _112129_ Y ) + USE SIGNAL
+      + ROUTED Metal2 ( 1701600 1364580 ) ( * 1373820 )
+      NEW Metal2 ( 1701600 1373820 ) ( 1704000 * )
+      NEW Metal3 ( 1699200 1373820 ) ( 1701600 * )
+      NEW Metal2 ( 1701600 1373820 ) ( * 1378020 )
+      NEW Metal1 ( 1701600 1378020 ) Via1_YY
+
+The extracted network has no resistor for that segment, so the pin's node
+stands alone. We have not settled whether the extraction drops the segment
+or the wire is faulty in a way that DRC and LVS do not see.
 
 The setup misses all end in fold loops behind ``sample_s5`` registers that
 synthesis shares between units, and their worst stages are buffers that the
