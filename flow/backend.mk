@@ -56,10 +56,17 @@ $(BUILD)/route.odb: $(BUILD)/route.key
 route: $(BUILD)/route.odb
 
 # ECO
+# Two rounds on the routed database, each in a session of its own on the extraction of the one before, which
+# has a session of its own too (flow/extract.tcl, flow/eco.tcl).
 $(BUILD)/eco.key: $(BUILD)/route.odb FORCE
-	$(call key,$< flow/common.tcl flow/corners.tcl flow/regions.tcl flow/eco.tcl flow/corner_check.tcl $(SDC_FILES),$(ROUTE_LAYERS) $(GRT_ADJUST_METAL2) $(GRT_ADJUST_METAL3) $(GRT_ADJUST_UPPER) $(HOLD_MARGIN) $(FLOW_SDC))
+	$(call key,$< flow/common.tcl flow/corners.tcl flow/regions.tcl flow/extract.tcl flow/eco.tcl flow/corner_check.tcl $(SDC_FILES),$(ROUTE_LAYERS) $(HOLD_MARGIN) $(SRAM_CLOCK_EARLY) $(FLOW_SDC))
 $(BUILD)/eco.odb: $(BUILD)/eco.key
-	$(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl
+	EXTRACT_STAGE=route $(OPENROAD) -log $(BUILD)/route_extract.log flow/extract.tcl
+	ECO_ROUND=1 ECO_INPUT=route ECO_OUTPUT=eco_round1 $(OPENROAD) -log $(BUILD)/eco_round1.log flow/eco.tcl
+	EXTRACT_STAGE=eco_round1 $(OPENROAD) -log $(BUILD)/eco_round1_extract.log flow/extract.tcl
+	ECO_ROUND=2 ECO_INPUT=eco_round1 ECO_OUTPUT=eco $(OPENROAD) -log $(BUILD)/eco_round2.log flow/eco.tcl
+	EXTRACT_STAGE=eco $(OPENROAD) -log $(BUILD)/eco_extract.log flow/extract.tcl
+	ECO_ROUND=report ECO_INPUT=eco ECO_OUTPUT=eco $(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl
 	VIEW_CORNER=slow CHECK_STAGE=eco $(OPENROAD) -log $(BUILD)/eco_slow.log flow/corner_check.tcl
 	VIEW_CORNER=fast CHECK_STAGE=eco $(OPENROAD) -log $(BUILD)/eco_fast.log flow/corner_check.tcl
 eco: $(BUILD)/eco.odb

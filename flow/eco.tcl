@@ -2,87 +2,342 @@ source flow/common.tcl
 source flow/corners.tcl
 source flow/regions.tcl
 
-load_corners route
+# SCENES
+# One scene for each mode and corner that the repair must see: the flow's functional constraints and the shift
+# and capture modes, each at slow and fast. Each scene reads its SDC into a mode of its own, so that a generated
+# clock takes the latency of its own corner; with the corners sharing one mode the fast corner got the slow
+# corner's source latency, and the crossings between clk_core and clk_half could only be judged one corner a
+# session. The test modes time every clock as one group, so the scan hops get their hold checks here too.
+set ::clock_tree_built 1
+set scene_libs [dict create]
+foreach corner {slow fast} {
+    set known [list]
+    foreach lib [get_libs *] {
+        lappend known [get_full_name $lib]
+    }
+    read_corner_libs $corner
+    set libs [list]
+    foreach lib [get_libs *] {
+        if {[get_full_name $lib] ni $known} {
+            lappend libs [get_full_name $lib]
+        }
+    }
+    dict set scene_libs $corner $libs
+}
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+set round $::env(ECO_ROUND)
+read_db $stage_dir/$input.odb
+set eco_scenes [list]
+foreach mode_sdc [list $::env(FLOW_SDC) flow/sdc/shift.sdc flow/sdc/capture.sdc] {
+    set mode [file rootname [file tail $mode_sdc]]
+    foreach corner {slow fast} {
+        read_sdc -mode ${mode}_$corner $mode_sdc
+        lappend eco_scenes [list ${mode}_$corner ${mode}_$corner $corner]
+    }
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
-set report [open $stage_dir/eco.rpt w]
+set report [open $stage_dir/[expr {$round eq "report" ? "eco" : "eco_round$round"}].rpt w]
 
-# HOLD ACROSS THE DIVIDED CLOCK
-# As in the clock tree stage, these crossings are judged in the one-corner reports only (eco_fast.rpt).
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_half]
-set_false_path -hold -from [get_clocks clk_half] -to [get_clocks {clk_core out_clk}]
+# EXTRACTED WIRES
+# The input's wires are extracted in a session of their own (flow/extract.tcl). Extraction reorders each net's
+# wire in the database, and the router could not read the reordered wires back: an incremental route after it
+# stopped with DRT-1010 (a non-orthogonal wire on out_data_c2p[7]), or found 411,538 markers in its first pass
+# where the same route without it found 2 (trials eco1, drt/t2 and drt/t3).
+read_spef -name routed $stage_dir/$input.spef
+foreach scene $eco_scenes {
+    lassign $scene name mode corner
+    define_scene $name -mode $mode -liberty [dict get $scene_libs $corner] -spef routed
+}
 
-# ROUTED TIMING
-extract_corners $stage_dir/route.spef {slow fast}
-puts $report "routed"
-report_corners $report
-set setup_slack [sta::worst_slack_scene [sta::find_scene slow] max]
-set hold_slack [sta::worst_slack_scene [sta::find_scene fast] min]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts $report "slew_and_capacitance_violations $electrical"
+# SRAM CLOCK LEAD
+# The tree stage sets each SRAM's clock SRAM_CLOCK_EARLY ahead of the mean register arrival, on estimated wires.
+# Routed, the register tree came out 0.47 ns earlier while the SRAM delay chains, which are mostly cells, kept
+# their delay, and the leads spread from 0.04 to 0.71 ns (pnr6). Here each SRAM's chain is retuned on the first
+# route's extracted wires by a change of master along a ladder of delays, one step at a time, while each step
+# brings the lead closer to its target. The mean counts the rising-edge clk_core flops, less the clk_half ones
+# and the macros, as the routed check does. An arrival is the latest over the scenes, which is the slow corner's.
+proc clk_core_mean {} {
+    set half [dict create]
+    foreach pin [all_registers -edge_triggered -clock_pins -rise_clock clk_half] {
+        dict set half [get_full_name $pin] 1
+    }
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -edge_triggered -clock_pins -rise_clock clk_core] {
+        if {[dict exists $half [get_full_name $pin]] || [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+            continue
+        }
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
 
-# REPAIR
-# The repair sees the extracted wires of the first route. A repair on fresh global routes, which would see the
-# routes round the macro rows, rerouted incrementally after every buffer and had not ended after 25 minutes
-# (pnr4a), so the SRAM inputs get their own buffers at placement instead.
-# Slew and capacitance are repaired to 75% of their limits: the second route below differs from the first, and
-# with a 10% margin pnr5 had 70 misses before this repair and 80 after the second route.
-if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
-    repair_design -slew_margin 25 -cap_margin 25
-    repair_timing -setup -repair_tns 100 -max_passes 10
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
-    join_fences
+proc balance_sram_clocks {report} {
+    set ladder {sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+    set early $::env(SRAM_CLOCK_EARLY)
+    set mean [clk_core_mean]
+    puts $report [format "clk_core mean %.3f ns, SRAM target lead %.2f ns" $mean $early]
+    set swaps 0
+    foreach macro [insts_of RM_IHPSG13_2P_*] {
+        set pin [get_pins [$macro getName]/B_CLK]
+        # The chain: the balance cells between the macro's clock pins and the tree's leaf, less the one that
+        # drives the four pins.
+        set chain [list]
+        set net [[$macro findITerm B_CLK] getNet]
+        set first 1
+        while {[$net getFirstOutput] ne "NULL"} {
+            set cell [[$net getFirstOutput] getInst]
+            if {![string match clock_balance_* [$cell getName]]} {
+                break
+            }
+            if {!$first && [lsearch $ladder [[$cell getMaster] getName]] >= 0} {
+                lappend chain $cell
+            }
+            set first 0
+            set net [[$cell findITerm A] getNet]
+        }
+        set lead [expr {$mean - [get_property $pin arrival_max_rise]}]
+        set start $lead
+        for {set step 0} {$step < 12 && abs($lead - $early) > 0.08} {incr step} {
+            # Too late: the slowest cell steps down. Too early: the fastest steps up.
+            set pick ""
+            foreach cell $chain {
+                set rung [lsearch $ladder [[$cell getMaster] getName]]
+                if {$lead < $early && $rung > 0 && ($pick eq "" || $rung > [lindex $pick 1])} {
+                    set pick [list $cell $rung]
+                } elseif {$lead > $early && $rung < [llength $ladder] - 1 && ($pick eq "" || $rung < [lindex $pick 1])} {
+                    set pick [list $cell $rung]
+                }
+            }
+            if {$pick eq ""} {
+                break
+            }
+            lassign $pick cell rung
+            set old [lindex $ladder $rung]
+            set new [lindex $ladder [expr {$lead < $early ? $rung - 1 : $rung + 1}]]
+            set touch [$cell isDoNotTouch]
+            $cell setDoNotTouch 0
+            replace_cell [$cell getName] $new
+            set moved [expr {$mean - [get_property $pin arrival_max_rise]}]
+            if {abs($moved - $early) >= abs($lead - $early)} {
+                replace_cell [$cell getName] $old
+                $cell setDoNotTouch $touch
+                break
+            }
+            $cell setDoNotTouch $touch
+            set lead $moved
+            incr swaps
+        }
+        puts $report [format "%-42s lead %.3f -> %.3f ns" [$macro getName] $start $lead]
+    }
+    return $swaps
+}
+
+proc report_scenes {report} {
+    foreach scene $::eco_scenes {
+        set found [sta::find_scene [lindex $scene 0]]
+        foreach side {max min} {
+            puts $report [format "%s %s wns %.3f tns %.3f" [lindex $scene 0] $side \
+                [expr {[sta::worst_slack_scene $found $side] * 1e9}] \
+                [expr {[sta::total_negative_slack_scene_cmd $found $side] * 1e9}]]
+        }
+    }
+}
+
+proc worst_of {side} {
+    set worst 1.0
+    foreach scene $::eco_scenes {
+        set slack [sta::worst_slack_scene [sta::find_scene [lindex $scene 0]] $side]
+        if {$slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# WHAT A REPAIR CHANGES
+# Each instance's place, master and status, and each routed net's pins, before the repair.
+proc net_pins {net} {
+    set pins [list]
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+proc snapshot {} {
+    set insts [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set insts [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+    }
+    set nets [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            dict set nets [$net getName] [net_pins $net]
+        }
+    }
+    return [list $insts $nets]
+}
+
+# Instances that are new, moved or resized since the snapshot.
+proc changed_insts {before} {
+    set insts [lindex $before 0]
+    set changed [list]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $insts $name]
+            || [lrange [dict get $insts $name] 0 1] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            lappend changed $inst
+        }
+    }
+    return $changed
+}
+
+# The wires of every net whose pins changed or that reaches a changed instance are destroyed; the router then
+# routes only those. Every other wire stays as the first route left it.
+proc clear_changed {before} {
+    set nets [lindex $before 1]
+    set cleared [dict create]
+    foreach inst [changed_insts $before] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set cleared $net 1
+            }
+        }
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]} {
+            dict set cleared $net 1
+        }
+    }
+    foreach net [dict keys $cleared] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    return [dict size $cleared]
+}
+
+# Legalize with every unchanged instance locked, so that only the new and resized cells move.
+proc place_changed {before} {
+    set insts [lindex $before 0]
+    set locked [list]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $insts $name] && [$inst getPlacementStatus] eq "PLACED"
+            && [lrange [dict get $insts $name] 0 1] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
     check_placement
     global_connect
+}
 
-    # SECOND ROUTE
-    # An incremental detailed route could not read back the router's off-grid steps at the SRAM and pad
-    # pins (DRT-1010 on 62 nets in pnr3), and with those nets cleared it did not converge (340,818 markers
-    # after its first pass). Every signal net is therefore routed again from a fresh global route.
-    set cleared 0
-    foreach net [$block getNets] {
+# The first route's guides stay in the database. The router routes every net that has guides, and read on
+# top of the kept wires they gave 410,327 markers in the first pass (trial eco1), so a net that keeps its
+# wires loses its guides and the router takes its wires as they are.
+proc keep_routed_nets {} {
+    set kept 0
+    foreach net [[ord::get_db_block] getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
+            $net clearGuides
+            incr kept
         }
     }
-    puts $report "rerouted_nets $cleared"
-    set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
-    set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
-    set_global_routing_layer_adjustment Metal4 $::env(GRT_ADJUST_UPPER)
-    set_global_routing_layer_adjustment Metal5 $::env(GRT_ADJUST_UPPER)
-    global_route -congestion_iterations 50 -congestion_report_file $stage_dir/eco_congestion.rpt
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-    check_placement
-    detailed_route -output_drc $stage_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    return $kept
+}
+
+proc count_markers {file} {
+    set markers 0
+    if {[file exists $file]} {
+        set drc [open $file]
+        foreach line [split [read $drc] "\n"] {
+            if {[string match "violation type*" $line]} {
+                incr markers
+            }
+        }
+        close $drc
+    }
+    return $markers
+}
+
+# A session with ECO_ROUND=report only reports the extracted result.
+if {$round eq "report"} {
+    puts $report "after eco"
+    report_scenes $report
+    puts $report "slew_and_capacitance_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]"
+    close $report
+    exit
+}
+
+# ROUND
+# The round repairs on the extracted wires, then routes only what it changed: the SRAM clock chains (first round
+# only), slew and capacitance, setup, and hold in every scene. The buffers that it adds are estimated on the
+# global routes of the incremental global router; the next round sees them extracted.
+set before [snapshot]
+global_route -start_incremental
+set swaps 0
+if {$round == 1} {
+    set swaps [balance_sram_clocks $report]
+    puts $report "sram_clock_swaps $swaps"
+}
+puts $report "round $round input $input"
+report_scenes $report
+set setup_slack [worst_of max]
+set hold_slack [worst_of min]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts $report "slew_and_capacitance_violations $electrical"
+flush $report
+if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -repair_tns 100 -max_passes 10
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+}
+join_fences
+place_changed $before
+set changed [llength [changed_insts $before]]
+set cleared [clear_changed $before]
+puts $report "changed_instances $changed cleared_nets $cleared"
+global_route -end_incremental -congestion_report_file $stage_dir/${output}_congestion.rpt
+if {$cleared > 0} {
+    puts $report "kept_nets [keep_routed_nets]"
+    flush $report
+    set start [clock seconds]
+    detailed_route -output_drc $stage_dir/${output}_drc.rpt -droute_end_iter 64 -verbose 1
+    # A diode joins a routed net: that net loses its wires and gets a global route of its own, and only it is
+    # routed again.
     set antenna_rounds 0
     while {[check_antennas] > 0 && $antenna_rounds < 3} {
+        set before [snapshot]
+        global_route -start_incremental
         repair_antennas sg13g2_antennanp
-        detailed_route -output_drc $stage_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+        clear_changed $before
+        global_route -end_incremental
+        keep_routed_nets
+        detailed_route -output_drc $stage_dir/${output}_drc.rpt -droute_end_iter 64 -verbose 1
         incr antenna_rounds
     }
-    puts $report "antenna_rounds $antenna_rounds"
+    puts $report "detailed_route_s [expr {[clock seconds] - $start}] antenna_rounds $antenna_rounds"
 }
 puts $report "antenna_violations [check_antennas]"
-set markers 0
-if {[file exists $stage_dir/eco_drc.rpt]} {
-    set drc [open $stage_dir/eco_drc.rpt]
-    foreach line [split [read $drc] "\n"] {
-        if {[string match "violation type*" $line]} {
-            incr markers
-        }
-    }
-    close $drc
-}
-puts $report "router_violations $markers"
+puts $report "router_violations [count_markers $stage_dir/${output}_drc.rpt]"
 close $report
-
-save_stage eco
-extract_corners $stage_dir/eco.spef {slow fast}
-set report [open $stage_dir/eco.rpt a]
-puts $report "after eco"
-report_corners $report
-puts $report "slew_and_capacitance_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]"
-close $report
+save_stage $output
