@@ -32,11 +32,15 @@ set eco_scenes [list]
 foreach mode_sdc [list $::env(FLOW_SDC) flow/sdc/shift.sdc flow/sdc/capture.sdc] {
     set mode [file rootname [file tail $mode_sdc]]
     foreach corner {slow fast} {
-        read_sdc -mode ${mode}_$corner $mode_sdc
-        lappend eco_scenes [list ${mode}_$corner ${mode}_$corner $corner]
+        lappend eco_scenes [list ${mode}_$corner ${mode}_$corner $corner $mode_sdc]
     }
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+# The scene defined last sets the mode that clock queries read (set_mode left it unchanged), so the flow's slow
+# scene, the first, comes last.
+foreach scene [lreverse $eco_scenes] {
+    lassign $scene name mode corner mode_sdc
+    read_sdc -mode $mode $mode_sdc
+}
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
@@ -48,10 +52,13 @@ set report [open $stage_dir/[expr {$round eq "report" ? "eco" : "eco_round$round
 # stopped with DRT-1010 (a non-orthogonal wire on out_data_c2p[7]), or found 411,538 markers in its first pass
 # where the same route without it found 2 (trials eco1, drt/t2 and drt/t3).
 read_spef -name routed $stage_dir/$input.spef
-foreach scene $eco_scenes {
-    lassign $scene name mode corner
+foreach scene [lreverse $eco_scenes] {
+    lassign $scene name mode corner mode_sdc
     define_scene $name -mode $mode -liberty [dict get $scene_libs $corner] -spef routed
 }
+# The wire RC of the estimates is kept per scene: set before the scenes, it left them without it, and the repair
+# stopped on an assertion in est::ParasiticsResistance.
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 # SRAM CLOCK LEAD
 # The tree stage sets each SRAM's clock SRAM_CLOCK_EARLY ahead of the mean register arrival, on estimated wires.
@@ -59,7 +66,7 @@ foreach scene $eco_scenes {
 # their delay, and the leads spread from 0.04 to 0.71 ns (pnr6). Here each SRAM's chain is retuned on the first
 # route's extracted wires by a change of master along a ladder of delays, one step at a time, while each step
 # brings the lead closer to its target. The mean counts the rising-edge clk_core flops, less the clk_half ones
-# and the macros, as the routed check does. An arrival is the latest over the scenes, which is the slow corner's.
+# and the macros, as the routed check does, in the flow's slow scene, whose mode the clock queries read.
 proc clk_core_mean {} {
     set half [dict create]
     foreach pin [all_registers -edge_triggered -clock_pins -rise_clock clk_half] {
@@ -73,6 +80,9 @@ proc clk_core_mean {} {
         }
         set total [expr {$total + [get_property $pin arrival_max_rise]}]
         incr count
+    }
+    if {!$count || ![llength $half]} {
+        error "clk_core_mean: no clk_core or clk_half flops in the mode [sta::cmd_mode_name]"
     }
     return [expr {$total / $count}]
 }
@@ -231,6 +241,67 @@ proc clear_changed {before} {
     return [dict size $cleared]
 }
 
+# The router takes a kept wire as it is, so a kept wire over a new or moved cell's pins blocks them: the first
+# trial's route stalled at 157 markers, most of them Metal2 shorts (eco2). Every net with a Metal2 wire or a via
+# within 0.5 um of such a cell is routed again too.
+proc clear_over_changed {insts} {
+    set bin [dbu 20]
+    set margin [dbu 0.5]
+    set boxes [dict create]
+    foreach inst $insts {
+        set b [$inst getBBox]
+        set box [list [expr {[$b xMin] - $margin}] [expr {[$b yMin] - $margin}] [expr {[$b xMax] + $margin}] \
+            [expr {[$b yMax] + $margin}]]
+        for {set i [expr {[lindex $box 0] / $bin}]} {$i <= [lindex $box 2] / $bin} {incr i} {
+            for {set j [expr {[lindex $box 1] / $bin}]} {$j <= [lindex $box 3] / $bin} {incr j} {
+                dict lappend boxes $i,$j $box
+            }
+        }
+    }
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set cleared 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        $itr begin [$net getWire]
+        set hit 0
+        while {!$hit && [$itr getNextPath $path]} {
+            while {!$hit && [$itr getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {![$shape isVia] && [[$shape getTechLayer] getName] ne "Metal2"} {
+                    continue
+                }
+                set x1 [$shape xMin]
+                set y1 [$shape yMin]
+                set x2 [$shape xMax]
+                set y2 [$shape yMax]
+                for {set i [expr {$x1 / $bin}]} {!$hit && $i <= $x2 / $bin} {incr i} {
+                    for {set j [expr {$y1 / $bin}]} {!$hit && $j <= $y2 / $bin} {incr j} {
+                        if {![dict exists $boxes $i,$j]} {
+                            continue
+                        }
+                        foreach box [dict get $boxes $i,$j] {
+                            lassign $box bx1 by1 bx2 by2
+                            if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} {
+                                set hit 1
+                                break
+                            }
+                        }
+                    }
+                }
+            }
+        }
+        if {$hit} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    return $cleared
+}
+
 # Legalize with every unchanged instance locked, so that only the new and resized cells move.
 proc place_changed {before} {
     set insts [lindex $before 0]
@@ -315,8 +386,12 @@ join_fences
 place_changed $before
 set changed [llength [changed_insts $before]]
 set cleared [clear_changed $before]
-puts $report "changed_instances $changed cleared_nets $cleared"
+set over [clear_over_changed [changed_insts $before]]
+puts $report "changed_instances $changed cleared_nets $cleared nets_over_changed_cells $over"
 global_route -end_incremental -congestion_report_file $stage_dir/${output}_congestion.rpt
+# The guides of the kept nets are written out and read back after the route, so that the next round can route
+# any net again.
+write_guides $stage_dir/${output}.guide
 if {$cleared > 0} {
     puts $report "kept_nets [keep_routed_nets]"
     flush $report
@@ -336,6 +411,10 @@ if {$cleared > 0} {
         incr antenna_rounds
     }
     puts $report "detailed_route_s [expr {[clock seconds] - $start}] antenna_rounds $antenna_rounds"
+    foreach net [$block getNets] {
+        $net clearGuides
+    }
+    read_guides $stage_dir/${output}.guide
 }
 puts $report "antenna_violations [check_antennas]"
 puts $report "router_violations [count_markers $stage_dir/${output}_drc.rpt]"
