@@ -302,6 +302,47 @@ proc clear_over_changed {insts} {
     return $cleared
 }
 
+# The buffers that repair_design adds for fanout and capacitance see no wire on their new nets (EST-0027), so it
+# gives them sg13g2_buf_1: in pnr6 and in the first round of trial eco2, such buffers drove 200 to 650 fF once
+# routed, and made the worst setup path (u_fold_b23's fold loop). Each new buffer is sized here, up only, for its
+# net's half-perimeter at 0.2 fF/um (setRC's signal wire has 0.173) and 3 fF a pin.
+proc size_new_buffers {before} {
+    set insts [lindex $before 0]
+    set ladder {sg13g2_buf_1 40 sg13g2_buf_2 80 sg13g2_buf_4 160 sg13g2_buf_8 320 sg13g2_buf_16 1e9}
+    set masters [dict keys $ladder]
+    set resized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[dict exists $insts [$inst getName]] || [lsearch $masters $master] < 0} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set xs [list]
+        set ys [list]
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend xs [$box xCenter]
+            lappend ys [$box yCenter]
+        }
+        set hpwl [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                                 + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+        set load [expr {0.2 * $hpwl + 3.0 * ([llength $xs] - 1)}]
+        foreach {cell limit} $ladder {
+            if {$load <= $limit} {
+                break
+            }
+        }
+        if {[lsearch $masters $cell] > [lsearch $masters $master]} {
+            replace_cell [$inst getName] $cell
+            incr resized
+        }
+    }
+    return $resized
+}
+
 # Legalize with every unchanged instance locked, so that only the new and resized cells move.
 proc place_changed {before} {
     set insts [lindex $before 0]
@@ -334,6 +375,61 @@ proc keep_routed_nets {} {
         }
     }
     return $kept
+}
+
+# Nets named in the router's markers.
+proc marker_nets {file} {
+    set names [dict create]
+    if {[file exists $file]} {
+        set drc [open $file]
+        foreach line [split [read $drc] "\n"] {
+            if {[string match "*srcs:*" $line]} {
+                foreach token [split [string trim $line]] {
+                    if {[string match net:* $token]} {
+                        dict set names [string range $token 4 end] 1
+                    }
+                }
+            }
+        }
+        close $drc
+    }
+    return [dict keys $names]
+}
+
+proc restore_guides {file} {
+    foreach net [[ord::get_db_block] getNets] {
+        $net clearGuides
+    }
+    read_guides $file
+}
+
+# Detailed route of the nets without wires. The router cannot move a kept wire, so where it ends with markers,
+# every net that a marker names loses its wires and gets its guides back, and the route runs again.
+proc route_changed {output report} {
+    global stage_dir
+    set drc $stage_dir/${output}_drc.rpt
+    detailed_route -output_drc $drc -droute_end_iter 24 -verbose 1
+    for {set pass 1} {$pass <= 3 && [count_markers $drc] > 0} {incr pass} {
+        set destroyed 0
+        foreach name [marker_nets $drc] {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net eq "NULL"} {
+                set net [[ord::get_db_block] findNet [string map {\\ ""} $name]]
+            }
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr destroyed
+            }
+        }
+        puts $report "route pass $pass: [count_markers $drc] markers, $destroyed nets routed again"
+        flush $report
+        if {!$destroyed} {
+            break
+        }
+        restore_guides $stage_dir/${output}.guide
+        keep_routed_nets
+        detailed_route -output_drc $drc -droute_end_iter 24 -verbose 1
+    }
 }
 
 proc count_markers {file} {
@@ -379,6 +475,7 @@ puts $report "slew_and_capacitance_violations $electrical"
 flush $report
 if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
     repair_design -slew_margin 10 -cap_margin 10
+    puts $report "new_buffers_sized [size_new_buffers $before]"
     repair_timing -setup -repair_tns 100 -max_passes 10
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
 }
@@ -396,7 +493,7 @@ if {$cleared > 0} {
     puts $report "kept_nets [keep_routed_nets]"
     flush $report
     set start [clock seconds]
-    detailed_route -output_drc $stage_dir/${output}_drc.rpt -droute_end_iter 64 -verbose 1
+    route_changed $output $report
     # A diode joins a routed net: that net loses its wires and gets a global route of its own, and only it is
     # routed again.
     set antenna_rounds 0
@@ -407,14 +504,11 @@ if {$cleared > 0} {
         clear_changed $before
         global_route -end_incremental
         keep_routed_nets
-        detailed_route -output_drc $stage_dir/${output}_drc.rpt -droute_end_iter 64 -verbose 1
+        route_changed $output $report
         incr antenna_rounds
     }
     puts $report "detailed_route_s [expr {[clock seconds] - $start}] antenna_rounds $antenna_rounds"
-    foreach net [$block getNets] {
-        $net clearGuides
-    }
-    read_guides $stage_dir/${output}.guide
+    restore_guides $stage_dir/${output}.guide
 }
 puts $report "antenna_violations [check_antennas]"
 puts $report "router_violations [count_markers $stage_dir/${output}_drc.rpt]"

@@ -1,0 +1,94 @@
+pnr7: an incremental ECO, hold in every mode, and SRAM clock leads on the route
+================================================================================
+
+pnr7 is the third closure run. Its stages up to the first route have the same
+inputs as pnr6's (``runs/pnr6.rst``), and they gave the same figures: the
+first route's report (``route.rpt``) matches pnr6's line for line but for the
+run times. What changed is the ECO stage, which no longer routes the whole
+design again.
+
+Why the ECO routed everything again
+-----------------------------------
+
+Since pnr3 the ECO cleared every signal wire after its repair and routed the
+design again from a fresh global route, because an incremental detailed route
+had stopped with ``[ERROR DRT-1010] Unsupported non-orthogonal wire`` at SRAM
+and pad pins, and without those nets had not converged (``runs/pnr3.rst``).
+In pnr6 that second route made the setup, electrical, antenna and parasitics
+misses: the first route read -0.504 ns of setup, and after the second it read
+-2.163 ns.
+
+Trials on pnr6's routed database (``route.odb``), each in a build folder of
+its own under ``georgina-exp``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - What it did
+     - Router markers after the first pass
+   * - eco1
+     - extraction, repair, legalization with unchanged cells locked, the
+       changed nets' wires and the SRAM and pad nets' wires destroyed, then an
+       incremental global and detailed route
+     - 410,327 (Metal2 min area 123,737, Metal3 shorts 152,793); stopped
+   * - eco1, guides cleared
+     - as eco1, with the guides of every net that keeps its wires cleared
+     - 411,538, the same profile; stopped
+   * - drt/t
+     - one net's wire destroyed, no extraction, no repair
+     - 2
+   * - drt/t1
+     - the wires of the 3,758 nets at SRAM and pad pins destroyed
+     - 1,875
+   * - drt/t2
+     - as drt/t, after ``extract_parasitics`` in the same session
+     - stopped with DRT-1010 on ``out_data_c2p[7]``
+   * - drt/t3
+     - as drt/t, after an incremental global route and a locked legalization
+     - 2
+
+The extraction is the cause: it reorders every net's wire in the database, and
+the router cannot read the result back. The SRAM and pad nets route again
+without trouble, so the pin pitch that runs/pnr4.rst blamed is not what stopped
+the incremental route.
+
+The ECO stage now
+-----------------
+
+``make eco`` runs two rounds, each in a session of its own, on parasitics
+extracted in a session of their own (``flow/extract.tcl``). A round
+(``flow/eco.tcl``):
+
+#. reads the parasitics into six scenes: the flow's functional constraints
+   and the shift and capture modes, each at slow and at fast, with each SDC
+   in a mode of its own, so that every generated clock takes its own corner's
+   latency and the scan hops get their hold checks;
+#. in the first round only, retunes each SRAM's clock delay chain on the
+   routed wires (below);
+#. repairs slew and capacitance, setup and then hold in every scene;
+#. legalizes with every unchanged cell locked;
+#. destroys the wires of every net whose pins changed or that reaches a new or
+   resized cell, and of every net with Metal2 or a via within 0.5 um of such
+   a cell, whose kept wires would block its pins;
+#. routes those nets from an incremental global route, with the guides of the
+   kept nets cleared, so that the router takes their wires as they are, and
+   repairs antennas the same way;
+#. writes the guides before it clears them and reads them back afterwards, so
+   that the next round can route any net.
+
+A trial (eco2) that left out the nets over the changed cells stalled at 157
+markers, most of them Metal2 shorts where kept wires crossed the new cells'
+pins.
+
+SRAM clock leads
+----------------
+
+The tree stage sets each SRAM's clock ``SRAM_CLOCK_EARLY`` (0.5 ns) ahead of
+the mean register arrival on estimated wires. Routed, the register tree comes
+out earlier while the SRAM chains, which are mostly cells, keep their delay:
+pnr6's check read leads from 0.04 to 0.71 ns against 0.5 +-0.25 ns. The ECO's
+first round now measures each lead in the flow's slow scene on the first
+route's extraction and moves one chain cell at a time along
+``sg13g2_buf_4``, ``dlygate4sd1``, ``dlygate4sd2`` and ``dlygate4sd3``, while
+each step brings the lead closer to 0.5 ns.
