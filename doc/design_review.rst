@@ -291,3 +291,20 @@ worked cases through each in the same way before keeping it.
        than one leaf cluster, before the branches are balanced. In pnr6 the
        clocks check passes in every mode and corner.
      - sign-off clocks in every mode
+   * - m
+     - The ECO stage cleared every signal wire after its repair and routed the
+       design again, because an incremental route had stopped on wires that it
+       could not read back. The case that broke it: in pnr6 the first route
+       read -0.50 ns of setup, and the second, different route left -2.16 ns,
+       78 slew and capacitance misses, an antenna net and a net that the
+       extraction split in two.
+     - high
+     - Extraction runs in a session of its own, since it reorders the wires
+       in the database and the router could not read them back. The ECO's two
+       rounds keep the first route's wires and route only the nets that they
+       change, the nets whose wires cross a changed cell, and those that the
+       router's markers name. The repair sees hold in the shift and capture
+       modes as well, and the first round retunes the SRAM clock chains on the
+       routed wires (``runs/pnr7.rst``). TBD_M
+     - sign-off slack, electrical, antenna, parasitics and drc; ``make
+       check-routed``

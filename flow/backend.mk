@@ -33,7 +33,7 @@ STREAM_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_i
 SIGNOFF_OUT ?= build/signoff/$(TOP)-$(notdir $(BUILD))
 
 export CTS_INPUT CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SRAM_CLOCK_EARLY HOLD_MARGIN
-export GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER FINISH_INPUT FILL_CELLS VIEW_SDC
+export GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER ECO_ROUNDS FINISH_INPUT FILL_CELLS VIEW_SDC
 
 .PHONY: cts route eco finish gds picture views check-routed check-routed-selftest signoff
 
@@ -56,15 +56,26 @@ $(BUILD)/route.odb: $(BUILD)/route.key
 route: $(BUILD)/route.odb
 
 # ECO
-# Two rounds on the routed database, each in a session of its own on the extraction of the one before, which
-# has a session of its own too (flow/extract.tcl, flow/eco.tcl).
+# Rounds on the routed database, each in a session of its own on the extraction of the one before, which has a
+# session of its own too (flow/extract.tcl, flow/eco.tcl). ECO_ROUNDS=2 adds a second round. In pnr7 the first
+# round's route ended with no marker, while the second's ended with 10 (Metal2 shorts and spacing in one spot of
+# the post_corr lanes) that three passes over the nets they named did not clear (runs/pnr7.rst), so one round
+# is the default.
+ECO_ROUNDS ?= 1
 $(BUILD)/eco.key: $(BUILD)/route.odb FORCE
 	$(call key,$< flow/common.tcl flow/corners.tcl flow/regions.tcl flow/extract.tcl flow/eco.tcl flow/corner_check.tcl $(SDC_FILES),$(ROUTE_LAYERS) $(HOLD_MARGIN) $(SRAM_CLOCK_EARLY) $(FLOW_SDC))
-$(BUILD)/eco.odb: $(BUILD)/eco.key
+$(BUILD)/eco_round1.odb: $(BUILD)/eco.key
 	EXTRACT_STAGE=route $(OPENROAD) -log $(BUILD)/route_extract.log flow/extract.tcl
 	ECO_ROUND=1 ECO_INPUT=route ECO_OUTPUT=eco_round1 $(OPENROAD) -log $(BUILD)/eco_round1.log flow/eco.tcl
+$(BUILD)/eco_rounds.key: $(BUILD)/eco_round1.odb FORCE
+	$(call key,$<,$(ECO_ROUNDS))
+$(BUILD)/eco.odb: $(BUILD)/eco_rounds.key
+ifeq ($(ECO_ROUNDS),2)
 	EXTRACT_STAGE=eco_round1 $(OPENROAD) -log $(BUILD)/eco_round1_extract.log flow/extract.tcl
 	ECO_ROUND=2 ECO_INPUT=eco_round1 ECO_OUTPUT=eco $(OPENROAD) -log $(BUILD)/eco_round2.log flow/eco.tcl
+else
+	cp $(BUILD)/eco_round1.odb $@
+endif
 	EXTRACT_STAGE=eco $(OPENROAD) -log $(BUILD)/eco_extract.log flow/extract.tcl
 	ECO_ROUND=report ECO_INPUT=eco ECO_OUTPUT=eco $(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl
 	VIEW_CORNER=slow CHECK_STAGE=eco $(OPENROAD) -log $(BUILD)/eco_slow.log flow/corner_check.tcl

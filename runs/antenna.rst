@@ -329,7 +329,7 @@ threads, 31 minutes) failed:
 
 The two gates at 250.5 are the D input of ``u_post_corr.band_q[0][63]``, whose
 net runs 290 um on Metal2 and which sign-off's antenna check also fails
-(249.5, ``runs/signoff.rst``). The ECO's antenna rounds gave it three diodes
+(249.5, ``runs/pnr6-signoff.rst``). The ECO's antenna rounds gave it three diodes
 beside the flop and left it over the limit. The other two gates stand at
 201.6, under the 220 that may stand. In pnr6 the SRAM diodes lie outside the
 fences (``runs/pnr6.rst``), and no SRAM input is among the markers.

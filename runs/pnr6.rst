@@ -234,4 +234,4 @@ followed by a full second route, and pnr6 is the closure run. The way out is an
 incremental second route that keeps the first route's wires, which the
 macros' off-track pins still block (``runs/pnr4.rst``).
 
-pnr6's own checks and sign-off run are recorded in ``runs/signoff.rst``.
+pnr6's own checks and sign-off run are recorded in ``runs/pnr6-signoff.rst``.
