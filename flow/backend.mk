@@ -57,7 +57,8 @@ route: $(BUILD)/route.odb
 
 # ECO
 # Rounds on the routed database, each in a session of its own on the extraction of the one before, which has a
-# session of its own too (flow/extract.tcl, flow/eco.tcl). ECO_ROUNDS=2 adds a second round. In pnr7 the first
+# session of its own too (flow/extract.tcl, flow/eco.tcl), and a last session routes any net that a round left
+# without wire (flow/eco_mend.tcl). ECO_ROUNDS=2 adds a second round. In pnr7 the first
 # round's route ended with no marker, while the second's ended with 10 (Metal2 shorts and spacing in one spot of
 # the post_corr lanes) that three passes over the nets they named did not clear (runs/pnr7.rst), so one round
 # is the default.
@@ -68,13 +69,14 @@ $(BUILD)/eco_round1.odb: $(BUILD)/eco.key
 	EXTRACT_STAGE=route $(OPENROAD) -log $(BUILD)/route_extract.log flow/extract.tcl
 	ECO_ROUND=1 ECO_INPUT=route ECO_OUTPUT=eco_round1 $(OPENROAD) -log $(BUILD)/eco_round1.log flow/eco.tcl
 $(BUILD)/eco_rounds.key: $(BUILD)/eco_round1.odb FORCE
-	$(call key,$<,$(ECO_ROUNDS))
+	$(call key,$< flow/eco_mend.tcl,$(ECO_ROUNDS))
 $(BUILD)/eco.odb: $(BUILD)/eco_rounds.key
 ifeq ($(ECO_ROUNDS),2)
 	EXTRACT_STAGE=eco_round1 $(OPENROAD) -log $(BUILD)/eco_round1_extract.log flow/extract.tcl
-	ECO_ROUND=2 ECO_INPUT=eco_round1 ECO_OUTPUT=eco $(OPENROAD) -log $(BUILD)/eco_round2.log flow/eco.tcl
+	ECO_ROUND=2 ECO_INPUT=eco_round1 ECO_OUTPUT=eco_round2 $(OPENROAD) -log $(BUILD)/eco_round2.log flow/eco.tcl
+	MEND_INPUT=eco_round2 MEND_OUTPUT=eco $(OPENROAD) -log $(BUILD)/eco_mend.log flow/eco_mend.tcl
 else
-	cp $(BUILD)/eco_round1.odb $@
+	MEND_INPUT=eco_round1 MEND_OUTPUT=eco $(OPENROAD) -log $(BUILD)/eco_mend.log flow/eco_mend.tcl
 endif
 	EXTRACT_STAGE=eco $(OPENROAD) -log $(BUILD)/eco_extract.log flow/extract.tcl
 	ECO_ROUND=report ECO_INPUT=eco ECO_OUTPUT=eco $(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl

@@ -68,12 +68,19 @@ extracted in a session of their own (``flow/extract.tcl``). A round
    routed wires (below);
 #. repairs slew and capacitance, setup and then hold in every scene;
 #. legalizes with every unchanged cell locked;
+#. sizes each buffer that ``repair_design`` added for its net's
+   half-perimeter (0.2 fF/um and 3 fF a pin), up only: those buffers see no
+   wire on their new nets (EST-0027) and came out as ``sg13g2_buf_1``, and in
+   trial eco2 two of them drove 204 and 220 fF after the route and made the
+   worst path, -1.21 ns from ``u_fold_b11``'s ``sample_s5[7]`` to
+   ``u_fold_b23``'s fold loop;
 #. destroys the wires of every net whose pins changed or that reaches a new or
    resized cell, and of every net with Metal2 or a via within 0.5 um of such
    a cell, whose kept wires would block its pins;
 #. routes those nets from an incremental global route, with the guides of the
-   kept nets cleared, so that the router takes their wires as they are, and
-   repairs antennas the same way;
+   kept nets cleared, so that the router takes their wires as they are; where
+   the route ends with markers, the nets that they name lose their wires and
+   are routed again, up to three times; antennas are repaired the same way;
 #. writes the guides before it clears them and reads them back afterwards, so
    that the next round can route any net.
 
@@ -92,3 +99,54 @@ first round now measures each lead in the flow's slow scene on the first
 route's extraction and moves one chain cell at a time along
 ``sg13g2_buf_4``, ``dlygate4sd1``, ``dlygate4sd2`` and ``dlygate4sd3``, while
 each step brings the lead closer to 0.5 ns.
+
+pnr7's ECO
+----------
+
+From ``eco_round1.rpt``, ``eco_round2.rpt`` and ``eco.rpt`` of pnr7, in the
+six scenes (worst of each side over them; setup at slow, hold at fast):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS / TNS (ns)
+     - Hold WNS (ns)
+     - Slew and capacitance misses
+   * - first route, after the SRAM chains were retuned
+     - -0.941 / -111.4
+     - -0.120 (slow, shift and capture)
+     - 20
+   * - round 1 repair, before its route
+     - +0.002
+     - +0.051
+     - 
+   * - round 1 routed (0 markers, 0 antenna nets after 3 antenna rounds)
+     - -0.863 / -41.0
+     - -0.054
+     - 15
+   * - round 2 repair, before its route
+     - +0.000
+     - +0.050
+     - 
+
+Round 1 added 72 buffers for fanout and capacitance (61 of them then sized
+up), resized 102 cells and swapped pins on 111 for setup, and added 72 hold
+cells: 251 changed cells, whose 773 nets and the 721 nets over them were
+routed again, in 23 minutes with the antenna rounds. Its route ended with no
+marker. Round 2 changed 68 cells and routed 497 nets again; its route stalled
+at 4 to 12 markers in one spot of the ``post_corr`` lanes (x 1,470 to
+1,503 um, y 1,817 to 1,840 um: Metal2 shorts between ``_035395_`` and lane 2's
+``carry_q``, and spacing markers on ``net22950`` and ``net22751``). Two passes
+over the 10 nets that the markers named left the same 10 markers, and the run
+was stopped in the third. A short is an LVS miss as well as a DRC one, so the
+ECO keeps the first round's database by default and the second round runs
+only with ``ECO_ROUNDS=2``. The build then went on from the first round's
+database: ``make`` copied it to ``eco.odb``, with no stage before it built
+again.
+
+The six scenes read worse than the one-corner timing of the same database:
+``eco_slow.rpt`` (the flow's SDC alone at slow) reads -0.329 ns setup, TNS
+-6.39 ns, at ``u_fold_a11``'s ``write1_data_q[28]`` (from ``hit3_s5``
+through the fold loop), where the slow scene reads -0.863 ns. The difference
+is not explained yet; the repair works to the worse figure.

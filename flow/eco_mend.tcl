@@ -1,0 +1,127 @@
+source flow/common.tcl
+
+# ROUTE WHAT THE ECO LEFT OPEN
+# In pnr7 the ECO's first round left 155 nets with guides and no wire. Its antenna rounds legalize the diodes that
+# repair_antennas adds, which moves neighbouring cells; the round then destroys the wires of every net on a moved
+# cell, but the incremental global route gives guides only to the nets whose pins changed, and the router passes
+# over a net without guides. Here every such net is routed from the guides that the round wrote back, with the
+# guides of every routed net cleared so that the router keeps those wires as they are. Where the route ends with
+# markers, the nets that they name are routed again, up to three times. The stage fails if a net stays open.
+set input $::env(MEND_INPUT)
+set output $::env(MEND_OUTPUT)
+read_db $stage_dir/$input.odb
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
+set report [open $stage_dir/eco_mend.rpt w]
+# The round's guide file holds every net's guides from before its route.
+set guides $stage_dir/$input.guide
+set drc $stage_dir/eco_mend_drc.rpt
+
+proc open_nets {} {
+    set open [list]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend open $net
+        }
+    }
+    return $open
+}
+
+proc count_markers {file} {
+    set markers 0
+    if {[file exists $file]} {
+        set channel [open $file]
+        foreach line [split [read $channel] "\n"] {
+            if {[string match "violation type*" $line]} {
+                incr markers
+            }
+        }
+        close $channel
+    }
+    return $markers
+}
+
+proc marker_nets {file} {
+    set names [dict create]
+    if {[file exists $file]} {
+        set channel [open $file]
+        foreach line [split [read $channel] "\n"] {
+            if {[string match "*srcs:*" $line]} {
+                foreach token [split [string trim $line]] {
+                    if {[string match net:* $token]} {
+                        dict set names [string range $token 4 end] 1
+                    }
+                }
+            }
+        }
+        close $channel
+    }
+    return [dict keys $names]
+}
+
+# Every net's guides come back from the file; a net that has wires then loses them again.
+proc guide_open_nets {file} {
+    foreach net [[ord::get_db_block] getNets] {
+        $net clearGuides
+    }
+    read_guides $file
+    set unguided 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            $net clearGuides
+        } elseif {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr unguided
+        }
+    }
+    return $unguided
+}
+
+set open [llength [open_nets]]
+puts $report "open_nets $open"
+flush $report
+if {$open > 0} {
+    set unguided [guide_open_nets $guides]
+    if {$unguided} {
+        error "eco_mend: $unguided open nets have no guides"
+    }
+    detailed_route -output_drc $drc -droute_end_iter 24 -verbose 1
+    for {set pass 1} {$pass <= 3 && [count_markers $drc] > 0} {incr pass} {
+        set destroyed 0
+        foreach name [marker_nets $drc] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ ""} $name]]
+            }
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr destroyed
+            }
+        }
+        puts $report "route pass $pass: [count_markers $drc] markers, $destroyed nets routed again"
+        flush $report
+        if {!$destroyed} {
+            break
+        }
+        guide_open_nets $guides
+        detailed_route -output_drc $drc -droute_end_iter 24 -verbose 1
+    }
+    foreach net [$block getNets] {
+        $net clearGuides
+    }
+    read_guides $guides
+}
+set left [open_nets]
+puts $report "open_nets_after [llength $left]"
+puts $report "antenna_violations [check_antennas]"
+puts $report "router_violations [count_markers $drc]"
+close $report
+if {[llength $left]} {
+    error "eco_mend: [llength $left] nets still have no wire: [lmap net [lrange $left 0 4] {$net getName}]"
+}
+save_stage $output
