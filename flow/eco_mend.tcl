@@ -6,7 +6,8 @@ source flow/common.tcl
 # cell, but the incremental global route gives guides only to the nets whose pins changed, and the router passes
 # over a net without guides. Here every such net is routed from the guides that the round wrote back, with the
 # guides of every routed net cleared so that the router keeps those wires as they are. Where the route ends with
-# markers, the nets that they name are routed again, up to three times. The stage fails if a net stays open.
+# markers, every net within 2 um of them is routed again, then within 4 and 6 um; naming only the marked nets
+# left the same 10 markers twice in the ECO's second round (runs/pnr7.rst). The stage fails if a net stays open.
 set input $::env(MEND_INPUT)
 set output $::env(MEND_OUTPUT)
 read_db $stage_dir/$input.odb
@@ -62,6 +63,65 @@ proc marker_nets {file} {
     return [dict keys $names]
 }
 
+# The markers' boxes, in database units.
+proc marker_boxes {file} {
+    set boxes [list]
+    if {[file exists $file]} {
+        set channel [open $file]
+        foreach line [split [read $channel] "\n"] {
+            if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+                lappend boxes [list [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+            }
+        }
+        close $channel
+    }
+    return $boxes
+}
+
+# The router cannot move a kept wire, so a marker that it cannot clear needs room: every net with a wire within
+# REACH um of a marker loses its wires, as do the nets that the markers name.
+proc clear_near_markers {file reach} {
+    set margin [dbu $reach]
+    set boxes [list]
+    foreach box [marker_boxes $file] {
+        lassign $box x1 y1 x2 y2
+        lappend boxes [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+    }
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set named [dict create]
+    foreach name [marker_nets $file] {
+        dict set named $name 1
+        dict set named [string map {\\ ""} $name] 1
+    }
+    set destroyed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set hit [dict exists $named [$net getName]]
+        $itr begin [$net getWire]
+        while {!$hit && [$itr getNextPath $path]} {
+            while {!$hit && [$itr getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                foreach box $boxes {
+                    lassign $box bx1 by1 bx2 by2
+                    if {[$shape xMin] < $bx2 && [$shape xMax] > $bx1 && [$shape yMin] < $by2 && [$shape yMax] > $by1} {
+                        set hit 1
+                        break
+                    }
+                }
+            }
+        }
+        if {$hit} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    return $destroyed
+}
+
 # Every net's guides come back from the file; a net that has wires then loses them again.
 proc guide_open_nets {file} {
     foreach net [[ord::get_db_block] getNets] {
@@ -90,26 +150,16 @@ if {$open > 0} {
     if {$unguided} {
         error "eco_mend: $unguided open nets have no guides"
     }
-    detailed_route -output_drc $drc -droute_end_iter 24 -verbose 1
+    detailed_route -output_drc $drc -droute_end_iter 12 -verbose 1
     for {set pass 1} {$pass <= 3 && [count_markers $drc] > 0} {incr pass} {
-        set destroyed 0
-        foreach name [marker_nets $drc] {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                set net [$block findNet [string map {\\ ""} $name]]
-            }
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr destroyed
-            }
-        }
-        puts $report "route pass $pass: [count_markers $drc] markers, $destroyed nets routed again"
+        set destroyed [clear_near_markers $drc [expr {2.0 * $pass}]]
+        puts $report "route pass $pass: [count_markers $drc] markers, $destroyed nets within [expr {2 * $pass}] um routed again"
         flush $report
         if {!$destroyed} {
             break
         }
         guide_open_nets $guides
-        detailed_route -output_drc $drc -droute_end_iter 24 -verbose 1
+        detailed_route -output_drc $drc -droute_end_iter 12 -verbose 1
     }
     foreach net [$block getNets] {
         $net clearGuides
