@@ -150,3 +150,43 @@ The six scenes read worse than the one-corner timing of the same database:
 -6.39 ns, at ``u_fold_a11``'s ``write1_data_q[28]`` (from ``hit3_s5``
 through the fold loop), where the slow scene reads -0.863 ns. The difference
 is not explained yet; the repair works to the worse figure.
+
+Nets left open, and the mend stage
+----------------------------------
+
+With the first round's database copied to ``eco.odb``, the build went on to
+fill, GDS and views, and ``make check-routed`` failed: ``FAIL 20 scan nets
+have no routed wire``. The first round had left 155 nets with guides and no
+wire. Its antenna rounds legalize the diodes that ``repair_antennas`` adds,
+which moves neighbouring cells; the round then destroys the wires of every net
+on a moved cell, but the incremental global route gives guides only to nets
+whose pins changed, and the router passes over a net without guides. The
+round's router and antenna counts (0 and 0) could not show this. A partial
+sign-off run on that database (``signoff run --only
+slack,electrical,antenna,parasitics``, build folder ``signoff/pre-pnr7``) read:
+
+- slack: setup -0.265 ns in func, mbist and jtag at slow, 30 endpoints, from
+  ``u_fold_a11.hit3_s5`` to ``u_fold_a11.write1_data_q[0]``; hold -0.0295 ns at
+  fast in every mode, 3 endpoints (``u_fold_a7.write3_data_q[7]`` to
+  ``write2_data_q[8]/SCD``);
+- electrical: 6 capacitance misses at slow (``place23584/X`` 387.3 fF against
+  300 fF), one at typical and fast, and 1.424 ns of slew on
+  ``pad_test_mode/p2c`` against 1.2 ns;
+- antenna: passed (it failed only on pnr6's pending row);
+- parasitics: failed on the 155 open nets only; pnr6's split net is gone.
+
+These figures count the open nets as ideal wires. A last ECO session
+(``flow/eco_mend.tcl``) now routes every open net from the round's guide file,
+keeps every routed net's wires, and fails if a net stays open. Its first
+route stalled at 10 markers; rerouting only the nets that markers name had
+not cleared them in round 2, so the stage now reroutes every net within 2,
+then 4, then 6 um of a remaining marker.
+
+In pnr7 the mend stage (``eco_mend.rpt``) routed the 155 open nets and left
+none open, with one antenna net and 9 router markers. Its first route stalled
+at 10 markers, and the three passes that rerouted 51, 111 and 146 nets within
+2, 4 and 6 um of them each ended at the same 9: Metal2 shorts at single cell
+pins, for example between ``net22949`` at pin B of ``_101611_``
+(``sg13g2_nand2b_1`` at 1,524.4 um, 1,815.6 um) and ``net22219``, with both
+nets rerouted in every pass. What holds them is not found yet. The stage has
+no antenna round, so the antenna net stays.

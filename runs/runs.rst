@@ -191,6 +191,36 @@ reports, over a core of 1,920.96 x 1,867.32 um.
      - 0 router markers
      - 2,137,077
      - estimate-based ECO repair leaves hold misses; reverted
+   * - eco1
+     - incremental ECO of pnr6's route, stopped in the router
+     - 38,309
+     - -0.504 (input)
+     - -15.03 (input)
+     - -0.130 (input)
+     - 0
+     - 411,538 markers in the first pass
+     - 2,137,077
+     - extraction in the ECO's session breaks the incremental route
+   * - eco2
+     - incremental ECO of pnr6's route, two rounds, stopped in round 2's router
+     - 38,309
+     - -1.569 after round 1 (scenes)
+     - -105.1
+     - -0.054
+     - 0
+     - 0 after round 1, 4 to 12 in round 2
+     - 2,137,077
+     - new fanout buffers need sizing; nets over changed cells route again
+   * - pnr7
+     - GDS, own checks and a partial sign-off run
+     - 38,309
+     - -0.33
+     - -6.44
+     - -0.03
+     - 0
+     - 9 router markers (mend stage)
+     - 2,137,077
+     - one incremental ECO round and a mend stage
 
 Cells are standard cells without pads, ties and buffers, as ``flow/synth.tcl``
 counts them. run1's figures are those of its second placement, with setup
@@ -201,7 +231,8 @@ run7 and pnr3 are timed like pnr1 and pnr2, pnr3, pnr5, pnr6 and pnr6b after the
 round with extracted parasitics, and their area is that after the tree. pnr4a
 is timed after its tree and hold sessions, one corner a session, and pnr4b
 after its tree, both corners in one session (``runs/pnr4.rst``, and
-``runs/pnr5-signoff.rst`` for pnr5 and ``runs/pnr6.rst`` for pnr6 and pnr6b). run8 and run9 are
+``runs/pnr5-signoff.rst`` for pnr5, ``runs/pnr6.rst`` for pnr6 and pnr6b, and ``runs/pnr7.rst``
+for eco1, eco2 and pnr7). run8 and run9 are
 placements at four threads, run7 and pnr3 ran at eight (``runs/run7.rst``,
 ``runs/pnr3.rst``).
 

@@ -7,7 +7,7 @@ each integration and reports the round-trip delay on an 8-bit result port. The
 chip is one flat level, `georgina`, inside a 76-pad ring, with full scan, MBIST
 over JTAG and a park flag on the uplink outputs.
 
-![Routed georgina, pnr6](runs/pnr6-routed.png)
+![Routed georgina, pnr7](runs/pnr7-routed.png)
 
 The interface is specified in `doc/interface.rst`, the implementation and its
 budgets in `doc/plan.rst`, and the review of the plan in
@@ -17,30 +17,33 @@ integration and production test. Runs are recorded under `runs/`.
 
 ## Targets and results
 
-Figures come from pnr6, the second closure run of `make signoff` on a clean
-checkout at 01514c0 (`runs/signoff.rst`, with what changed in `runs/pnr6.rst`),
-and from the bench.
+Figures come from pnr7, the third closure run of `make signoff` on a clean
+checkout, whose stages all have the content of c343a73 (`runs/signoff.rst`,
+with what changed in `runs/pnr7.rst`), and from the bench. Its sign-off figures
+come from a run of every check but drc and the function checks, started beside
+`make`'s own sign-off run, which holds the DRC decks and was still running when
+these figures were written.
 
-| Target | Limit | Measured in pnr6 | Source |
+| Target | Limit | Measured in pnr7 | Source |
 |---|---|---|---|
-| Core clock, setup | 8.333 ns, slow corner, 5% OCV, 250 ps uncertainty | -2.48 ns from a shared `sample_s5` register into `u_fold_b23`'s fold loop, 131 endpoints (open; pnr5 -5.24 ns) | sign-off |
-| Hold, every mode and corner | 0 ns | -0.076 ns in shift and capture at fast, 8 endpoints (open); `func` passes | sign-off |
-| Capture mode, 25 MHz | 40 ns | setup +1.87 ns at slow (pnr5 -18.5 ns from `scan_en`), hold in the row above | sign-off |
-| Clock slew and port-register skew | 150 ps at typical, Liberty limits | passes (pnr5: 16 pins over, lane registers 1.82 ns off) | sign-off |
-| Power, workload | for the IR limit | 91.9 mW | sign-off |
-| Static IR drop | 1.6% at the workload's power | 1.07% (12.9 mV) | sign-off |
-| DRC, LVS | no marker, ports and nets match | 0 DRC markers, every deck with fill and density; LVS passed | sign-off |
-| Antennas | ratio 200 | one net at 249.5 on Metal2 (open) | sign-off |
+| Core clock, setup | 8.333 ns, slow corner, 5% OCV, 250 ps uncertainty | -0.265 ns in `u_fold_a11`'s fold loop, 31 endpoints (open; pnr6 -2.48 ns) | sign-off |
+| Hold, every mode and corner | 0 ns | +0.021 ns (pnr6 -0.076 ns in shift and capture) | sign-off |
+| Capture mode, 25 MHz | 40 ns | setup passes at every corner, hold in the row above | sign-off |
+| Clock slew and port-register skew | 150 ps at typical, Liberty limits | passes | sign-off |
+| Power, workload | for the IR limit | 91.97 mW | sign-off |
+| Static IR drop | 1.6% at the workload's power | 1.07% (12.8 mV) | sign-off |
+| DRC, LVS | no marker, ports and nets match | DRC not in that run; LVS passed | sign-off |
+| Antennas | ratio 200 | one net at 648.5 on Metal3, routed by the ECO's mend stage (open) | sign-off |
 | SRAM pin slew and capacitance | Liberty limits | no pin over | sign-off |
-| Standard-cell slew and capacitance | Liberty limits | 31 slew and 16 capacitance misses at slow, on ECO buffers' nets (open) | sign-off |
+| Standard-cell slew and capacitance | Liberty limits | 8 capacitance misses at slow, up to 361 fF against 300 fF, and 1.42 ns on the `test_mode` pad's output against 1.2 ns (open; pnr6 31 slew and 16 capacitance) | sign-off |
 | Standard cells | about 32,000 | 38,309 at LANES = 8 (20% over, see below) | synthesis |
 | Utilization at floorplan | 52% | 52.0% | `floorplan.rpt` |
 | Core and die at RTL freeze | die area at most 7,094,700 um2 | core 1,928.64 x 1,874.88 um, die 2,688.96 x 2,638.44 um | `floorplan.rpt` |
 | Process-monitor keep-out | a fifth of the core width | 385.92 um square, rounded up to whole sites | `make check-floorplan` |
 | Fold units on their pin side | 95% of each unit's cells | 100% in every unit | `make check-floorplan` |
 | Global-route overflow | 0 | 0 | route stage |
-| Router markers | 0 | 0 | ECO stage |
-| Strict antenna deck | ratio 220 at most | the same net at 250.5, and 2 input stages at 201.6 (open) | `make antenna-strict` |
+| Router markers | 0 | 0 after the ECO's round; 9 after its mend stage (open) | ECO stage |
+| Strict antenna deck | ratio 220 at most | not run on pnr7 (pnr6: one net at 250.5) | `make antenna-strict` |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | `make check-routed` |
 | Samples lost at full rate | 0 | 0 | bench `test=workload` |
 | Dump at 8 lanes | 6,200 cycles | 5,974 cycles | bench `test=workload` |
@@ -50,9 +53,9 @@ and from the bench.
 | Scan chains | six, within 10 flops | 1,149 to 1,150 flops, 10 lockup latches | `make check-scan` |
 | Scan chain ends | within a stripe width of the closest flops to their pads | all twelve ends within 321 um | `make check-scan` |
 | Scan wirelength | under 5% of signal wire | 3.40% | `make check-routed` |
-| SRAM clock lead | 0.5 ns by useful skew, within 0.25 ns | 0.04 to 0.71 ns (open, `u_fold_b7` at 0.04 ns) | `make check-routed` |
-| clk_core skew at slow | as low as the tree allows | 0.40 ns over 5,731 flops (pnr5 1.73 ns) | `make check-routed` |
-| Forwarded-clock outputs | trail `out_clk` by 0.05 to 8.92 ns | 0.359 ns (fast) to 3.599 ns (slow) | `make check-routed` |
+| SRAM clock lead | 0.5 ns by useful skew, within 0.25 ns | 0.323 to 0.726 ns (pnr6 0.04 to 0.71 ns) | `make check-routed` |
+| clk_core skew at slow | as low as the tree allows | 0.395 ns over 5,731 flops | `make check-routed` |
+| Forwarded-clock outputs | trail `out_clk` by 0.05 to 8.92 ns | 0.367 ns (fast) to 3.740 ns (slow) | `make check-routed` |
 
 `LANES` is 8, the smallest lane count that meets the dump limit (7 lanes need
 7,136 reads). The standard-cell count is above the planned 32,000 at every lane
@@ -75,43 +78,47 @@ remain.
 
 ## What is closed and what is open
 
-The design is not signed off. pnr6's sign-off run gave SIGNOFF FAIL, with 23 checks passed, antenna, parasitics and clocks failed, and routing, slack and electrical open. It passes
-lock, design, bench, gatesim (the MBIST runs on the final netlist among them), coverage, mutants, size, equiv, rtl, structure, crossings, placement, macros, grid, power, ir, drc (0 markers), lvs, corners, sdc, constrained, exceptions and goals. Since pnr5 capture-mode setup and the clocks check pass: `scan_en`
-reaches its 6,902 loads through a balanced tree of four levels instead of a
-chain of buffers, and each clock gate that drives a long net has a buffer at
-its output. The fold-unit fences are a strip along the pins plus a block, and
-hold only the unit's named cells, so the fold loops are no longer strung along
-the macro (placed setup -0.07 ns, pnr5 -1.02 ns). The clocks check failed in
-that run only on pnr5's pending row, which has since been removed.
+The design is not signed off. The last whole sign-off run is pnr6's (the
+targets table above): SIGNOFF FAIL, with 23 checks passed, antenna,
+parasitics and clocks failed, and routing, slack and electrical open. Since
+then the ECO stage keeps the first route's wires (`runs/pnr7.rst`):
+
+- extraction runs in a session of its own, because it reorders the wires in
+  the database and the router could not read them back (DRT-1010, or 411,538
+  markers in the first pass);
+- a round repairs in six scenes (the flow's, shift and capture constraints at
+  slow and fast), so hold in the test modes is repaired after the route too;
+- it routes only the nets that it changed and the nets whose wires cross a
+  changed cell, with every other net's wires kept;
+- its first round retunes each SRAM's clock delay chain on the routed wires;
+- a last session routes any net that a round left without wire.
+
+pnr7 runs this ECO on the same first route as pnr6. A partial sign-off run on
+its first-round database, before the mend stage existed, read setup -0.265 ns
+at slow (30 endpoints; pnr6 -2.48 ns), hold -0.0295 ns at fast (3 endpoints;
+pnr6 -0.076 ns), 6 capacitance misses at slow and one pad output's slew over
+its limit (pnr6 31 slew and 16 capacitance misses), and antenna passed; it
+counted 155 nets that the round had left open as ideal wires, and failed
+parasitics on them alone. `make check-routed` passed the SRAM clock leads,
+0.338 to 0.718 ns against 0.5 +-0.25 ns (pnr6 0.04 to 0.71 ns).
 
 What fails stands in `signoff/pending` with its figure:
 
-- setup at slow (-2.48 ns, 131 endpoints), from a `sample_s5` register that
-  synthesis shares between fold units to `u_fold_b23`'s fold loop. The first
-  route read -0.50 ns. The ECO's repair then sized its new buffers without
-  extracted wires (EST-0027), and its full second route gave their nets up to
-  652 fF. A trial that repaired on estimated wires instead (pnr6b) left hold
-  misses, and was reverted (`runs/pnr6.rst`);
-- hold up to -0.076 ns in shift and capture at fast (`ul_index` to
-  `start_ul_q`), and -0.030 ns at typical;
-- 31 slew and 16 capacitance misses at slow on those ECO buffers' nets
-  (electrical);
-- one net at an antenna ratio of 249.5 on Metal2, which the ECO's three
-  antenna rounds did not mend (antenna), and which the strict deck finds too;
-- one net that sign-off's extraction splits in two while LVS matches it
-  (parasitics), not yet explained;
+- setup at slow, from `u_fold_a11`'s fold loop, whose repair reached +0.002
+  ns before the ECO's route, and hold at fast on three `u_fold_a7` scan hops
+  (slack);
+- capacitance over 300 fF on six long-net buffers, and the `test_mode` pad's
+  output slew (electrical);
 - the `top_layer` item of routing, which counts the bond pads' TopMetal2 port
   pins. That row is a tool row, tried again with signoff 1.6d: our own `make
   check-routed` checks instead that every signal and clock wire lies on
   Metal1 to Metal5.
 
-Of our own checks, `check-routed` fails on the SRAM clock lead: the tree
-stage sets the macros 0.5 ns ahead of the register mean on estimated wires,
-and after routing `u_fold_b7`'s macro leads by 0.04 ns. The ECO's second route
-is the common cause of the setup, electrical and antenna misses. The next step
-is an ECO that keeps the first route's wires and reroutes only what it
-changes, which the macros' 0.51 um pin pitch against 0.48 um tracks still
-blocks (`runs/pnr4.rst`).
+A second ECO round (`ECO_ROUNDS=2`) repaired setup to 0.000 ns in the scenes,
+but its route stalled at 10 Metal2 shorts and spacing markers in one spot of
+the `post_corr` lanes, so one round is the default. The scenes read setup about
+0.5 ns worse than a one-corner session of the same database (-0.863 against
+-0.329 ns), which is not explained yet.
 
 Surviving mutants of the default draw, each without a test that catches it,
 since none changes an output pin:
