@@ -334,6 +334,25 @@ beside the flop and left it over the limit. The other two gates stand at
 201.6, under the 220 that may stand. In pnr6 the SRAM diodes lie outside the
 fences (``runs/pnr6.rst``), and no SRAM input is among the markers.
 
+pnr7
+----
+
+``make antenna-strict`` on pnr7's GDS (``runs/signoff.rst``), four threads,
+about 31 minutes, beside the sign-off run::
+
+    Ant.b_Metal3             200       220        2      2      649.1
+    (the same two gates in Ant.b_Metal4, Metal5, TopMetal1 and TopMetal2)
+    gates with markers: 2
+        1529.230   1820.815  Ant.b_Metal3         649.1  m1=0.7 m2=2.3 m3=646.2 v1=0.2 v2=0.2 v3=0.3
+        1529.230   1819.190  Ant.b_Metal3         649.1  m1=0.7 m2=2.3 m3=646.2 v1=0.2 v2=0.2 v3=0.3
+    ANTENNA STRICT FAILED: 10 of 10 markers over the allowed ratio or without one
+
+Both gates are the input of ``place24379``, on ``net27887``, which sign-off's
+antenna check also fails (648.5). A fanout buffer of the ECO's repair drives
+that net across about 1.1 x 1.1 mm, and the ECO's mend stage, which has no
+antenna round, routed it. No other gate has a marker: pnr6's two input stages
+at 201.6 are gone.
+
 Not checked
 -----------
 

@@ -148,8 +148,12 @@ again.
 The six scenes read worse than the one-corner timing of the same database:
 ``eco_slow.rpt`` (the flow's SDC alone at slow) reads -0.329 ns setup, TNS
 -6.39 ns, at ``u_fold_a11``'s ``write1_data_q[28]`` (from ``hit3_s5``
-through the fold loop), where the slow scene reads -0.863 ns. The difference
-is not explained yet; the repair works to the worse figure.
+through the fold loop), where the slow scene reads -0.863 ns on the same
+endpoint. Reported from the same final database, the scene's data arrives at
+12.941 ns against 12.351 ns in the one-corner session, with the launch clock
+within 0.08 ns and the same reconvergence credit (0.34 ns): the scenes' data
+delays, not the clocks, are longer. The cause is not found yet; the repair
+works to the worse figure.
 
 Nets left open, and the mend stage
 ----------------------------------

@@ -43,7 +43,7 @@ these figures were written.
 | Fold units on their pin side | 95% of each unit's cells | 100% in every unit | `make check-floorplan` |
 | Global-route overflow | 0 | 0 | route stage |
 | Router markers | 0 | 0 after the ECO's round; 9 after its mend stage (open) | ECO stage |
-| Strict antenna deck | ratio 220 at most | not run on pnr7 (pnr6: one net at 250.5) | `make antenna-strict` |
+| Strict antenna deck | ratio 220 at most | the same net at 649.1, no other gate over 200 (open) | `make antenna-strict` |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | `make check-routed` |
 | Samples lost at full rate | 0 | 0 | bench `test=workload` |
 | Dump at 8 lanes | 6,200 cycles | 5,974 cycles | bench `test=workload` |
