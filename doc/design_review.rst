@@ -307,9 +307,9 @@ worked cases through each in the same way before keeping it.
        modes as well, and the first round retunes the SRAM clock chains on the
        routed wires (``runs/pnr7.rst``). In pnr7 the first round
        kept 53,072 nets' wires and its route ended with no marker; sign-off
-       then read setup -0.265 ns (pnr6 -2.48 ns), and hold and parasitics
-       passed. Still open: the nets that the round's antenna rounds left
-       without wire were routed by a last session that ended with 9 Metal2
-       shorts at cell pins and one antenna net.
+       then read setup -0.265 ns (pnr6 -2.48 ns), and hold, parasitics,
+       DRC and LVS passed. Still open: the nets that the round's antenna
+       rounds left without wire were routed by a last session, which ended
+       with 9 router markers (none in the DRC decks) and one antenna net.
      - sign-off slack, electrical, antenna, parasitics and drc; ``make
        check-routed``

@@ -212,7 +212,7 @@ reports, over a core of 1,920.96 x 1,867.32 um.
      - 2,137,077
      - new fanout buffers need sizing; nets over changed cells route again
    * - pnr7
-     - GDS, own checks and a partial sign-off run
+     - GDS and sign-off
      - 38,309
      - -0.33
      - -6.44

@@ -49,19 +49,15 @@ Own checks
 Every own check passed, the SRAM clock lead among them for the first time
 (pnr6: 0.04 to 0.71 ns).
 
-Sign-off without the DRC decks
-------------------------------
+Sign-off
+--------
 
-Beside ``make``'s own sign-off run, a run of every check but drc and the
-function checks (bench, coverage, mutants, which ``make ci`` runs) was started
-on the same build as soon as the views were written, with its own output
-folder::
+``make``'s own sign-off run (``signoff run signoff/georgina.toml -D
+build=build/georgina --out build/signoff/georgina-georgina -j 8 --record``)
+took 55 minutes, 49 of them in the DRC decks. ``runs/signoff.csv`` is the
+figure record that it wrote::
 
-    signoff run signoff/georgina.toml -D build=build/georgina --only lock,design,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,power,ir,lvs,corners,clocks,sdc,constrained,exceptions,rebuilt,levels,goals,faults,antenna,parasitics,slack,electrical --out build/signoff/georgina-pnr7-nodrc -j 8
-
-::
-
-    SIGNOFF FAIL georgina (not signed off): 20 passed; failed: antenna, goals; open: routing, slack, electrical; not applicable: frozen, rebuilt, levels, faults; not run: bench, coverage, mutants, drc, record
+    SIGNOFF FAIL georgina (not signed off): 25 passed; failed: antenna; open: routing, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
     FAIL  antenna      0 of 1 items passed
             fail nets: 1 nets break an antenna rule: net27887 on Metal3 at place24379/A (ratio 648.46, at most 200.00)
     OPEN  slack        96 of 99 items passed
@@ -71,13 +67,27 @@ folder::
             fail slew/func/slow_1p08V_125C: 1 pins over; worst pad_test_mode/p2c 1.424 ns (at most 1.2)
             fail capacitance/func/slow_1p08V_125C: 8 pins over; worst place23584/X 361.2 fF (at most 300), place23553/X 323.7 fF (at most 300)
             fail capacitance/func/typ_1p20V_25C: 1 pins over; worst place23584/X 323.6 fF (at most 300)
+            (the same in the other modes)
     OPEN  routing      4 of 5 items passed   (the top_layer tool row)
+    PASS  drc          3 of 3 items passed, 2951 s
+    PASS  lvs          26 of 26 items passed, 1193 s
     figures: ... power_mw=91.973 period_ns=8.333 setup_slack_ns=-0.26538 hold_slack_ns=0.021382 ...
 
-goals failed only because that run has no bench figures. It passed lock,
-design, gatesim, size, equiv, rtl, structure, crossings, placement, macros,
-grid, power, ir, lvs, corners, clocks, sdc, constrained, exceptions and
-parasitics. Against pnr6:
+The pending rows that this run read were written from the run without the DRC
+decks below, and the slack row still named a hold miss that the mend stage's
+database no longer has. After the run the rows took its figures, and an
+antenna row was added (``signoff/pending``).
+
+Beside it, a run of every check but drc and the function checks (bench,
+coverage, mutants) was started on the same build as soon as the views were
+written, with its own output folder (``build/signoff/georgina-pnr7-nodrc``),
+so that the figures were known before the DRC decks ended. It gave the same
+figures for every check that both ran.
+
+The run passed lock, design, bench, gatesim, coverage, mutants, size, equiv,
+rtl, structure, crossings, placement, macros, grid, power, ir, drc, lvs,
+corners, clocks, sdc, constrained, exceptions, parasitics and goals. Against
+pnr6:
 
 .. list-table::
    :header-rows: 1
@@ -100,13 +110,13 @@ parasitics. Against pnr6:
    * - parasitics
      - one net extracted in two parts
      - passes
-   * - LVS
-     - passes
-     - passes
+   * - DRC, LVS
+     - no marker, passes
+     - no marker, passes
    * - power
      - 91.9 mW
      - 91.97 mW
 
 The mend stage's route ended with 9 router markers (Metal2 shorts at cell
-pins), and LVS matches every net. Whether the DRC decks find them is in the
-record below.
+pins); the kit's DRC decks find no marker in the GDS and LVS matches every
+net.

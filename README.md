@@ -20,9 +20,8 @@ integration and production test. Runs are recorded under `runs/`.
 Figures come from pnr7, the third closure run of `make signoff` on a clean
 checkout, whose stages all have the content of c343a73 (`runs/signoff.rst`,
 with what changed in `runs/pnr7.rst`), and from the bench. Its sign-off figures
-come from a run of every check but drc and the function checks, started beside
-`make`'s own sign-off run, which holds the DRC decks and was still running when
-these figures were written.
+come from `make`'s own sign-off run (SIGNOFF FAIL: 25 passed; antenna failed;
+routing, slack and electrical open).
 
 | Target | Limit | Measured in pnr7 | Source |
 |---|---|---|---|
@@ -32,7 +31,7 @@ these figures were written.
 | Clock slew and port-register skew | 150 ps at typical, Liberty limits | passes | sign-off |
 | Power, workload | for the IR limit | 91.97 mW | sign-off |
 | Static IR drop | 1.6% at the workload's power | 1.07% (12.8 mV) | sign-off |
-| DRC, LVS | no marker, ports and nets match | DRC not in that run; LVS passed | sign-off |
+| DRC, LVS | no marker, ports and nets match | 0 DRC markers, every deck with fill and density; LVS passed | sign-off |
 | Antennas | ratio 200 | one net at 648.5 on Metal3, routed by the ECO's mend stage (open) | sign-off |
 | SRAM pin slew and capacitance | Liberty limits | no pin over | sign-off |
 | Standard-cell slew and capacitance | Liberty limits | 8 capacitance misses at slow, up to 361 fF against 300 fF, and 1.42 ns on the `test_mode` pad's output against 1.2 ns (open; pnr6 31 slew and 16 capacitance) | sign-off |
@@ -78,10 +77,13 @@ remain.
 
 ## What is closed and what is open
 
-The design is not signed off. The last whole sign-off run is pnr6's (the
-targets table above): SIGNOFF FAIL, with 23 checks passed, antenna,
-parasitics and clocks failed, and routing, slack and electrical open. Since
-then the ECO stage keeps the first route's wires (`runs/pnr7.rst`):
+The design is not signed off. pnr7's sign-off run gave SIGNOFF FAIL, with 25
+checks passed, antenna failed, and routing, slack and electrical open. It
+passes lock, design, bench, gatesim, coverage, mutants, size, equiv, rtl,
+structure, crossings, placement, macros, grid, power, ir, drc (0 markers),
+lvs, corners, clocks, sdc, constrained, exceptions, parasitics and goals, and
+every own check passes, the SRAM clock lead among them. Since pnr6 the ECO
+stage keeps the first route's wires (`runs/pnr7.rst`):
 
 - extraction runs in a session of its own, because it reorders the wires in
   the database and the router could not read them back (DRT-1010, or 411,538
@@ -93,32 +95,31 @@ then the ECO stage keeps the first route's wires (`runs/pnr7.rst`):
 - its first round retunes each SRAM's clock delay chain on the routed wires;
 - a last session routes any net that a round left without wire.
 
-pnr7 runs this ECO on the same first route as pnr6. A partial sign-off run on
-its first-round database, before the mend stage existed, read setup -0.265 ns
-at slow (30 endpoints; pnr6 -2.48 ns), hold -0.0295 ns at fast (3 endpoints;
-pnr6 -0.076 ns), 6 capacitance misses at slow and one pad output's slew over
-its limit (pnr6 31 slew and 16 capacitance misses), and antenna passed; it
-counted 155 nets that the round had left open as ideal wires, and failed
-parasitics on them alone. `make check-routed` passed the SRAM clock leads,
-0.338 to 0.718 ns against 0.5 +-0.25 ns (pnr6 0.04 to 0.71 ns).
+Setup went from -2.48 to -0.265 ns, hold from -0.076 to +0.021 ns, and the
+standard-cell slew and capacitance misses from 31 and 16 to 0 and 8.
 
 What fails stands in `signoff/pending` with its figure:
 
-- setup at slow, from `u_fold_a11`'s fold loop, whose repair reached +0.002
-  ns before the ECO's route, and hold at fast on three `u_fold_a7` scan hops
-  (slack);
-- capacitance over 300 fF on six long-net buffers, and the `test_mode` pad's
-  output slew (electrical);
+- setup at slow, -0.265 ns in `u_fold_a11`'s fold loop (slack). The ECO's
+  repair reached +0.002 ns in its scenes, and its route cost that back. The
+  scenes also read setup about 0.5 ns worse than a one-corner session of the
+  same database (-0.863 against -0.329 ns), which is not explained yet;
+- capacitance over 300 fF on eight long-net buffers, and the `test_mode`
+  pad's output slew (electrical);
+- one net at an antenna ratio of 648.5 on Metal3, a fanout buffer's net of
+  the ECO's repair that the mend stage routed without an antenna round
+  (antenna), which the strict deck finds alone;
 - the `top_layer` item of routing, which counts the bond pads' TopMetal2 port
   pins. That row is a tool row, tried again with signoff 1.6d: our own `make
   check-routed` checks instead that every signal and clock wire lies on
   Metal1 to Metal5.
 
-A second ECO round (`ECO_ROUNDS=2`) repaired setup to 0.000 ns in the scenes,
-but its route stalled at 10 Metal2 shorts and spacing markers in one spot of
-the `post_corr` lanes, so one round is the default. The scenes read setup about
-0.5 ns worse than a one-corner session of the same database (-0.863 against
--0.329 ns), which is not explained yet.
+The ECO's antenna rounds leave nets without wire: legalizing the new diodes
+moves neighbouring cells, whose nets lose their wires without getting guides.
+The mend stage routes them, but ends with 9 router markers at cell pins that
+the DRC decks do not find. A second ECO round (`ECO_ROUNDS=2`) repaired setup
+to 0.000 ns in the scenes, but its route stalled at 10 markers in one spot of
+the `post_corr` lanes, so one round is the default.
 
 Surviving mutants of the default draw, each without a test that catches it,
 since none changes an output pin:
@@ -149,7 +150,7 @@ hand-off views (`build/georgina/views`: LEF, Liberty and SPEF for each corner,
 netlist, SDC, scan chain order and test-mode settings), our own checks
 (`check-floorplan`, `check-scan`, `check-routed`, the shift simulation through
 every chain and the four-state simulation, both on the final netlist), and
-then `signoff run` in all five modes. pnr6 took 92 minutes from the floorplan to the hand-off views at eight threads, and its sign-off run took 67 minutes more at six threads, 65 of them in the DRC decks.
+then `signoff run` in all five modes. pnr6 took 92 minutes from the floorplan to the hand-off views at eight threads, and its sign-off run took 67 minutes more at six threads, 65 of them in the DRC decks. pnr7's sign-off run took 55 minutes at eight threads, 49 of them in the DRC decks.
 
 `make antenna-strict` runs a stricter copy of the kit's antenna deck on the
 final GDS (`runs/antenna.rst`). It is not part of `make signoff` and takes
