@@ -139,8 +139,9 @@ at 4 to 12 markers in one spot of the ``post_corr`` lanes (x 1,470 to
 1,503 um, y 1,817 to 1,840 um: Metal2 shorts between ``_035395_`` and lane 2's
 ``carry_q``, and spacing markers on ``net22950`` and ``net22751``). Two passes
 over the 10 nets that the markers named left the same 10 markers, and the run
-was stopped in the third. A short is an LVS miss as well as a DRC one, so the
-ECO keeps the first round's database by default and the second round runs
+was stopped in the third. A router short can be an LVS miss as well as a DRC
+one (the mend stage's 9 markers below turned out clean in both), so the ECO
+keeps the first round's database by default and the second round runs
 only with ``ECO_ROUNDS=2``. The build then went on from the first round's
 database: ``make`` copied it to ``eco.odb``, with no stage before it built
 again.
@@ -194,3 +195,6 @@ pins, for example between ``net22949`` at pin B of ``_101611_``
 (``sg13g2_nand2b_1`` at 1,524.4 um, 1,815.6 um) and ``net22219``, with both
 nets rerouted in every pass. What holds them is not found yet. The stage has
 no antenna round, so the antenna net stays.
+
+pnr7's sign-off run on the mend stage's database found no DRC marker and
+matched every net in LVS (``runs/signoff.rst``).
