@@ -64,12 +64,12 @@ route: $(BUILD)/route.odb
 # is the default.
 ECO_ROUNDS ?= 1
 $(BUILD)/eco.key: $(BUILD)/route.odb FORCE
-	$(call key,$< flow/common.tcl flow/corners.tcl flow/regions.tcl flow/extract.tcl flow/eco.tcl flow/corner_check.tcl $(SDC_FILES),$(ROUTE_LAYERS) $(HOLD_MARGIN) $(SRAM_CLOCK_EARLY) $(FLOW_SDC))
+	$(call key,$< flow/common.tcl flow/corners.tcl flow/regions.tcl flow/extract.tcl flow/eco_common.tcl flow/eco.tcl flow/corner_check.tcl $(SDC_FILES),$(ROUTE_LAYERS) $(HOLD_MARGIN) $(SRAM_CLOCK_EARLY) $(FLOW_SDC))
 $(BUILD)/eco_round1.odb: $(BUILD)/eco.key
 	EXTRACT_STAGE=route $(OPENROAD) -log $(BUILD)/route_extract.log flow/extract.tcl
 	ECO_ROUND=1 ECO_INPUT=route ECO_OUTPUT=eco_round1 $(OPENROAD) -log $(BUILD)/eco_round1.log flow/eco.tcl
 $(BUILD)/eco_rounds.key: $(BUILD)/eco_round1.odb FORCE
-	$(call key,$< flow/eco_mend.tcl,$(ECO_ROUNDS))
+	$(call key,$< flow/eco_common.tcl flow/eco_mend.tcl,$(ECO_ROUNDS))
 $(BUILD)/eco.odb: $(BUILD)/eco_rounds.key
 ifeq ($(ECO_ROUNDS),2)
 	EXTRACT_STAGE=eco_round1 $(OPENROAD) -log $(BUILD)/eco_round1_extract.log flow/extract.tcl

@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/corners.tcl
 source flow/regions.tcl
+source flow/eco_common.tcl
 
 # SCENES
 # One scene for each mode and corner that the repair must see: the flow's functional constraints and the shift
@@ -59,6 +60,12 @@ foreach scene [lreverse $eco_scenes] {
 # The wire RC of the estimates is kept per scene: set before the scenes, it left them without it, and the repair
 # stopped on an assertion in est::ParasiticsResistance.
 source $::env(PLATFORM_DIR)/setRC.tcl
+# A net that the repair changes loses its extracted parasitics. With no estimate source set, such a net had no
+# wire at all: a buffer inserted on the test_mode pad's 0.44 pF net saw 0 fF (probe on pnr8's first route), so
+# the repair worked on ideal wires for every net that it touched, and in pnr7 the round's route cost 0.86 ns of
+# the setup that its repair had reached. Changed nets now get placement estimates; every other net keeps its
+# extraction.
+est::set_parasitics_src placement
 
 # SRAM CLOCK LEAD
 # The tree stage sets each SRAM's clock SRAM_CLOCK_EARLY ahead of the mean register arrival, on estimated wires.
@@ -170,76 +177,9 @@ proc worst_of {side} {
     return $worst
 }
 
-# WHAT A REPAIR CHANGES
-# Each instance's place, master and status, and each routed net's pins, before the repair.
-proc net_pins {net} {
-    set pins [list]
-    foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
 
-proc snapshot {} {
-    set insts [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set insts [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
-    }
-    set nets [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            dict set nets [$net getName] [net_pins $net]
-        }
-    }
-    return [list $insts $nets]
-}
 
-# Instances that are new, moved or resized since the snapshot.
-proc changed_insts {before} {
-    set insts [lindex $before 0]
-    set changed [list]
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {![dict exists $insts $name]
-            || [lrange [dict get $insts $name] 0 1] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-            lappend changed $inst
-        }
-    }
-    return $changed
-}
 
-# The wires of every net whose pins changed or that reaches a changed instance are destroyed; the router then
-# routes only those. Every other wire stays as the first route left it.
-proc clear_changed {before} {
-    set nets [lindex $before 1]
-    set cleared [dict create]
-    foreach inst [changed_insts $before] {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set cleared $net 1
-            }
-        }
-    }
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-            continue
-        }
-        set name [$net getName]
-        if {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]} {
-            dict set cleared $net 1
-        }
-    }
-    foreach net [dict keys $cleared] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    return [dict size $cleared]
-}
 
 # The router takes a kept wire as it is, so a kept wire over a new or moved cell's pins blocks them: the first
 # trial's route stalled at 157 markers, most of them Metal2 shorts (eco2). Every net with a Metal2 wire or a via
@@ -363,45 +303,8 @@ proc place_changed {before} {
     global_connect
 }
 
-# The first route's guides stay in the database. The router routes every net that has guides, and read on
-# top of the kept wires they gave 410,327 markers in the first pass (trial eco1), so a net that keeps its
-# wires loses its guides and the router takes its wires as they are.
-proc keep_routed_nets {} {
-    set kept 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            $net clearGuides
-            incr kept
-        }
-    }
-    return $kept
-}
 
-# Nets named in the router's markers.
-proc marker_nets {file} {
-    set names [dict create]
-    if {[file exists $file]} {
-        set drc [open $file]
-        foreach line [split [read $drc] "\n"] {
-            if {[string match "*srcs:*" $line]} {
-                foreach token [split [string trim $line]] {
-                    if {[string match net:* $token]} {
-                        dict set names [string range $token 4 end] 1
-                    }
-                }
-            }
-        }
-        close $drc
-    }
-    return [dict keys $names]
-}
 
-proc restore_guides {file} {
-    foreach net [[ord::get_db_block] getNets] {
-        $net clearGuides
-    }
-    read_guides $file
-}
 
 # Detailed route of the nets without wires. The router cannot move a kept wire, so where it ends with markers,
 # every net that a marker names loses its wires and gets its guides back, and the route runs again.
@@ -432,19 +335,6 @@ proc route_changed {output report} {
     }
 }
 
-proc count_markers {file} {
-    set markers 0
-    if {[file exists $file]} {
-        set drc [open $file]
-        foreach line [split [read $drc] "\n"] {
-            if {[string match "violation type*" $line]} {
-                incr markers
-            }
-        }
-        close $drc
-    }
-    return $markers
-}
 
 # A session with ECO_ROUND=report only reports the extracted result.
 if {$round eq "report"} {
@@ -455,10 +345,89 @@ if {$round eq "report"} {
     exit
 }
 
+# PAD OUTPUTS
+# An input pad's p2c pin drives its net straight into the core where nothing buffers it: place's buffer_ports
+# passes over inputs under case analysis, and the estimates give a net on a pad no wire. The test_mode pad drove
+# 0.44 pF across the die, 1.318 ns of slew at slow against the pad view's 1.2 ns (pnr8's first route; 1.424 ns
+# at sign-off in pnr7). Each input pad whose p2c slew is over 0.9 ns in the flow's slow scene gets a buffer at
+# its pin, which legalization puts on the closest free site, and the repair then sees the buffer's net.
+proc buffer_pad_outputs {report} {
+    set inserted 0
+    foreach pad [insts_of sg13g2_IOPadIn] {
+        set iterm [$pad findITerm p2c]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set slew [get_property [get_pins [$pad getName]/p2c] slew_max]
+        if {$slew <= 0.9} {
+            continue
+        }
+        set net [$iterm getNet]
+        set name [$pad getName]_p2c_buffer
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -buffer_name $name -net_name ${name}_net
+        puts $report [format "%s/p2c slew %.3f ns: buffer inserted" [$pad getName] $slew]
+        incr inserted
+    }
+    return $inserted
+}
+
+# FANOUT
+# The diodes that the route stage puts beside the SRAMs' inputs and the gates they drive count as loads for
+# repair_design, which then split 42 nets of pnr8's first route for fanout, none of them over 8 without the
+# diodes; sign-off leaves antenna diodes out of the fanout limit. A fanout buffer of such a split drove net27887
+# across about 1.1 x 1.1 mm in pnr7, which broke the antenna rule at 648.5. On each net over 8 loads only with
+# its diodes, the diodes are taken off for repair_design, each with the closest other load, the gate that it
+# guards, and each goes back afterwards onto the net that this load is on then.
+proc detach_diodes {} {
+    set diode [[ord::get_db] findMaster sg13g2_antennanp]
+    set pairs [list]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set diodes [list]
+        set others [list]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                if {[[$iterm getInst] getMaster] eq $diode} {
+                    lappend diodes $iterm
+                } else {
+                    lappend others $iterm
+                }
+            }
+        }
+        if {![llength $diodes] || ![llength $others] || [llength $diodes] + [llength $others] <= 8
+            || [llength $others] > 8} {
+            continue
+        }
+        foreach iterm $diodes {
+            set box [$iterm getBBox]
+            set best ""
+            foreach other $others {
+                set obox [$other getBBox]
+                set distance [expr {abs([$box xCenter] - [$obox xCenter]) + abs([$box yCenter] - [$obox yCenter])}]
+                if {$best eq "" || $distance < [lindex $best 1]} {
+                    set best [list $other $distance]
+                }
+            }
+            lappend pairs [list $iterm [lindex $best 0]]
+            $iterm disconnect
+        }
+    }
+    return $pairs
+}
+
+proc attach_diodes {pairs} {
+    foreach pair $pairs {
+        lassign $pair iterm guarded
+        $iterm connect [$guarded getNet]
+    }
+}
+
 # ROUND
 # The round repairs on the extracted wires, then routes only what it changed: the SRAM clock chains (first round
-# only), slew and capacitance, setup, and hold in every scene. The buffers that it adds are estimated on the
-# global routes of the incremental global router; the next round sees them extracted.
+# only), the pad outputs (first round only), slew and capacitance, setup, and hold in every scene. The nets that
+# it changes are estimated from their placement; the next round sees them extracted.
 set before [snapshot]
 global_route -start_incremental
 set swaps 0
@@ -473,8 +442,14 @@ set hold_slack [worst_of min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts $report "slew_and_capacitance_violations $electrical"
 flush $report
+if {$round == 1} {
+    puts $report "pad_output_buffers [buffer_pad_outputs $report]"
+}
 if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
+    set diodes [detach_diodes]
+    puts $report "diodes_detached_for_repair_design [llength $diodes]"
     repair_design -slew_margin 10 -cap_margin 10
+    attach_diodes $diodes
     puts $report "new_buffers_sized [size_new_buffers $before]"
     repair_timing -setup -repair_tns 100 -max_passes 10
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
@@ -494,23 +469,12 @@ if {$cleared > 0} {
     flush $report
     set start [clock seconds]
     route_changed $output $report
-    # A diode joins a routed net: that net loses its wires and gets a global route of its own, and only it is
-    # routed again.
-    set antenna_rounds 0
-    while {[check_antennas] > 0 && $antenna_rounds < 3} {
-        set before [snapshot]
-        global_route -start_incremental
-        repair_antennas sg13g2_antennanp
-        clear_changed $before
-        global_route -end_incremental
-        keep_routed_nets
-        route_changed $output $report
-        incr antenna_rounds
-    }
-    puts $report "detailed_route_s [expr {[clock seconds] - $start}] antenna_rounds $antenna_rounds"
+    set antenna_nets [repair_routed_antennas $stage_dir/${output}.guide [list route_changed $output $report] $report]
+    puts $report "detailed_route_s [expr {[clock seconds] - $start}]"
     restore_guides $stage_dir/${output}.guide
 }
 puts $report "antenna_violations [check_antennas]"
 puts $report "router_violations [count_markers $stage_dir/${output}_drc.rpt]"
+puts $report "open_nets [llength [open_nets]]"
 close $report
 save_stage $output

@@ -1,67 +1,26 @@
 source flow/common.tcl
+source flow/eco_common.tcl
 
 # ROUTE WHAT THE ECO LEFT OPEN
-# In pnr7 the ECO's first round left 155 nets with guides and no wire. Its antenna rounds legalize the diodes that
-# repair_antennas adds, which moves neighbouring cells; the round then destroys the wires of every net on a moved
-# cell, but the incremental global route gives guides only to the nets whose pins changed, and the router passes
-# over a net without guides. Here every such net is routed from the guides that the round wrote back, with the
-# guides of every routed net cleared so that the router keeps those wires as they are. Where the route ends with
-# markers, every net within 2 um of them is routed again, then within 4 and 6 um; naming only the marked nets
-# left the same 10 markers twice in the ECO's second round (runs/pnr7.rst). The stage fails if a net stays open.
+# In pnr7 the ECO's first round left 155 nets with guides and no wire: its antenna rounds let the legalization of
+# the new diodes move neighbouring cells, whose nets lost their wires and got no guides from the incremental
+# global route. The rounds now lock every other cell while the diodes are placed (flow/eco_common.tcl), and this
+# stage stays as the last guard: every net that a round left open is routed from the guides that the round wrote,
+# with the guides of every routed net cleared so that the router keeps those wires as they are. Where the route
+# ends with markers, every net within 2 um of them is routed again, then within 4 and 6 um; naming only the marked
+# nets left the same 10 markers twice in the ECO's second round (runs/pnr7.rst). The stage fails if a net stays
+# open.
 set input $::env(MEND_INPUT)
 set output $::env(MEND_OUTPUT)
 read_db $stage_dir/$input.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
 set report [open $stage_dir/eco_mend.rpt w]
-# The round's guide file holds every net's guides from before its route.
-set guides $stage_dir/$input.guide
+# The round's guide file holds every net's guides from before its route. The stage works on a copy, which its
+# antenna rounds rewrite.
+file copy -force $stage_dir/$input.guide $stage_dir/$output.guide
+set guides $stage_dir/$output.guide
 set drc $stage_dir/eco_mend_drc.rpt
-
-proc open_nets {} {
-    set open [list]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
-            continue
-        }
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            lappend open $net
-        }
-    }
-    return $open
-}
-
-proc count_markers {file} {
-    set markers 0
-    if {[file exists $file]} {
-        set channel [open $file]
-        foreach line [split [read $channel] "\n"] {
-            if {[string match "violation type*" $line]} {
-                incr markers
-            }
-        }
-        close $channel
-    }
-    return $markers
-}
-
-proc marker_nets {file} {
-    set names [dict create]
-    if {[file exists $file]} {
-        set channel [open $file]
-        foreach line [split [read $channel] "\n"] {
-            if {[string match "*srcs:*" $line]} {
-                foreach token [split [string trim $line]] {
-                    if {[string match net:* $token]} {
-                        dict set names [string range $token 4 end] 1
-                    }
-                }
-            }
-        }
-        close $channel
-    }
-    return [dict keys $names]
-}
 
 # The markers' boxes, in database units.
 proc marker_boxes {file} {
@@ -166,6 +125,13 @@ if {$open > 0} {
     }
     read_guides $guides
 }
+# A net routed here can break an antenna rule (pnr7's net27887 did), so the stage repairs antennas as the rounds do.
+set mend_route [list detailed_route -output_drc $drc -droute_end_iter 12 -verbose 1]
+repair_routed_antennas $guides $mend_route $report
+foreach net [$block getNets] {
+    $net clearGuides
+}
+read_guides $guides
 set left [open_nets]
 puts $report "open_nets_after [llength $left]"
 puts $report "antenna_violations [check_antennas]"
