@@ -424,6 +424,57 @@ proc attach_diodes {pairs} {
     }
 }
 
+# REBUFFER CHAINS
+# Setup repair can string dozens of buffers in series on one path and leave it failing: in the first trial of
+# pnr8's round, 60 sg13g2_buf_1 rebuffer cells in one chain ahead of u_core.rec_data[483] gave -1.42 ns once routed,
+# where every other endpoint was within 0.03 ns. Each chain of at least MIN new rebuffer cells, each driving only
+# the next, is removed, and the repair goes on by sizing and pin swaps alone.
+proc remove_rebuffer_chains {before min} {
+    set insts [lindex $before 0]
+    set diode [[ord::get_db] findMaster sg13g2_antennanp]
+    set next [dict create]
+    set has_previous [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![string match rebuffer* $name] || [dict exists $insts $name]} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        set loads [list]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne $diode} {
+                lappend loads [$iterm getInst]
+            }
+        }
+        if {[llength $loads] == 1} {
+            set load [lindex $loads 0]
+            if {[string match rebuffer* [$load getName]] && ![dict exists $insts [$load getName]]} {
+                dict set next $name [$load getName]
+                dict set has_previous [$load getName] 1
+            }
+        }
+    }
+    set removed [list]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $next $name] || [dict exists $has_previous $name]} {
+            continue
+        }
+        set chain [list $name]
+        while {[dict exists $next [lindex $chain end]]} {
+            lappend chain [dict get $next [lindex $chain end]]
+        }
+        if {[llength $chain] >= $min} {
+            lappend removed {*}$chain
+        }
+    }
+    # remove_buffers with no argument strips every buffer in the design, the clock tree too.
+    if {[llength $removed]} {
+        remove_buffers {*}$removed
+    }
+    return [llength $removed]
+}
+
 # ROUND
 # The round repairs on the extracted wires, then routes only what it changed: the SRAM clock chains (first round
 # only), the pad outputs (first round only), slew and capacitance, setup, and hold in every scene. The nets that
@@ -452,6 +503,11 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
     attach_diodes $diodes
     puts $report "new_buffers_sized [size_new_buffers $before]"
     repair_timing -setup -repair_tns 100 -max_passes 10
+    set chained [remove_rebuffer_chains $before 4]
+    puts $report "rebuffer_chain_cells_removed $chained"
+    if {$chained > 0} {
+        repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffering
+    }
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
 }
 join_fences
