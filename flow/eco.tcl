@@ -424,6 +424,78 @@ proc attach_diodes {pairs} {
     }
 }
 
+# CAPACITANCE ON DETOURED NETS
+# repair_design judges a net by its Steiner estimate. A routed net that detours round the macros carries more:
+# place23584 (sg13g2_buf_1) drove 0.35 pF into two loads 0.34 and 1.03 mm away on the first ECO trial of pnr8, and
+# u_fold_b11's sample_s5[8] flop 0.33 pF, against 0.3 pF, and repair_design counted both among 11 nets that it
+# repaired with no buffer and no resize. Each driver still over its limit in the flow's slow scene gets a
+# sg13g2_buf_4 that takes its far loads, those over half the farthest load's distance from the driver, so that
+# each side carries part of the wire.
+proc split_over_capacitance {report} {
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators -scenes flow_slow
+    set text [sta::redirect_string_end]
+    set diode [[ord::get_db] findMaster sg13g2_antennanp]
+    set split 0
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name cap]} {
+            continue
+        }
+        # The report prints names as they are; a pattern needs their brackets escaped, as odb's names have them.
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {$pin eq ""} {
+            error "split_over_capacitance: no pin $name"
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        set driver [$iterm getBBox]
+        set loads [list]
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && [[$load getInst] getMaster] ne $diode} {
+                set box [$load getBBox]
+                set distance [expr {abs([$box xCenter] - [$driver xCenter]) + abs([$box yCenter] - [$driver yCenter])}]
+                lappend loads [list $load $distance]
+            }
+        }
+        set loads [lsort -real -index 1 $loads]
+        set farthest [lindex $loads end 1]
+        set far [list]
+        foreach entry $loads {
+            if {[lindex $entry 1] > $farthest / 2.0} {
+                lappend far [lindex $entry 0]
+            }
+        }
+        if {[llength $far] == [llength $loads]} {
+            puts $report "$name $cap pF: every load is far, not split"
+            continue
+        }
+        # Several far loads: the buffer goes to the one closest to the driver. A single far load: to the near load
+        # closest to it, where the wire branches, so that the buffer takes the long stretch.
+        set anchor [[lindex $far 0] getBBox]
+        if {[llength $far] == 1} {
+            set best ""
+            foreach entry $loads {
+                set box [[lindex $entry 0] getBBox]
+                if {[lindex $entry 0] eq [lindex $far 0]} {
+                    continue
+                }
+                set gap [expr {abs([$box xCenter] - [$anchor xCenter]) + abs([$box yCenter] - [$anchor yCenter])}]
+                if {$best eq "" || $gap < [lindex $best 1]} {
+                    set best [list $box $gap]
+                }
+            }
+            set anchor [lindex $best 0]
+        }
+        set names [lmap load $far {set _ [[$load getInst] getName]/[[$load getMTerm] getName]}]
+        set buffer cap_split_$split
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $names] -location \
+            [list [microns [$anchor xCenter]] [microns [$anchor yCenter]]] -buffer_name $buffer -net_name ${buffer}_net
+        puts $report "$name $cap pF: [llength $far] of [llength $loads] loads moved to $buffer"
+        incr split
+    }
+    return $split
+}
+
 # REBUFFER CHAINS
 # Setup repair can string dozens of buffers in series on one path and leave it failing: in the first trial of
 # pnr8's round, 60 sg13g2_buf_1 rebuffer cells in one chain ahead of u_core.rec_data[483] gave -1.42 ns once routed,
@@ -501,6 +573,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
     puts $report "diodes_detached_for_repair_design [llength $diodes]"
     repair_design -slew_margin 10 -cap_margin 10
     attach_diodes $diodes
+    puts $report "capacitance_splits [split_over_capacitance $report]"
     puts $report "new_buffers_sized [size_new_buffers $before]"
     repair_timing -setup -repair_tns 100 -max_passes 10
     set chained [remove_rebuffer_chains $before 4]
