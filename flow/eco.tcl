@@ -431,6 +431,7 @@ proc attach_diodes {pairs} {
 # repaired with no buffer and no resize. Each driver still over its limit in the flow's slow scene gets a
 # sg13g2_buf_4 that takes its far loads, those over half the farthest load's distance from the driver, so that
 # each side carries part of the wire.
+set cap_splits 0
 proc split_over_capacitance {report} {
     sta::redirect_string_begin
     report_check_types -max_capacitance -violators -scenes flow_slow
@@ -487,7 +488,8 @@ proc split_over_capacitance {report} {
             set anchor [lindex $best 0]
         }
         set names [lmap load $far {set _ [[$load getInst] getName]/[[$load getMTerm] getName]}]
-        set buffer cap_split_$split
+        set buffer cap_split_$::cap_splits
+        incr ::cap_splits
         insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $names] -location \
             [list [microns [$anchor xCenter]] [microns [$anchor yCenter]]] -buffer_name $buffer -net_name ${buffer}_net
         puts $report "$name $cap pF: [llength $far] of [llength $loads] loads moved to $buffer"
@@ -569,11 +571,14 @@ if {$round == 1} {
     puts $report "pad_output_buffers [buffer_pad_outputs $report]"
 }
 if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
+    # Once, on the extracted wires, before the diodes come off: a net that loses a diode loses its extraction too,
+    # and its estimate hid u_fold_b11's sample_s5[8] (0.34 pF extracted) from the split in pnr8b's first ECO.
+    puts $report "capacitance_splits_extracted [split_over_capacitance $report]"
     set diodes [detach_diodes]
     puts $report "diodes_detached_for_repair_design [llength $diodes]"
     repair_design -slew_margin 10 -cap_margin 10
     attach_diodes $diodes
-    puts $report "capacitance_splits [split_over_capacitance $report]"
+    puts $report "capacitance_splits_estimated [split_over_capacitance $report]"
     puts $report "new_buffers_sized [size_new_buffers $before]"
     repair_timing -setup -repair_tns 100 -max_passes 10
     set chained [remove_rebuffer_chains $before 4]
