@@ -313,3 +313,21 @@ worked cases through each in the same way before keeping it.
        with 9 router markers (none in the DRC decks) and one antenna net.
      - sign-off slack, electrical, antenna, parasitics and drc; ``make
        check-routed``
+   * - n
+     - The ECO's repair saw less than the route would give. The cases that
+       broke it, on pnr7's and pnr8's first route: a net that the repair
+       changed had no wire at all, since no estimate source was set after the
+       extraction was read (0 fF where the route had 0.44 pF); 42 nets were
+       split for fanout that only the antenna diodes gave them, one of which
+       became pnr7's antenna net; 60 rebuffer cells in series made one path
+       -1.42 ns; nets that detour round the macros stayed over 300 fF, since
+       ``repair_design`` judges their Steiner estimate; and the antenna rounds
+       moved neighbours and left 155 nets open.
+     - high
+     - Changed nets get placement estimates; diodes come off for
+       ``repair_design`` and go back on the gate that each guards; rebuffer
+       chains are removed and setup repaired by sizing alone; nets still over
+       their capacitance limit are split with a buffer for their far loads;
+       the ``test_mode`` pad gets a buffer at its pin; antenna rounds lock
+       every other cell (``runs/pnr8.rst``).
+     - sign-off slack, electrical and antenna; the ECO's open-net count

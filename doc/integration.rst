@@ -21,10 +21,10 @@ runs. The sign-off run ended in ``SIGNOFF FAIL``, and what it left open is
 listed under `Open at hand-off`_. Every figure that a run produced is kept in
 the tables that name the run, so that a later run can replace them.
 
-pnr7 (``runs/signoff.rst``) changed only the ECO stage, which now keeps the
+pnr7 (``runs/pnr7-signoff.rst``) changed only the ECO stage, which now keeps the
 first route's wires: its stages before the ECO match pnr6's, and the pads,
 macros and scan chains below are the same. Its timing, clock and electrical
-figures, in the README and in ``runs/signoff.rst``, are not yet carried into
+figures, in the README and in ``runs/pnr7-signoff.rst``, are not yet carried into
 the tables of this document, which stay pnr6's.
 
 Pad map

@@ -337,7 +337,7 @@ fences (``runs/pnr6.rst``), and no SRAM input is among the markers.
 pnr7
 ----
 
-``make antenna-strict`` on pnr7's GDS (``runs/signoff.rst``), four threads,
+``make antenna-strict`` on pnr7's GDS (``runs/pnr7-signoff.rst``), four threads,
 about 31 minutes, beside the sign-off run::
 
     Ant.b_Metal3             200       220        2      2      649.1

@@ -16,7 +16,7 @@ commands that ``make signoff`` runs, on the same checkout and build:
     make fourstate FOURSTATE_NETLIST=build/georgina/final.v
     signoff run signoff/georgina.toml -D build=build/georgina --out build/signoff/georgina-georgina -j 6 --record
 
-``runs/signoff.csv`` is the figure record that this run wrote. ``make
+This run wrote the figure record that ``runs/signoff.csv`` held until pnr7. ``make
 antenna-strict`` ran on the same GDS beside it (``runs/antenna.rst``).
 
 Own checks

@@ -197,4 +197,4 @@ nets rerouted in every pass. What holds them is not found yet. The stage has
 no antenna round, so the antenna net stays.
 
 pnr7's sign-off run on the mend stage's database found no DRC marker and
-matched every net in LVS (``runs/signoff.rst``).
+matched every net in LVS (``runs/pnr7-signoff.rst``).

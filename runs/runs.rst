@@ -221,6 +221,17 @@ reports, over a core of 1,920.96 x 1,867.32 um.
      - 9 router markers (mend stage)
      - 2,137,077
      - one incremental ECO round and a mend stage
+   * - eco8a
+     - ECO of pnr8's first route at 92f9485, GDS, partial sign-off
+     - 38,309
+     - -1.415
+     - -1.46
+     - +0.005
+     - 0
+     - 0, no net open
+     - 2,137,077
+     - estimates for changed nets fixed; one rebuffer chain of 60 cells made
+       the worst path
 
 Cells are standard cells without pads, ties and buffers, as ``flow/synth.tcl``
 counts them. run1's figures are those of its second placement, with setup
@@ -231,8 +242,8 @@ run7 and pnr3 are timed like pnr1 and pnr2, pnr3, pnr5, pnr6 and pnr6b after the
 round with extracted parasitics, and their area is that after the tree. pnr4a
 is timed after its tree and hold sessions, one corner a session, and pnr4b
 after its tree, both corners in one session (``runs/pnr4.rst``, and
-``runs/pnr5-signoff.rst`` for pnr5, ``runs/pnr6.rst`` for pnr6 and pnr6b, and ``runs/pnr7.rst``
-for eco1, eco2 and pnr7). run8 and run9 are
+``runs/pnr5-signoff.rst`` for pnr5, ``runs/pnr6.rst`` for pnr6 and pnr6b, ``runs/pnr7.rst``
+for eco1, eco2 and pnr7, and ``runs/pnr8.rst`` for eco8a, pnr8 and pnr8b). run8 and run9 are
 placements at four threads, run7 and pnr3 ran at eight (``runs/run7.rst``,
 ``runs/pnr3.rst``).
 

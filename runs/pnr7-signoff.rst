@@ -54,8 +54,8 @@ Sign-off
 
 ``make``'s own sign-off run (``signoff run signoff/georgina.toml -D
 build=build/georgina --out build/signoff/georgina-georgina -j 8 --record``)
-took 55 minutes, 49 of them in the DRC decks. ``runs/signoff.csv`` is the
-figure record that it wrote::
+took 55 minutes, 49 of them in the DRC decks. It wrote the figure record
+(``--record``) that ``runs/signoff.csv`` held until pnr8b::
 
     SIGNOFF FAIL georgina (not signed off): 25 passed; failed: antenna; open: routing, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
     FAIL  antenna      0 of 1 items passed
