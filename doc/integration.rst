@@ -21,11 +21,12 @@ runs. The sign-off run ended in ``SIGNOFF FAIL``, and what it left open is
 listed under `Open at hand-off`_. Every figure that a run produced is kept in
 the tables that name the run, so that a later run can replace them.
 
-pnr7 (``runs/pnr7-signoff.rst``) changed only the ECO stage, which now keeps the
-first route's wires: its stages before the ECO match pnr6's, and the pads,
-macros and scan chains below are the same. Its timing, clock and electrical
-figures, in the README and in ``runs/pnr7-signoff.rst``, are not yet carried into
-the tables of this document, which stay pnr6's.
+pnr7 (``runs/pnr7-signoff.rst``) and pnr8b (``runs/signoff.rst``) changed only
+the ECO stage, which keeps the first route's wires: their stages before the
+ECO match pnr6's, and the pads, macros and scan chains below are the same.
+Their timing, clock and electrical figures, in the README and in those run
+records, are not yet carried into the tables of this document, which stay
+pnr6's. pnr8b adds one buffer behind the ``test_mode`` pad.
 
 Pad map
 -------

@@ -353,6 +353,24 @@ that net across about 1.1 x 1.1 mm, and the ECO's mend stage, which has no
 antenna round, routed it. No other gate has a marker: pnr6's two input stages
 at 201.6 are gone.
 
+pnr8b
+-----
+
+``make antenna-strict`` on pnr8b's GDS (``runs/signoff.rst``), four threads,
+37 minutes, beside its sign-off run::
+
+    category               limit   allowed  markers   over      worst
+    Ant.a                    200       220        0      0          -
+    Ant.b_Metal2             200       220        0      0          -
+    Ant.b_Metal3             200       220        0      0          -
+    (every other category: 0 markers)
+    gates with markers: 0
+    ANTENNA STRICT PASSED: 0 markers, none over the allowed ratio
+
+No gate has a marker. pnr7's ``net27887`` is gone with the fanout split that
+made it (``runs/pnr8.rst``), and the ECO's antenna round gave 10 nets 29
+diodes with every other cell locked; sign-off's antenna check passes too.
+
 Not checked
 -----------
 

@@ -13,7 +13,9 @@ Probes of the first route
 -------------------------
 
 Each probe loads the route and its extraction as the ECO does (six scenes,
-``flow/eco.tcl``), or one corner as ``flow/corner_check.tcl`` does.
+``flow/eco.tcl``), or one corner as ``flow/corner_check.tcl`` does. The probes
+were sessions of their own, not kept in the repository; what they read is
+given here.
 
 Parasitics of a changed net
     ``insert_buffer`` on the ``test_mode`` pad's net (0.438 pF of extracted
@@ -57,7 +59,7 @@ Against pnr7's (``runs/pnr7.rst``), a round:
    pad with over 0.9 ns of slew in the flow's slow scene (``test_mode``);
 #. takes the diodes off every net that is over 8 loads only with them, for
    ``repair_design``, and puts each back afterwards on the net of the load
-   closest to it, the gate that it guards (234 diodes in pnr8);
+   closest to it, the gate that it guards (234 diodes in pnr8, 230 in pnr8b);
 #. splits each net still over its capacitance limit in the flow's slow
    scene after ``repair_design`` with a ``sg13g2_buf_4`` for its far loads
    (19af2d3, below);
@@ -117,8 +119,9 @@ misses again and counted all 11 nets as repaired with no buffer and no resize.
 routed round the macros: the Steiner estimate that ``repair_design`` judges
 by reads far less wire than the route has. With ``-max_wire_length 400`` it
 had inserted 1,772 buffers on 1,094 nets, with 3,266 nets still to go, when
-the probe was stopped, so that is no cure. The ECO now splits such nets itself (19af2d3): on the same database
-the two nets split into 0.18 and 0.12 pF, and 0.08 pF behind the second
+the probe was stopped, so that is no cure. The ECO now splits such nets
+itself (19af2d3): on the same database ``place23584``'s net split into 0.18
+and 0.12 pF, and ``sample_s5[8]``'s far loads took 0.08 pF behind their
 buffer, by estimate.
 
 pnr8: the ECO at 512428f
@@ -128,9 +131,70 @@ The rebuffer chains are removed. The ECO ran again from the first route in
 pnr8's checkout, and ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` went
 on to the sign-off run.
 
-PNR8_FIGURES
+From ``eco_round1.rpt``: as in eco8a up to the setup repair (-0.114 ns in
+the scenes), then the 60 rebuffer cells came out, which left -0.142 ns, and
+the repair by sizing and pin swaps reached +0.001 ns; hold repair added 55
+cells. 220 changed cells, 591 nets cleared and 585 over them; the route ended
+with no marker; two antenna rounds (6 nets and 18 diodes, then 1 and 1) left
+no antenna net and no net open, and the mend stage found nothing to do.
+
+After the ECO the flow's slow scene read -0.240 ns and the one-corner reports
++0.121 ns of setup at slow and +0.002 ns of hold at fast.
+
+Its sign-off run (``make``'s own, eight threads, pending rows of pnr7 in that
+checkout) gave:
+
+- slack: every item passes, in all five modes at every corner; the pending
+  row that pnr7 left failed as empty;
+- antenna: passes, and its pending row failed likewise;
+- electrical: 9 capacitance misses at slow, ``place23584/X`` 393.1 fF,
+  ``u_fold_b11.sample_s5[8]/Q`` 360.0, ``place22032/X`` 330.7,
+  ``place23553/X`` 326.6, ``place24144/X`` 326.2, ``place23536/X`` 319.0,
+  ``place24369/X`` 317.5, ``u_fold_a7.shift_out/Q`` 309.3 and
+  ``u_cfg_decoder.wr_data[12]/Q`` 304.5 fF, and 2.522 ns of slew at
+  ``place23583/A`` behind the first;
+- routing: the ``top_layer`` tool row alone;
+- DRC (5,326 s beside pnr8b's run), LVS, parasitics, clocks and every other
+  check pass: setup +0.150 ns, hold +0.053 ns, power 91.92 mW. Its verdict
+  was SIGNOFF FAIL, from the two empty pending rows alone.
+
+The capacitance misses read 10 to 12% above the flow's extraction of the same
+nets (``place23584/X`` 0.35 pF there): sign-off's corners note says that the
+kit's extraction rules are nominal only, and that it takes max and min RC as
+their capacitance times 1.12 and 0.88.
 
 pnr8b: the ECO at 19af2d3
 -------------------------
 
-PNR8B_FIGURES
+The split runs once on the extracted wires, before the diodes come off, and
+again after ``repair_design``. The ECO ran from the first route in a checkout
+of its own, beside pnr8 (``runs/signoff.rst``).
+
+From ``eco_round1.rpt``: 6 nets split on the extracted wires
+(``place23584/X`` 0.35 pF, ``place24383/X`` 0.35, ``u_fold_b11.sample_s5[8]/Q``
+0.34, ``place23602/X`` 0.33, ``fanout25857/X`` 0.33 and ``place22032/X``
+0.30), none after ``repair_design``; 230 diodes off and back on; the same
+setup repair as pnr8, 60 rebuffer cells removed, +0.001 ns; 55 hold cells.
+222 changed cells, 593 nets cleared and 577 over them; the route ended with no
+marker, one antenna round gave 10 nets 29 diodes, and no net was left open.
+The ECO took 34 minutes at seven threads.
+
+After the ECO the flow's slow scene read -0.253 ns and the one-corner reports
++0.109 ns of setup at slow and +0.014 ns of hold at fast. Sign-off
+(``runs/signoff.rst``) left 6 capacitance misses at slow:
+``place24144/X`` 325.9 fF, ``place23536/X`` 319.0, ``place24369/X`` 317.6,
+``u_fold_a7.shift_out/Q`` 309.5, ``place23553/X`` 306.6 and
+``u_cfg_decoder.wr_data[12]/Q`` 301.2 fF. The flow's own extraction of
+pnr8b's ECO, which the split judges, reads the same six nets at 269 to
+293 fF (a one-corner session at slow); at 1.12 times it they are over. None is over at typical or fast, and no slew is over.
+
+Not done
+--------
+
+- The flow extracts at the rules' nominal capacitance, and sign-off at 1.12
+  times it at slow. The ECO's split should judge each net at sign-off's slow
+  corner (or at 300/1.12 fF); that change is not made or run.
+- The scenes' loads read 5 to 8% above a one-corner session of the same
+  parasitics file; the cause is not found.
+- Only one ECO round runs; a second (``ECO_ROUNDS=2``) was not tried with the
+  changes above.

@@ -232,6 +232,27 @@ reports, over a core of 1,920.96 x 1,867.32 um.
      - 2,137,077
      - estimates for changed nets fixed; one rebuffer chain of 60 cells made
        the worst path
+   * - pnr8
+     - GDS and sign-off, ECO at 512428f
+     - 38,309
+     - +0.121
+     - 0.00
+     - +0.002
+     - 0
+     - 0, no net open
+     - 2,137,077
+     - rebuffer chains removed: setup passes at sign-off; 9 capacitance misses
+   * - pnr8b
+     - GDS and sign-off, ECO at 601bd02
+     - 38,309
+     - +0.109
+     - 0.00
+     - +0.014
+     - 0
+     - 0, no net open
+     - 2,137,077
+     - nets over their capacitance split: 6 misses left, at 1.12 times the
+       flow's extraction
 
 Cells are standard cells without pads, ties and buffers, as ``flow/synth.tcl``
 counts them. run1's figures are those of its second placement, with setup
