@@ -6,7 +6,7 @@ set stage $::env(CHECK_STAGE)
 set corner $::env(VIEW_CORNER)
 load_one_corner $stage $corner $::env(FLOW_SDC)
 if {[file exists $stage_dir/$stage.spef]} {
-    read_spef $stage_dir/$stage.spef
+    read_corner_spef $stage_dir/$stage.spef $corner
 } else {
     estimate_parasitics -placement
 }

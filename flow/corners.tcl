@@ -38,19 +38,50 @@ proc load_one_corner {name corner sdc} {
     source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
-# Extracted parasitics for every corner of the session, written before any further edit.
-proc extract_corners {spef corners} {
+# WIRE CAPACITANCE AT EACH CORNER
+# The kit's extraction rules are nominal. Sign-off takes the slow corner as max RC and the fast one as min RC,
+# at 1.12 and 0.88 times the nominal capacitance, with the resistance unchanged: its parasitics files are the
+# nominal extraction with that factor as their capacitance unit. pnr8b's ECO judged its capacitance split at
+# nominal, where six nets read 269 to 293 fF, and sign-off found them at 301 to 326 fF against 300 (runs/pnr8.rst).
+# Every session that times a corner on extracted wires now reads them at that corner's factor.
+proc corner_cap_scale {corner} {
+    return [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+}
+
+# A copy of a nominal parasitics file with the corner's capacitance unit.
+proc scale_spef {spef out corner} {
+    set channel [open $spef r]
+    set text [read $channel]
+    close $channel
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [corner_cap_scale $corner] PF" text] != 1} {
+        error "scale_spef: $spef has no nominal capacitance unit line (*C_UNIT 1 PF)"
+    }
+    set channel [open $out w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
+# Reads a nominal parasitics file at a corner's capacitance, by a scaled copy that is deleted once read.
+proc read_corner_spef {spef corner args} {
+    if {[corner_cap_scale $corner] == 1} {
+        read_spef {*}$args $spef
+        return
+    }
+    set channel [file tempfile copy [file rootname [file tail $spef]]_$corner.spef]
+    close $channel
+    scale_spef $spef $copy $corner
+    read_spef {*}$args $copy
+    file delete $copy
+}
+
+# Extracted parasitics for a one-corner session, written at nominal before any further edit and read at the
+# corner's capacitance.
+proc extract_corners {spef corner} {
     global platform
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
     write_spef $spef
-    foreach corner $corners {
-        if {$corner eq ""} {
-            read_spef $spef
-        } else {
-            read_spef -corner $corner $spef
-        }
-    }
+    read_corner_spef $spef $corner
 }
 
 proc report_corners {report} {

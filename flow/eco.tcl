@@ -52,10 +52,13 @@ set report [open $stage_dir/[expr {$round eq "report" ? "eco" : "eco_round$round
 # wire in the database, and the router could not read the reordered wires back: an incremental route after it
 # stopped with DRT-1010 (a non-orthogonal wire on out_data_c2p[7]), or found 411,538 markers in its first pass
 # where the same route without it found 2 (trials eco1, drt/t2 and drt/t3).
-read_spef -name routed $stage_dir/$input.spef
+# Each corner's scenes read the extraction at that corner's capacitance, as sign-off does (flow/corners.tcl).
+foreach corner {slow fast} {
+    read_corner_spef $stage_dir/$input.spef $corner -name routed_$corner
+}
 foreach scene [lreverse $eco_scenes] {
     lassign $scene name mode corner mode_sdc
-    define_scene $name -mode $mode -liberty [dict get $scene_libs $corner] -spef routed
+    define_scene $name -mode $mode -liberty [dict get $scene_libs $corner] -spef routed_$corner
 }
 # The wire RC of the estimates is kept per scene: set before the scenes, it left them without it, and the repair
 # stopped on an assertion in est::ParasiticsResistance.

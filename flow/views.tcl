@@ -9,7 +9,9 @@ source flow/corners.tcl
 load_one_corner final $corner $::env(VIEW_SDC)
 
 # PARASITICS
-extract_corners $views/$::env(TOP)_$corner.spef {""}
+# The hand-off parasitics file of each corner carries that corner's capacitance unit, as sign-off's do.
+extract_corners $views/$::env(TOP)_$corner.spef $corner
+scale_spef $views/$::env(TOP)_$corner.spef $views/$::env(TOP)_$corner.spef $corner
 
 # TIMING VIEW
 write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $views/$::env(TOP)_$corner.lib

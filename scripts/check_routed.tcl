@@ -398,14 +398,14 @@ if {$spef ne ""} {
         fail "no parasitics file $spef"
         finish
     }
-    read_spef $spef
-    puts "note $corner corner parasitics read from $spef"
+    read_corner_spef $spef $corner
+    puts "note $corner corner parasitics read from $spef at [corner_cap_scale $corner] times its capacitance"
 } elseif {$routed} {
     set channel [file tempfile spef check_routed.spef]
     close $channel
     set ::env(CHECK_SPEF) $spef
-    extract_corners $spef {""}
-    puts "note $corner corner parasitics extracted with IHP_rcx_patterns.rules"
+    extract_corners $spef $corner
+    puts "note $corner corner parasitics extracted with IHP_rcx_patterns.rules, at [corner_cap_scale $corner] times their capacitance"
 } else {
     estimate_parasitics -placement
     puts "note $corner corner parasitics estimated from placement, as the database has no routing"
