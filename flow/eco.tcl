@@ -431,7 +431,8 @@ proc attach_diodes {pairs} {
 # repair_design judges a net by its Steiner estimate. A routed net that detours round the macros carries more:
 # place23584 (sg13g2_buf_1) drove 0.35 pF into two loads 0.34 and 1.03 mm away on the first ECO trial of pnr8, and
 # u_fold_b11's sample_s5[8] flop 0.33 pF, against 0.3 pF, and repair_design counted both among 11 nets that it
-# repaired with no buffer and no resize. Each driver still over its limit in the flow's slow scene gets a
+# repaired with no buffer and no resize. Each driver still over its limit in the flow's slow scene, read at
+# sign-off's slow capacitance (flow/corners.tcl), gets a
 # sg13g2_buf_4 that takes its far loads, those over half the farthest load's distance from the driver, so that
 # each side carries part of the wire.
 set cap_splits 0
@@ -461,6 +462,10 @@ proc split_over_capacitance {report} {
                 lappend loads [list $load $distance]
             }
         }
+        if {![llength $loads]} {
+            puts $report "$name $cap pF: drives a port only, not split"
+            continue
+        }
         set loads [lsort -real -index 1 $loads]
         set farthest [lindex $loads end 1]
         set far [list]
@@ -469,8 +474,28 @@ proc split_over_capacitance {report} {
                 lappend far [lindex $entry 0]
             }
         }
+        # Every load far: a buffer would leave the long wire on the driver. The driver goes one size up instead,
+        # to the _2 cell of its kind, whose limit is twice the _1 cell's (0.6 against 0.3 pF at slow): place23553
+        # (sg13g2_buf_1) drove 0.33 pF so in the probe of this change on pnr8's first route, and 306.6 fF at
+        # pnr8b's sign-off.
         if {[llength $far] == [llength $loads]} {
-            puts $report "$name $cap pF: every load is far, not split"
+            set master [[[$iterm getInst] getMaster] getName]
+            set larger ""
+            if {[regexp {^(sg13g2_\w+)_1$} $master -> kind] && [[ord::get_db] findMaster ${kind}_2] ne ""} {
+                set larger ${kind}_2
+                foreach pattern $::env(DONT_USE_CELLS) {
+                    if {[string match $pattern $larger]} {
+                        set larger ""
+                    }
+                }
+            }
+            if {$larger ne ""} {
+                replace_cell [get_cells -of_objects $pin] $larger
+                puts $report "$name $cap pF: every load is far, $master resized to $larger"
+                incr split
+            } else {
+                puts $report "$name $cap pF: every load is far, $master has no larger size, not split"
+            }
             continue
         }
         # Several far loads: the buffer goes to the one closest to the driver. A single far load: to the near load
