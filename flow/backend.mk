@@ -61,23 +61,28 @@ route: $(BUILD)/route.odb
 # without wire (flow/eco_mend.tcl). ECO_ROUNDS=2 adds a second round. In pnr7 the first
 # round's route ended with no marker, while the second's ended with 10 (Metal2 shorts and spacing in one spot of
 # the post_corr lanes) that three passes over the nets they named did not clear (runs/pnr7.rst), so one round
-# is the default.
+# is the default. The last round is followed by a capacitance round on its extraction (flow/eco.tcl), since the
+# round's own reroute can take a net over its limit.
 ECO_ROUNDS ?= 1
+ECO_MARKER_ROUNDS = $(if $(filter 2,$(ECO_ROUNDS)),eco_round1 eco_round2,eco_round1) eco_capacitance
 $(BUILD)/eco.key: $(BUILD)/route.odb FORCE
 	$(call key,$< flow/common.tcl flow/corners.tcl flow/regions.tcl flow/extract.tcl flow/eco_common.tcl flow/eco.tcl flow/corner_check.tcl $(SDC_FILES),$(ROUTE_LAYERS) $(HOLD_MARGIN) $(SRAM_CLOCK_EARLY) $(FLOW_SDC))
 $(BUILD)/eco_round1.odb: $(BUILD)/eco.key
 	EXTRACT_STAGE=route $(OPENROAD) -log $(BUILD)/route_extract.log flow/extract.tcl
 	ECO_ROUND=1 ECO_INPUT=route ECO_OUTPUT=eco_round1 $(OPENROAD) -log $(BUILD)/eco_round1.log flow/eco.tcl
 $(BUILD)/eco_rounds.key: $(BUILD)/eco_round1.odb FORCE
-	$(call key,$< flow/eco_common.tcl flow/eco_mend.tcl,$(ECO_ROUNDS))
+	$(call key,$< flow/eco_common.tcl flow/eco_capacitance.tcl flow/eco_mend.tcl,$(ECO_ROUNDS))
 $(BUILD)/eco.odb: $(BUILD)/eco_rounds.key
 ifeq ($(ECO_ROUNDS),2)
 	EXTRACT_STAGE=eco_round1 $(OPENROAD) -log $(BUILD)/eco_round1_extract.log flow/extract.tcl
 	ECO_ROUND=2 ECO_INPUT=eco_round1 ECO_OUTPUT=eco_round2 $(OPENROAD) -log $(BUILD)/eco_round2.log flow/eco.tcl
-	MEND_INPUT=eco_round2 MEND_OUTPUT=eco $(OPENROAD) -log $(BUILD)/eco_mend.log flow/eco_mend.tcl
+	EXTRACT_STAGE=eco_round2 $(OPENROAD) -log $(BUILD)/eco_round2_extract.log flow/extract.tcl
+	ECO_ROUND=capacitance ECO_INPUT=eco_round2 ECO_OUTPUT=eco_capacitance $(OPENROAD) -log $(BUILD)/eco_capacitance.log flow/eco.tcl
 else
-	MEND_INPUT=eco_round1 MEND_OUTPUT=eco $(OPENROAD) -log $(BUILD)/eco_mend.log flow/eco_mend.tcl
+	EXTRACT_STAGE=eco_round1 $(OPENROAD) -log $(BUILD)/eco_round1_extract.log flow/extract.tcl
+	ECO_ROUND=capacitance ECO_INPUT=eco_round1 ECO_OUTPUT=eco_capacitance $(OPENROAD) -log $(BUILD)/eco_capacitance.log flow/eco.tcl
 endif
+	MEND_INPUT=eco_capacitance MEND_OUTPUT=eco MEND_MARKERS="$(ECO_MARKER_ROUNDS)" $(OPENROAD) -log $(BUILD)/eco_mend.log flow/eco_mend.tcl
 	EXTRACT_STAGE=eco $(OPENROAD) -log $(BUILD)/eco_extract.log flow/extract.tcl
 	ECO_ROUND=report ECO_INPUT=eco ECO_OUTPUT=eco $(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl
 	VIEW_CORNER=slow CHECK_STAGE=eco $(OPENROAD) -log $(BUILD)/eco_slow.log flow/corner_check.tcl

@@ -45,7 +45,7 @@ foreach scene [lreverse $eco_scenes] {
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
-set report [open $stage_dir/[expr {$round eq "report" ? "eco" : "eco_round$round"}].rpt w]
+set report [open $stage_dir/[expr {[string is integer $round] ? "eco_round$round" : ($round eq "report" ? "eco" : "eco_$round")}].rpt w]
 
 # EXTRACTED WIRES
 # The input's wires are extracted in a session of their own (flow/extract.tcl). Extraction reorders each net's
@@ -436,7 +436,7 @@ proc attach_diodes {pairs} {
 # sg13g2_buf_4 that takes its far loads, those over half the farthest load's distance from the driver, so that
 # each side carries part of the wire.
 set cap_splits 0
-proc split_over_capacitance {report} {
+proc split_over_capacitance {report {resize_first 0}} {
     sta::redirect_string_begin
     report_check_types -max_capacitance -violators -scenes flow_slow
     set text [sta::redirect_string_end]
@@ -477,25 +477,25 @@ proc split_over_capacitance {report} {
         # Every load far: a buffer would leave the long wire on the driver. The driver goes one size up instead,
         # to the _2 cell of its kind, whose limit is twice the _1 cell's (0.6 against 0.3 pF at slow): place23553
         # (sg13g2_buf_1) drove 0.33 pF so in the probe of this change on pnr8's first route, and 306.6 fF at
-        # pnr8b's sign-off.
-        if {[llength $far] == [llength $loads]} {
-            set master [[[$iterm getInst] getMaster] getName]
-            set larger ""
-            if {[regexp {^(sg13g2_\w+)_1$} $master -> kind] && [[ord::get_db] findMaster ${kind}_2] ne ""} {
-                set larger ${kind}_2
-                foreach pattern $::env(DONT_USE_CELLS) {
-                    if {[string match $pattern $larger]} {
-                        set larger ""
-                    }
+        # pnr8b's sign-off. The capacitance round resizes first, since its own route can lengthen the net again.
+        set master [[[$iterm getInst] getMaster] getName]
+        set larger ""
+        if {[regexp {^(sg13g2_\w+)_1$} $master -> kind] && [[ord::get_db] findMaster ${kind}_2] ne ""} {
+            set larger ${kind}_2
+            foreach pattern $::env(DONT_USE_CELLS) {
+                if {[string match $pattern $larger]} {
+                    set larger ""
                 }
             }
-            if {$larger ne ""} {
-                replace_cell [get_cells -of_objects $pin] $larger
-                puts $report "$name $cap pF: every load is far, $master resized to $larger"
-                incr split
-            } else {
-                puts $report "$name $cap pF: every load is far, $master has no larger size, not split"
-            }
+        }
+        if {$larger ne "" && ($resize_first || [llength $far] == [llength $loads])} {
+            replace_cell [get_cells -of_objects $pin] $larger
+            puts $report "$name $cap pF: $master resized to $larger"
+            incr split
+            continue
+        }
+        if {[llength $far] == [llength $loads]} {
+            puts $report "$name $cap pF: every load is far, $master has no larger size, not split"
             continue
         }
         # Several far loads: the buffer goes to the one closest to the driver. A single far load: to the near load
@@ -598,7 +598,9 @@ flush $report
 if {$round == 1} {
     puts $report "pad_output_buffers [buffer_pad_outputs $report]"
 }
-if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
+if {$round eq "capacitance"} {
+    source flow/eco_capacitance.tcl
+} elseif {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
     # Once, on the extracted wires, before the diodes come off: a net that loses a diode loses its extraction too,
     # and its estimate hid u_fold_b11's sample_s5[8] (0.34 pF extracted) from the split in pnr8b's first ECO.
     puts $report "capacitance_splits_extracted [split_over_capacitance $report]"
@@ -634,6 +636,9 @@ if {$cleared > 0} {
     set antenna_nets [repair_routed_antennas $stage_dir/${output}.guide [list route_changed $output $report] $report]
     puts $report "detailed_route_s [expr {[clock seconds] - $start}]"
     restore_guides $stage_dir/${output}.guide
+} else {
+    # Nothing routed, so no marker: the mend stage reads each round's router report.
+    close [open $stage_dir/${output}_drc.rpt w]
 }
 puts $report "antenna_violations [check_antennas]"
 puts $report "router_violations [count_markers $stage_dir/${output}_drc.rpt]"

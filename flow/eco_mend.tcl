@@ -101,15 +101,20 @@ proc guide_open_nets {file} {
     return $unguided
 }
 
-# MARKERS THE ROUND LEFT
-# The round's route passes name only the marked nets, and in the probe of 267bf69 on pnr8's first route the same
-# four Metal2 spacing markers came back after each of its three passes. Every net within 2 um of a marker that
-# the round left is cleared here and routed with the open nets below.
-set round_drc $stage_dir/${input}_drc.rpt
-set round_markers [count_markers $round_drc]
-puts $report "round_markers $round_markers"
-if {$round_markers > 0} {
-    puts $report "nets within 2 um of the round's markers cleared [clear_near_markers $round_drc 2.0]"
+# MARKERS THE ROUNDS LEFT
+# The rounds' route passes name only the marked nets, and in the probe of 267bf69 on pnr8's first route the same
+# four Metal2 spacing markers came back after each of the first round's three passes. Every net within 2 um of a
+# marker that a round left (MEND_MARKERS names the rounds) is cleared here and routed with the open nets below.
+foreach round $::env(MEND_MARKERS) {
+    set round_drc $stage_dir/${round}_drc.rpt
+    if {![file exists $round_drc]} {
+        error "eco_mend: no router report $round_drc"
+    }
+    set round_markers [count_markers $round_drc]
+    puts $report "$round markers $round_markers"
+    if {$round_markers > 0} {
+        puts $report "$round nets within 2 um of its markers cleared [clear_near_markers $round_drc 2.0]"
+    }
 }
 set open [llength [open_nets]]
 puts $report "open_nets $open"
