@@ -331,3 +331,18 @@ worked cases through each in the same way before keeping it.
        the ``test_mode`` pad gets a buffer at its pin; antenna rounds lock
        every other cell (``runs/pnr8.rst``).
      - sign-off slack, electrical and antenna; the ECO's open-net count
+   * - o
+     - The flow judged its extraction at the kit's nominal capacitance, where
+       sign-off takes 1.12 times it at slow and 0.88 times it at fast. The case
+       that broke it: pnr8b's ECO left six nets at 269 to 293 fF, which
+       sign-off read at 301 to 326 fF against 300. The round's own reroute
+       then lengthened five nets over the limit in the trial on pnr8's first
+       route (205 to 279 fF of wire on one), and its route passes left four
+       Metal2 spacing markers that rerouting the marked nets did not clear.
+     - high
+     - Every session that times a corner on extracted wires reads it at that
+       corner's capacitance; a capacitance round after the last ECO round
+       resizes each driver still over its limit; the mend stage routes again
+       every net within 2 um of a marker that a round left
+       (``runs/pnr9.rst``).
+     - sign-off electrical; the ECO's marker count

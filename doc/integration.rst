@@ -21,12 +21,13 @@ runs. The sign-off run ended in ``SIGNOFF FAIL``, and what it left open is
 listed under `Open at hand-off`_. Every figure that a run produced is kept in
 the tables that name the run, so that a later run can replace them.
 
-pnr7 (``runs/pnr7-signoff.rst``) and pnr8b (``runs/signoff.rst``) changed only
-the ECO stage, which keeps the first route's wires: their stages before the
-ECO match pnr6's, and the pads, macros and scan chains below are the same.
-Their timing, clock and electrical figures, in the README and in those run
-records, are not yet carried into the tables of this document, which stay
-pnr6's. pnr8b adds one buffer behind the ``test_mode`` pad.
+pnr7 (``runs/pnr7-signoff.rst``), pnr8b (``runs/pnr8b-signoff.rst``) and
+pnr9 (``runs/signoff.rst``) changed only the ECO stage, which keeps the first
+route's wires, and pnr9 the SPEF views as well: their stages before the ECO
+match pnr6's, and the pads, macros and scan chains below are the same. Their
+timing, clock and electrical figures, in the README and in those run records,
+are not yet carried into the tables of this document, which stay pnr6's.
+pnr8b and pnr9 add one buffer behind the ``test_mode`` pad.
 
 Pad map
 -------
@@ -615,9 +616,10 @@ ring and our fill. The LEF, netlist and SDC come from the slow session.
      - pnr6
    * - ``georgina_slow.spef``, ``georgina_typ.spef``, ``georgina_fast.spef``
      - parasitics of the final database, all three from one extraction with
-       ``IHP_rcx_patterns.rules``
-     - named by corner, same RC
-     - pnr6
+       ``IHP_rcx_patterns.rules``, with a capacitance unit of 1.12 (slow), 1
+       (typical) and 0.88 (fast) times the nominal, as sign-off takes them
+     - named by corner, same resistance
+     - pnr9
    * - ``scan_chains.txt``
      - chain order and lockup latches
      - shift
@@ -806,8 +808,9 @@ Not checked
      - the 10 pF board load is above the Liberty limit of the pads (about 2.6 pF),
        though inside their delay tables, so only delay is judged
    * - RC corners in the SPEF views
-     - ``flow/views.tcl`` extracts one process corner for all three views, so
-       the corners differ in their Liberty only
+     - ``flow/views.tcl`` extracts one process corner for all three views and
+       scales only their capacitance (1.12 and 0.88), so the resistance is
+       the same in every corner
    * - Scan patterns and fault coverage
      - the flow has no pattern generator, so the final netlist is checked by
        the shift simulation and by capture-mode timing only

@@ -356,7 +356,7 @@ at 201.6 are gone.
 pnr8b
 -----
 
-``make antenna-strict`` on pnr8b's GDS (``runs/signoff.rst``), four threads,
+``make antenna-strict`` on pnr8b's GDS (``runs/pnr8b-signoff.rst``), four threads,
 37 minutes, beside its sign-off run::
 
     category               limit   allowed  markers   over      worst
@@ -370,6 +370,24 @@ pnr8b
 No gate has a marker. pnr7's ``net27887`` is gone with the fanout split that
 made it (``runs/pnr8.rst``), and the ECO's antenna round gave 10 nets 29
 diodes with every other cell locked; sign-off's antenna check passes too.
+
+pnr9
+----
+
+``make antenna-strict BUILD=...`` on pnr9's GDS (``runs/signoff.rst``), in a
+folder that holds only a link to that GDS, four threads, 44 minutes, beside
+its sign-off run::
+
+    category               limit   allowed  markers   over      worst
+    Ant.a                    200       220        0      0          -
+    Ant.b_Metal2             200       220        0      0          -
+    Ant.b_Metal3             200       220        0      0          -
+    (every other category: 0 markers)
+    gates with markers: 0
+    ANTENNA STRICT PASSED: 0 markers, none over the allowed ratio
+
+The ECO's antenna round gave 8 nets diodes, with every other cell locked, and
+the capacitance round and the mend stage left no antenna net.
 
 Not checked
 -----------

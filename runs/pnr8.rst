@@ -168,7 +168,7 @@ pnr8b: the ECO at 19af2d3
 
 The split runs once on the extracted wires, before the diodes come off, and
 again after ``repair_design``. The ECO ran from the first route in a checkout
-of its own, beside pnr8 (``runs/signoff.rst``).
+of its own, beside pnr8 (``runs/pnr8b-signoff.rst``).
 
 From ``eco_round1.rpt``: 6 nets split on the extracted wires
 (``place23584/X`` 0.35 pF, ``place24383/X`` 0.35, ``u_fold_b11.sample_s5[8]/Q``
@@ -181,7 +181,7 @@ The ECO took 34 minutes at seven threads.
 
 After the ECO the flow's slow scene read -0.253 ns and the one-corner reports
 +0.109 ns of setup at slow and +0.014 ns of hold at fast. Sign-off
-(``runs/signoff.rst``) left 6 capacitance misses at slow:
+(``runs/pnr8b-signoff.rst``) left 6 capacitance misses at slow:
 ``place24144/X`` 325.9 fF, ``place23536/X`` 319.0, ``place24369/X`` 317.6,
 ``u_fold_a7.shift_out/Q`` 309.5, ``place23553/X`` 306.6 and
 ``u_cfg_decoder.wr_data[12]/Q`` 301.2 fF. The flow's own extraction of

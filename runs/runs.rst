@@ -253,6 +253,28 @@ reports, over a core of 1,920.96 x 1,867.32 um.
      - 2,137,077
      - nets over their capacitance split: 6 misses left, at 1.12 times the
        flow's extraction
+   * - eco9
+     - ECO trial on pnr8's first route at 267bf69, then f43854d and 7c497cf
+     - 38,309
+     - -0.161
+     - -1.24
+     - +0.004
+     - 0
+     - 4 after the round, 0 after the mend stage
+     - 2,137,077
+     - the round's reroute takes nets over their limit: a capacitance round
+       and a mend stage that clears the nets near each marker
+   * - pnr9
+     - GDS and sign-off, ECO at 7c497cf
+     - 38,309
+     - -0.163
+     - -1.26
+     - +0.018
+     - 0
+     - 0, no net open
+     - 2,137,077
+     - the ECO reads each corner's capacitance: no capacitance miss; timed
+       at 1.12 times the nominal capacitance, unlike the rows above
 
 Cells are standard cells without pads, ties and buffers, as ``flow/synth.tcl``
 counts them. run1's figures are those of its second placement, with setup
@@ -264,7 +286,8 @@ round with extracted parasitics, and their area is that after the tree. pnr4a
 is timed after its tree and hold sessions, one corner a session, and pnr4b
 after its tree, both corners in one session (``runs/pnr4.rst``, and
 ``runs/pnr5-signoff.rst`` for pnr5, ``runs/pnr6.rst`` for pnr6 and pnr6b, ``runs/pnr7.rst``
-for eco1, eco2 and pnr7, and ``runs/pnr8.rst`` for eco8a, pnr8 and pnr8b). run8 and run9 are
+for eco1, eco2 and pnr7, ``runs/pnr8.rst`` for eco8a, pnr8 and pnr8b, and ``runs/pnr9.rst`` for eco9
+and pnr9). run8 and run9 are
 placements at four threads, run7 and pnr3 ran at eight (``runs/run7.rst``,
 ``runs/pnr3.rst``).
 

@@ -1,26 +1,19 @@
-pnr8b: the fifth closure run
-============================
+pnr9: the sixth closure run
+===========================
 
-pnr8b is ``make signoff THREADS=7 SIGNOFF_FLAGS=--record`` in a clean
-checkout of its own. Its build folder began as a copy of pnr8's up to the
-first route (``runs/pnr8.rst``): pnr8's checkout had built synthesis to the
-first route with ``make route THREADS=8`` at 2352364, and no input of those
-stages changed after it. Every ECO file was removed from the copy, so that
-``make`` built the ECO and all after it:
+pnr9 is ``make signoff THREADS=7 SIGNOFF_FLAGS=--record`` in a clean
+checkout of its own (``runs/pnr9.rst``):
 
-#. At 19af2d3 (nets over their capacitance limit split) the ECO started from
-   the first route. It was stopped in its first round's route: its report
-   showed two nets split, where the first route's extraction has
-   ``u_fold_b11``'s ``sample_s5[8]`` at 0.34 pF too, and that net's estimate
-   had replaced its extraction once its diodes came off.
-#. At 601bd02 (the split on the extracted wires too) the ECO's files were
-   removed again, and ``make`` built the ECO, fill, GDS, views, every own
-   check and the sign-off run. e03c059 (pending rows, review row n, run
-   records) was pulled before the sign-off run started; it changes no stage
-   input.
+#. At 267bf69 ``make`` built synthesis, the floorplan, scan, placement, the
+   tree and the first route. The first route's parasitics file is the same as
+   pnr8's and pnr8b's, byte for byte after its date line.
+#. ``make`` was stopped as the ECO stage began, the checkout was pulled to
+   7c497cf, whose inputs up to the first route are those of 267bf69, and
+   ``make`` was started again. It built the ECO and everything after it.
+#. e12b1c6 (pending rows only) was pulled before the sign-off run started;
+   it changes no stage input.
 
-Every stage's inputs have the content of 601bd02. pnr8 itself ran beside it
-with the ECO of 512428f, which lacks only the split (``runs/pnr8.rst``).
+Every stage's inputs have the content of 7c497cf.
 
 Own checks
 ----------
@@ -31,71 +24,71 @@ Own checks
     ok   six scan chains of 1149 1149 1150 1149 1149 1149 flops, 10 lockup latches at their clock changes
     ok   scan chain heads and tails within 321 um of the closest flops to their pads
     ok   signal and clock wires on Metal1 to Metal5 only
-    ok   scan nets 109.0 mm of 3185.5 mm routed signal wire (3.42%), 7157 nets, 6900 shared with functional loads, under 5%
-    ok   clk_core  5731 flops, latency 4.436 to 4.815 ns, mean 4.535 ns, skew 0.379 ns (slow, late)
-    ok   clk_half   768 flops, latency 4.509 to 4.619 ns, mean 4.544 ns, skew 0.110 ns (slow, late)
-    ok   smp_clk    266 flops, latency 1.405 to 1.871 ns, mean 1.449 ns, skew 0.466 ns (slow, late)
-    ok   tck        130 flops, latency 0.945 to 1.683 ns, mean 0.963 ns, skew 0.737 ns (slow, late)
-    ok   10 SRAM clocks 0.340 to 0.713 ns ahead of the clk_core mean, target 0.50 +-0.25 ns
-    ok   16 result outputs trail out_clk by at most 3.808 ns (sts_error) at the slow corner, limit 8.917 ns
-    ok   16 result outputs trail out_clk by at least 0.359 ns (out_data[1]) at the fast corner, limit 0.050 ns
+    ok   scan nets 109.0 mm of 3184.2 mm routed signal wire (3.42%), 7161 nets, 6900 shared with functional loads, under 5%
+    ok   clk_core  5731 flops, latency 4.493 to 4.908 ns, mean 4.599 ns, skew 0.415 ns (slow, late)
+    ok   clk_half   768 flops, latency 4.648 to 4.769 ns, mean 4.686 ns, skew 0.121 ns (slow, late)
+    ok   smp_clk    266 flops, latency 1.442 to 1.918 ns, mean 1.489 ns, skew 0.476 ns (slow, late)
+    ok   tck        130 flops, latency 0.956 to 1.694 ns, mean 0.974 ns, skew 0.738 ns (slow, late)
+    ok   10 SRAM clocks 0.366 to 0.705 ns ahead of the clk_core mean, target 0.50 +-0.25 ns
+    ok   16 result outputs trail out_clk by at most 4.040 ns (sts_error) at the slow corner, limit 8.917 ns
+    ok   16 result outputs trail out_clk by at least 0.339 ns (out_data[1]) at the fast corner, limit 0.050 ns
     CHECK ROUTED PASSED
     SCAN SHIFT PASSED: six chains of 1149 1149 1150 1149 1149 1149 flops
     FOUR-STATE PASSED: no control output unknown in 640 samples
+
+The routed check now reads its extraction at each corner's capacitance, as
+sign-off does. Its clk_core mean is 0.064 ns later than pnr8b's.
 
 Sign-off
 --------
 
 ``make``'s own sign-off run (``signoff run signoff/georgina.toml -D
 build=build/georgina --out build/signoff/georgina-georgina -j 7 --record``)
-took 82 minutes, 80 of them in the DRC decks, beside pnr8's run. It wrote the
-figure record ``runs/signoff.csv``::
+took 110 minutes, nearly all of them in the DRC decks, beside the strict
+antenna deck. It wrote the figure record ``runs/signoff.csv``::
 
-    SIGNOFF OPEN georgina (not signed off): 27 passed; open: routing, electrical; not applicable: frozen, rebuilt, levels, faults, record
-    OPEN  routing      4 of 5 items passed   (the top_layer tool row)
-    OPEN  electrical   41 of 46 items passed, 704 s
-            fail capacitance/func/slow_1p08V_125C: 6 pins over; worst place24144/X 325.9 fF (at most 300), place23536/X 319 fF (at most 300)
-            (the same in the other four modes; none at typical or fast)
-    PASS  antenna      1 of 1 items passed, 351 s
-    PASS  slack        99 of 99 items passed, 822 s
-    PASS  drc          3 of 3 items passed, 4806 s
-    PASS  lvs          26 of 26 items passed, 1665 s
-    figures: ... power_mw=91.931 period_ns=8.333 setup_slack_ns=0.136 hold_slack_ns=0.057327 ...
+    SIGNOFF OPEN georgina (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+    OPEN  routing      4 of 5 items passed, 1135 s   (the top_layer tool row)
+    PASS  electrical   46 of 46 items passed, 671 s
+    PASS  slack        99 of 99 items passed, 689 s
+    PASS  antenna      1 of 1 items passed, 136 s
+    PASS  drc          3 of 3 items passed, 6604 s
+    PASS  lvs          26 of 26 items passed, 1984 s
+    figures: ... power_mw=91.907 period_ns=8.333 setup_slack_ns=0.047335 hold_slack_ns=0.056164 ...
 
 The run passed lock, design, bench, gatesim, coverage, mutants, size, equiv,
 rtl, structure, crossings, placement, macros, grid, antenna, power, ir, drc,
-lvs, corners, parasitics, slack, clocks, sdc, constrained, exceptions and
-goals. The static drop was 1.07% (12.8 mV) on VDD. Against pnr7:
+lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained,
+exceptions and goals. The static drop was 1.07% (12.8 mV) on VDD and 0.84%
+(10 mV) on VSS. Against pnr8b:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - pnr7
      - pnr8b
+     - pnr9
    * - setup, worst over the modes at slow (ns)
-     - -0.265, 31 endpoints
      - +0.136
+     - +0.047
    * - hold, worst (ns)
-     - +0.021
      - +0.057
-   * - standard-cell slew and capacitance misses at slow
-     - 0 and 8, and the ``test_mode`` pad's slew
-     - 0 and 6
-   * - antenna
-     - one net at 648.5
-     - passes; the strict deck finds no marker (``runs/antenna.rst``)
+     - +0.056
+   * - standard-cell capacitance misses at slow
+     - 6, up to 325.9 fF
+     - 0
    * - router markers, open nets
-     - 9 after the mend stage, 155 nets mended
-     - 0 and 0; the mend stage had nothing to do
+     - 0 and 0
+     - 4 after the first round, 0 and 0 after the mend stage
+   * - strict antenna deck
+     - 0 markers
+     - 0 markers (``runs/antenna.rst``)
    * - DRC, LVS
      - no marker, passes
      - no marker, passes
    * - power
-     - 91.97 mW
      - 91.93 mW
+     - 91.91 mW
 
-The run read the pending rows written from pnr8's sign-off checks
-(e03c059), whose electrical row gave pnr8's 9 pins; after the run that row
-took pnr8b's figures (``signoff/pending``). pnr8's own run, with the ECO of
-512428f, is in ``runs/pnr8.rst``.
+The only open row is the routing tool row, which the requirements let stand.
+The design is not signed off, since only SIGNOFF PASS is.
