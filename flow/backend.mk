@@ -5,7 +5,11 @@ CTS_CLUSTER_SIZE = 8
 CTS_CLUSTER_DIAMETER = 60
 CTS_BUF_DISTANCE = 100
 SRAM_CLOCK_EARLY = 0.5
+# The core register tree comes this much after the 60 MHz registers at slow (flow/cts.tcl).
+CORE_HALF_SKEW = 0.3
 HOLD_MARGIN = 0.05
+# Hold delay stays off nets with less setup slack than this at slow (flow/hold_guard.tcl).
+HOLD_SETUP_GUARD = 0.8
 # Hold repair sessions after the tree, one mode and one corner each (mode SDC:corner), in this order.
 HOLD_RUNS = $(FLOW_SDC):fast $(FLOW_SDC):slow flow/sdc/shift.sdc:fast flow/sdc/shift.sdc:slow \
     flow/sdc/capture.sdc:fast flow/sdc/capture.sdc:slow
@@ -32,14 +36,15 @@ STREAM_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_i
     $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
 SIGNOFF_OUT ?= build/signoff/$(TOP)-$(notdir $(BUILD))
 
-export CTS_INPUT CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SRAM_CLOCK_EARLY HOLD_MARGIN
+export CTS_INPUT CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SRAM_CLOCK_EARLY CORE_HALF_SKEW HOLD_MARGIN \
+    HOLD_SETUP_GUARD ECO_SETUP_MARGIN
 export GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER ECO_ROUNDS FINISH_INPUT FILL_CELLS VIEW_SDC
 
 .PHONY: cts route eco finish gds picture views check-routed check-routed-selftest signoff
 
 # CLOCK TREE
 $(BUILD)/cts.key: $(BUILD)/$(CTS_INPUT).odb FORCE
-	$(call key,$< flow/common.tcl flow/corners.tcl flow/regions.tcl flow/cts.tcl flow/hold_mode.tcl flow/corner_check.tcl $(SDC_FILES),$(CTS_INPUT) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(SRAM_CLOCK_EARLY) $(HOLD_MARGIN) $(FLOW_SDC) $(HOLD_RUNS))
+	$(call key,$< flow/common.tcl flow/corners.tcl flow/regions.tcl flow/cts.tcl flow/hold_guard.tcl flow/hold_mode.tcl flow/corner_check.tcl $(SDC_FILES),$(CTS_INPUT) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(SRAM_CLOCK_EARLY) $(CORE_HALF_SKEW) $(HOLD_MARGIN) $(HOLD_SETUP_GUARD) $(FLOW_SDC) $(HOLD_RUNS))
 $(BUILD)/cts.odb: $(BUILD)/cts.key
 	$(OPENROAD) -log $(BUILD)/cts.log flow/cts.tcl
 	$(foreach run,$(HOLD_RUNS),CHECK_STAGE=cts MODE_SDC=$(word 1,$(subst :, ,$(run))) VIEW_CORNER=$(word 2,$(subst :, ,$(run))) \
@@ -64,14 +69,15 @@ route: $(BUILD)/route.odb
 # is the default. The last round is followed by a capacitance round on its extraction (flow/eco.tcl), since the
 # round's own reroute can take a net over its limit.
 ECO_ROUNDS ?= 1
+ECO_SETUP_MARGIN = 0.1
 ECO_MARKER_ROUNDS = $(if $(filter 2,$(ECO_ROUNDS)),eco_round1 eco_round2,eco_round1) eco_capacitance
 $(BUILD)/eco.key: $(BUILD)/route.odb FORCE
-	$(call key,$< flow/common.tcl flow/corners.tcl flow/regions.tcl flow/extract.tcl flow/eco_common.tcl flow/eco.tcl flow/corner_check.tcl $(SDC_FILES),$(ROUTE_LAYERS) $(HOLD_MARGIN) $(SRAM_CLOCK_EARLY) $(FLOW_SDC))
+	$(call key,$< flow/common.tcl flow/corners.tcl flow/regions.tcl flow/extract.tcl flow/eco_common.tcl flow/hold_guard.tcl flow/eco.tcl flow/corner_check.tcl $(SDC_FILES),$(ROUTE_LAYERS) $(HOLD_MARGIN) $(HOLD_SETUP_GUARD) $(ECO_SETUP_MARGIN) $(SRAM_CLOCK_EARLY) $(FLOW_SDC))
 $(BUILD)/eco_round1.odb: $(BUILD)/eco.key
 	EXTRACT_STAGE=route $(OPENROAD) -log $(BUILD)/route_extract.log flow/extract.tcl
 	ECO_ROUND=1 ECO_INPUT=route ECO_OUTPUT=eco_round1 $(OPENROAD) -log $(BUILD)/eco_round1.log flow/eco.tcl
 $(BUILD)/eco_rounds.key: $(BUILD)/eco_round1.odb FORCE
-	$(call key,$< flow/eco_common.tcl flow/eco_capacitance.tcl flow/eco_mend.tcl,$(ECO_ROUNDS))
+	$(call key,$< flow/eco_common.tcl flow/hold_guard.tcl flow/eco.tcl flow/eco_capacitance.tcl flow/eco_mend.tcl,$(ECO_ROUNDS) $(HOLD_SETUP_GUARD) $(ECO_SETUP_MARGIN))
 $(BUILD)/eco.odb: $(BUILD)/eco_rounds.key
 ifeq ($(ECO_ROUNDS),2)
 	EXTRACT_STAGE=eco_round1 $(OPENROAD) -log $(BUILD)/eco_round1_extract.log flow/extract.tcl

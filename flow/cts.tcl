@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/corners.tcl
 source flow/regions.tcl
+source flow/hold_guard.tcl
 
 load_corners $::env(CTS_INPUT) 0
 set block [ord::get_db_block]
@@ -178,11 +179,16 @@ set skew_cells [list]
 set skew_report [open $stage_dir/cts_skew.rpt w]
 
 # Targets count from the late arrival at the slow corner, as the chains are measured. The register tree
-# waits first for the 60 MHz domain, which comes late through the divider gate and the clock mux.
+# waits first for the 60 MHz domain, which comes late through the divider gate and the clock mux, and then
+# CORE_HALF_SKEW more. Balanced at slow, the 60 MHz registers came 0.31 ns after the core registers that feed
+# them at fast on pnr9's worst clk_core to clk_half hold path (5% derates included), and 809 of its 1,990 delay
+# cells sat on clk_core to clk_half paths against 18 on clk_half to clk_core ones. The crossing's setup has
+# over 1 ns to spare at slow (8.333 ns from a core edge to the next 60 MHz edge).
 set register_root [$block findInst clkbuf_regs_0_clk_core]
 set register_sinks [tree_sinks [[$register_root findITerm X] getNet]]
 set half_sinks [tree_sinks [[[$block findInst u_core.u_clk_half_mux.u_cell] findITerm X] getNet]]
-set chains [dict create clk_core [list [list [$register_root getName]/A] $register_sinks [mean_arrival_ns $half_sinks]]]
+set register_target [expr {[mean_arrival_ns $half_sinks] + $::env(CORE_HALF_SKEW)}]
+set chains [dict create clk_core [list [list [$register_root getName]/A] $register_sinks $register_target]]
 set chains [balance_chains $chains]
 report_chains $skew_report $chains
 
@@ -315,7 +321,10 @@ set_false_path -hold -from [get_clocks clk_half] -to [get_clocks {clk_core out_c
 # design repair runs again behind them.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffering
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+# Hold delay goes only on nets with setup to spare at slow (flow/hold_guard.tcl).
+lassign [guarded_hold_repair [setup_guard_nets $::env(HOLD_SETUP_GUARD)] -hold_margin $::env(HOLD_MARGIN) \
+    -max_buffer_percent 20] guarded guarded_cells unguarded_cells
+puts "hold repair: $guarded nets guarded, $guarded_cells delay cells with the guard, $unguarded_cells after it"
 repair_design -slew_margin 10 -cap_margin 10
 join_fences
 detailed_placement
@@ -331,7 +340,10 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format full_cloc
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 set summary [open $stage_dir/cts.rpt w]
 report_corners $summary
+puts $summary "hold repair guarded_nets $guarded cells_guarded $guarded_cells cells_unguarded $unguarded_cells"
 close $summary
+# The one-corner hold sessions that follow see no slow setup, so they take the guard from here.
+write_setup_guard $stage_dir/cts_setup_guard.txt [setup_guard_nets $::env(HOLD_SETUP_GUARD)]
 report_design_area
 
 save_stage cts

@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/corners.tcl
 source flow/regions.tcl
 source flow/eco_common.tcl
+source flow/hold_guard.tcl
 
 # SCENES
 # One scene for each mode and corner that the repair must see: the flow's functional constraints and the shift
@@ -600,7 +601,7 @@ if {$round == 1} {
 }
 if {$round eq "capacitance"} {
     source flow/eco_capacitance.tcl
-} elseif {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
+} elseif {$setup_slack < $::env(ECO_SETUP_MARGIN) || $hold_slack < 0 || $electrical > 0} {
     # Once, on the extracted wires, before the diodes come off: a net that loses a diode loses its extraction too,
     # and its estimate hid u_fold_b11's sample_s5[8] (0.34 pF extracted) from the split in pnr8b's first ECO.
     puts $report "capacitance_splits_extracted [split_over_capacitance $report]"
@@ -610,13 +611,18 @@ if {$round eq "capacitance"} {
     attach_diodes $diodes
     puts $report "capacitance_splits_estimated [split_over_capacitance $report]"
     puts $report "new_buffers_sized [size_new_buffers $before]"
-    repair_timing -setup -repair_tns 100 -max_passes 10
+    # Setup is repaired to ECO_SETUP_MARGIN: in pnr9 the round ended at -0.060 ns on its estimates and its own
+    # extraction read -0.163 ns, so the changed nets lose about 0.1 ns once routed.
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_passes 10
     set chained [remove_rebuffer_chains $before 4]
     puts $report "rebuffer_chain_cells_removed $chained"
     if {$chained > 0} {
-        repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffering
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_passes 10 -skip_buffering
     }
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+    # Hold delay goes only on nets with setup to spare at slow (flow/hold_guard.tcl).
+    lassign [guarded_hold_repair [setup_guard_nets $::env(HOLD_SETUP_GUARD)] -hold_margin $::env(HOLD_MARGIN) \
+        -max_buffer_percent 5] guarded guarded_cells unguarded_cells
+    puts $report "hold_repair guarded_nets $guarded cells_guarded $guarded_cells cells_unguarded $unguarded_cells"
 }
 join_fences
 place_changed $before

@@ -5,5 +5,7 @@
 puts $report "capacitance_fixes [split_over_capacitance $report 1]"
 report_scenes $report
 if {[worst_of min] < 0} {
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 1
+    lassign [guarded_hold_repair [setup_guard_nets $::env(HOLD_SETUP_GUARD)] -hold_margin $::env(HOLD_MARGIN) \
+        -max_buffer_percent 1] guarded guarded_cells unguarded_cells
+    puts $report "hold_repair guarded_nets $guarded cells_guarded $guarded_cells cells_unguarded $unguarded_cells"
 }
