@@ -40,7 +40,7 @@ export CTS_INPUT CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SRAM_CLO
     HOLD_SETUP_GUARD ECO_SETUP_MARGIN
 export GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER ECO_ROUNDS FINISH_INPUT FILL_CELLS VIEW_SDC
 
-.PHONY: cts route eco finish gds picture views check-routed check-routed-selftest signoff
+.PHONY: cts route eco finish gds picture views check-routed check-routed-selftest hold-cells signoff
 
 # CLOCK TREE
 $(BUILD)/cts.key: $(BUILD)/$(CTS_INPUT).odb FORCE
@@ -135,9 +135,16 @@ check-routed: $(BUILD)/final.odb
 check-routed-selftest: $(BUILD)/final.odb
 	scripts/check_routed_selftest.sh $<
 
+# DELAY CELLS BY CROSSING
+$(BUILD)/hold_cells_fast.rpt $(BUILD)/hold_cells_slow.rpt: $(BUILD)/final.odb scripts/hold_cells.tcl
+	$(foreach corner,fast slow,HOLD_ODB=$(BUILD)/final.odb HOLD_SPEF=$(BUILD)/eco.spef HOLD_CORNER=$(corner) \
+	    $(OPENROAD) -log $(BUILD)/hold_cells_$(corner).log scripts/hold_cells.tcl > /dev/null && \
+	    grep -A20 '^hold_cells:' $(BUILD)/hold_cells_$(corner).log > $(BUILD)/hold_cells_$(corner).rpt &&) true
+hold-cells: $(BUILD)/hold_cells_fast.rpt
+
 # SIGN-OFF
 # The project's own checks run on the final netlist first, then the sign-off command.
-signoff: $(BUILD)/final.gds views check-floorplan check-scan check-routed
+signoff: $(BUILD)/final.gds views check-floorplan check-scan check-routed hold-cells
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v
 	$(MAKE) fourstate FOURSTATE_NETLIST=$(BUILD)/final.v
 	signoff run signoff/georgina.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)

@@ -311,24 +311,16 @@ proc place_changed {before} {
 
 
 # Detailed route of the nets without wires. The router cannot move a kept wire, so where it ends with markers,
-# every net that a marker names loses its wires and gets its guides back, and the route runs again.
+# every net within 2, 4 and then 6 um of them loses its wires and gets its guides back, and the route runs again.
+# In pnr9 three passes over the marked nets alone left the same 4 Metal2 spacing markers, which clearing within
+# 2 um then routed away in the mend stage.
 proc route_changed {output report} {
     global stage_dir
     set drc $stage_dir/${output}_drc.rpt
     detailed_route -output_drc $drc -droute_end_iter 24 -verbose 1
     for {set pass 1} {$pass <= 3 && [count_markers $drc] > 0} {incr pass} {
-        set destroyed 0
-        foreach name [marker_nets $drc] {
-            set net [[ord::get_db_block] findNet $name]
-            if {$net eq "NULL"} {
-                set net [[ord::get_db_block] findNet [string map {\\ ""} $name]]
-            }
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr destroyed
-            }
-        }
-        puts $report "route pass $pass: [count_markers $drc] markers, $destroyed nets routed again"
+        set destroyed [clear_near_markers $drc [expr {2.0 * $pass}]]
+        puts $report "route pass $pass: [count_markers $drc] markers, $destroyed nets within [expr {2 * $pass}] um routed again"
         flush $report
         if {!$destroyed} {
             break

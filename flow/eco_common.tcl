@@ -202,3 +202,62 @@ proc repair_routed_antennas {guides route report {rounds 3}} {
     puts $report "antenna_nets_after_rounds $count"
     return $count
 }
+
+# The markers' boxes, in database units.
+proc marker_boxes {file} {
+    set boxes [list]
+    if {[file exists $file]} {
+        set channel [open $file]
+        foreach line [split [read $channel] "\n"] {
+            if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+                lappend boxes [list [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+            }
+        }
+        close $channel
+    }
+    return $boxes
+}
+
+# The router cannot move a kept wire, so a marker that it cannot clear needs room: every net with a wire within
+# REACH um of a marker loses its wires, as do the nets that the markers name.
+proc clear_near_markers {file reach} {
+    set margin [dbu $reach]
+    set boxes [list]
+    foreach box [marker_boxes $file] {
+        lassign $box x1 y1 x2 y2
+        lappend boxes [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+    }
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set named [dict create]
+    foreach name [marker_nets $file] {
+        dict set named $name 1
+        dict set named [string map {\\ ""} $name] 1
+    }
+    set destroyed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set hit [dict exists $named [$net getName]]
+        $itr begin [$net getWire]
+        while {!$hit && [$itr getNextPath $path]} {
+            while {!$hit && [$itr getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                foreach box $boxes {
+                    lassign $box bx1 by1 bx2 by2
+                    if {[$shape xMin] < $bx2 && [$shape xMax] > $bx1 && [$shape yMin] < $by2 && [$shape yMax] > $by1} {
+                        set hit 1
+                        break
+                    }
+                }
+            }
+        }
+        if {$hit} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    return $destroyed
+}

@@ -22,65 +22,6 @@ file copy -force $stage_dir/$input.guide $stage_dir/$output.guide
 set guides $stage_dir/$output.guide
 set drc $stage_dir/eco_mend_drc.rpt
 
-# The markers' boxes, in database units.
-proc marker_boxes {file} {
-    set boxes [list]
-    if {[file exists $file]} {
-        set channel [open $file]
-        foreach line [split [read $channel] "\n"] {
-            if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
-                lappend boxes [list [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
-            }
-        }
-        close $channel
-    }
-    return $boxes
-}
-
-# The router cannot move a kept wire, so a marker that it cannot clear needs room: every net with a wire within
-# REACH um of a marker loses its wires, as do the nets that the markers name.
-proc clear_near_markers {file reach} {
-    set margin [dbu $reach]
-    set boxes [list]
-    foreach box [marker_boxes $file] {
-        lassign $box x1 y1 x2 y2
-        lappend boxes [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
-    }
-    set itr [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    set named [dict create]
-    foreach name [marker_nets $file] {
-        dict set named $name 1
-        dict set named [string map {\\ ""} $name] 1
-    }
-    set destroyed 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-            continue
-        }
-        set hit [dict exists $named [$net getName]]
-        $itr begin [$net getWire]
-        while {!$hit && [$itr getNextPath $path]} {
-            while {!$hit && [$itr getNextShape $path_shape]} {
-                set shape [$path_shape cget -shape]
-                foreach box $boxes {
-                    lassign $box bx1 by1 bx2 by2
-                    if {[$shape xMin] < $bx2 && [$shape xMax] > $bx1 && [$shape yMin] < $by2 && [$shape yMax] > $by1} {
-                        set hit 1
-                        break
-                    }
-                }
-            }
-        }
-        if {$hit} {
-            odb::dbWire_destroy [$net getWire]
-            incr destroyed
-        }
-    }
-    return $destroyed
-}
-
 # Every net's guides come back from the file; a net that has wires then loses them again.
 proc guide_open_nets {file} {
     foreach net [[ord::get_db_block] getNets] {
@@ -102,9 +43,8 @@ proc guide_open_nets {file} {
 }
 
 # MARKERS THE ROUNDS LEFT
-# The rounds' route passes name only the marked nets, and in the probe of 267bf69 on pnr8's first route the same
-# four Metal2 spacing markers came back after each of the first round's three passes. Every net within 2 um of a
-# marker that a round left (MEND_MARKERS names the rounds) is cleared here and routed with the open nets below.
+# Every net within 2 um of a marker that a round's own passes left (MEND_MARKERS names the rounds) is cleared here
+# and routed with the open nets below.
 foreach round $::env(MEND_MARKERS) {
     set round_drc $stage_dir/${round}_drc.rpt
     if {![file exists $round_drc]} {

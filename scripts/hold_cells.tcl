@@ -1,13 +1,3 @@
-# Delay cells by clock crossing, from one corner's timing of a database.
-#
-#   HOLD_ODB=build/georgina/final.odb HOLD_CORNER=fast [HOLD_SPEF=nominal.spef] [HOLD_SDC=flow/sdc/func.sdc] \
-#       openroad -exit -no_splash scripts/hold_cells.tcl
-#
-# Every sg13g2_dlygate* cell is counted once, under the launch and capture clocks of the worst hold path through
-# its output (fast corner) or under the slack of the worst setup path through it (slow corner): each setup slack
-# band counts the delay cells that sit on paths of that slack. Without HOLD_SPEF the wires are estimated from
-# placement; with it the nominal extraction is read at the corner's capacitance. Fails if the database has no
-# delay cell or a cell's output has no timing.
 source flow/corners.tcl
 foreach name {HOLD_ODB HOLD_CORNER} {
     if {![info exists ::env($name)]} {
@@ -31,6 +21,9 @@ if {[info exists ::env(HOLD_SPEF)] && $::env(HOLD_SPEF) ne ""} {
     estimate_parasitics -placement
 }
 
+# DELAY CELLS
+# Each delay cell counts once, under the clocks of the worst hold path through its output at fast, or under the
+# setup slack band of the worst path through it at slow.
 set cells [list]
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
