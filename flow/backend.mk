@@ -6,7 +6,7 @@ CTS_CLUSTER_DIAMETER = 60
 CTS_BUF_DISTANCE = 100
 SRAM_CLOCK_EARLY = 0.5
 # The core register tree comes this much after the 60 MHz registers at slow (flow/cts.tcl).
-CORE_HALF_SKEW = 0.3
+CORE_HALF_SKEW = 0.5
 HOLD_MARGIN = 0.05
 # Hold delay stays off nets with less setup slack than this at slow (flow/hold_guard.tcl).
 HOLD_SETUP_GUARD = 0.8

@@ -180,10 +180,11 @@ set skew_report [open $stage_dir/cts_skew.rpt w]
 
 # Targets count from the late arrival at the slow corner, as the chains are measured. The register tree
 # waits first for the 60 MHz domain, which comes late through the divider gate and the clock mux, and then
-# CORE_HALF_SKEW more. Balanced at slow, the 60 MHz registers came 0.31 ns after the core registers that feed
-# them at fast on pnr9's worst clk_core to clk_half hold path (5% derates included), and 809 of its 1,990 delay
-# cells sat on clk_core to clk_half paths against 18 on clk_half to clk_core ones. The crossing's setup has
-# over 1 ns to spare at slow (8.333 ns from a core edge to the next 60 MHz edge).
+# CORE_HALF_SKEW more, and the 60 MHz chain below aims that much under the register mean. Balanced at slow, the
+# 60 MHz registers come late at fast: pnr9's fast hold session found 698 endpoints short by up to 0.454 ns and
+# took 1,180 delay cells, and 809 of its final 1,990 sat on clk_core to clk_half paths against 18 on clk_half to
+# clk_core ones. The core tree's fast latency is about 0.4 times its slow one, so 0.5 ns at slow moves the
+# crossing by about 0.2 ns at fast. Its setup had over 1 ns to spare at slow in pnr9.
 set register_root [$block findInst clkbuf_regs_0_clk_core]
 set register_sinks [tree_sinks [[$register_root findITerm X] getNet]]
 set half_sinks [tree_sinks [[[$block findInst u_core.u_clk_half_mux.u_cell] findITerm X] getNet]]
@@ -196,7 +197,8 @@ set register_mean [mean_arrival_ns $register_sinks]
 set sram_target [expr {$register_mean - $::env(SRAM_CLOCK_EARLY)}]
 puts $skew_report [format "mean register arrival %.3f ns, SRAM target %.3f ns" $register_mean $sram_target]
 set chains [dict create]
-dict set chains clk_half [list [list u_core.u_clk_div2.u_gate.u_cell/CLK] $half_sinks $register_mean]
+dict set chains clk_half [list [list u_core.u_clk_div2.u_gate.u_cell/CLK] $half_sinks \
+    [expr {$register_mean - $::env(CORE_HALF_SKEW)}]]
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [$inst getName] ne "u_core.u_clk_div2.u_gate.u_cell"} {
