@@ -346,3 +346,32 @@ worked cases through each in the same way before keeping it.
        every net within 2 um of a marker that a round left
        (``runs/pnr9.rst``).
      - sign-off electrical; the ECO's marker count
+   * - p
+     - Sign-off timed the standard cells with the flow platform's copy of the
+       slow, typical and fast views (revision 0.1.3), while the flow, its own
+       checks and the hand-off views read the kit's (revision 0.1.4). The case
+       that broke it: pnr9 passed sign-off at +0.047 ns of setup, and the same
+       build timed by sign-off with the kit's views read -0.163 ns at slow
+       (``signoff run --only timing``, signoff 1.6d).
+     - high
+     - Sign-off reads the kit's views, named under each ``[[corner]]``, so the
+       flow and sign-off time the same files, and the design is closed on them
+       with every margin kept (``runs/release-1.1.rst``).
+     - sign-off slack on the kit's views
+   * - q
+     - Hold repair put its delay cells on the launching register's own net.
+       It walks a hold path from its start and takes the first net with setup
+       to spare, and the one-corner fast sessions see only fast setup. The
+       case that broke it: in pnr9, ``hold27836`` (0.65 ns at slow) sat ahead
+       of ``u_core.rec_data[433]``'s whole functional fanout for one scan hop
+       and the 60 MHz record load, and the four worst setup endpoints at slow
+       ran through it or through ``hold27060``. The clock relation made the
+       need: with the trees balanced at slow, the 60 MHz registers came late
+       at fast, and 809 of 1,990 delay cells sat on ``clk_core`` to
+       ``clk_half`` paths.
+     - high
+     - Every hold repair first marks the nets with under 0.8 ns of slow setup
+       untouchable, so the delay goes on the branch that needs it, and the
+       core register tree is set 0.5 ns after the 60 MHz tree at slow
+       (``runs/release-1.1.rst``).
+     - sign-off slack; delay cells by crossing (``make hold-cells``)

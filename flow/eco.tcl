@@ -439,8 +439,11 @@ proc split_over_capacitance {report {resize_first 0}} {
         if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name cap]} {
             continue
         }
-        # The report prints names as they are; a pattern needs their brackets escaped, as odb's names have them.
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        # The report prints names as they are. The instance part of a pattern needs its brackets escaped, as odb's
+        # names have them, while a macro's bus pin keeps its index as it is (an escaped B_DOUT[0] matched nothing
+        # and stopped a round).
+        set cut [string last / $name]
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} [string range $name 0 [expr {$cut - 1}]]]/[string range $name [expr {$cut + 1}] end]]
         if {$pin eq ""} {
             error "split_over_capacitance: no pin $name"
         }
