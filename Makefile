@@ -19,7 +19,7 @@ export TMPDIR = /tmp
 
 OPENROAD = openroad -exit -no_splash -threads $(THREADS)
 
-.PHONY: all synth floorplan scan pdn place grt image check-floorplan check-floorplan-selftest early model-check function ci clean FORCE
+.PHONY: all synth floorplan scan pdn place grt image check-floorplan check-floorplan-selftest early model-check function revb-source ci clean FORCE
 all: place
 
 # A stage runs again only when the content of its inputs or settings changes. Each key file holds the
@@ -97,6 +97,22 @@ model-check:
 
 function:
 	signoff run signoff/georgina.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
+
+# REVISION B
+# Revision B is revision A's RTL, model and bench with eco/revb.patch applied, in a copy that is
+# rebuilt from the committed files on every call. A patch that needs an offset or fuzz stops the build,
+# because it no longer matches the sources it was made on.
+REVB_SRC ?= build/revb/src
+
+revb-source:
+	rm -rf $(REVB_SRC) $(REVB_SRC).patch $(REVB_SRC).patch.log
+	mkdir -p $(REVB_SRC)
+	git archive HEAD rtl tb model tests design.json | tar -x -C $(REVB_SRC)
+	git show HEAD:eco/revb.patch > $(REVB_SRC).patch
+	patch -d $(REVB_SRC) -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch < $(REVB_SRC).patch > $(REVB_SRC).patch.log \
+		|| { cat $(REVB_SRC).patch.log; echo 'eco/revb.patch does not apply'; exit 1; }
+	@if grep -E 'offset|fuzz|FAILED|reject' $(REVB_SRC).patch.log; then echo 'eco/revb.patch does not apply cleanly'; exit 1; fi
+	git show HEAD:eco/relocate_design.py | $(PYTHON) - $(REVB_SRC)
 
 # CONTINUOUS INTEGRATION
 ci: model-check function
