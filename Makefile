@@ -19,7 +19,7 @@ export TMPDIR = /tmp
 
 OPENROAD = openroad -exit -no_splash -threads $(THREADS)
 
-.PHONY: all synth floorplan scan pdn place grt image check-floorplan check-floorplan-selftest early model-check function revb-source ci clean FORCE
+.PHONY: all synth floorplan scan pdn place grt image check-floorplan check-floorplan-selftest early model-check function revb-source revb-function ci clean FORCE
 all: place
 
 # A stage runs again only when the content of its inputs or settings changes. Each key file holds the
@@ -114,8 +114,12 @@ revb-source:
 	@if grep -E 'offset|fuzz|FAILED|reject' $(REVB_SRC).patch.log; then echo 'eco/revb.patch does not apply cleanly'; exit 1; fi
 	git show HEAD:eco/relocate_design.py | $(PYTHON) - $(REVB_SRC)
 
+revb-function: revb-source
+	cd $(REVB_SRC) && $(PYTHON) model/test_model.py && $(PYTHON) model/gen_cases.py --check
+	signoff run signoff/georgina-revb.toml --only design,bench -j $(THREADS) -D src=$(REVB_SRC) --out build/signoff/revb-function
+
 # CONTINUOUS INTEGRATION
-ci: model-check function
+ci: model-check function revb-function
 	$(MAKE) place check-floorplan check-floorplan-selftest early stitch check-scan check-scan-selftest
 
 include flow/scan.mk flow/backend.mk flow/antenna.mk
