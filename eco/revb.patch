@@ -156,7 +156,7 @@ index db64550..50721d3 100644
    // One OR stage per floorplan band, then one for the three bands.
    always_ff @(posedge clk) begin
 diff --git a/tb/georgina_tb.sv b/tb/georgina_tb.sv
-index fe59345..8539762 100644
+index fe59345..b072c0a 100644
 --- a/tb/georgina_tb.sv
 +++ b/tb/georgina_tb.sv
 @@ -1,5 +1,10 @@
@@ -368,7 +368,7 @@ index fe59345..8539762 100644
      for (int r = 0; r < expect_records; r++) begin
        string problems;
        problems = record_problems(expected_record(r), expect_mem[1 + r * RECORD_BYTES + 13][9:8] == 2'd0 &&
-@@ -1088,6 +1169,279 @@ module georgina_tb;
+@@ -1088,6 +1169,282 @@ module georgina_tb;
      if (lost != 0) fail($sformatf("workload: %0d samples lost", lost));
    endtask
  
@@ -578,10 +578,12 @@ index fe59345..8539762 100644
 +                         trial.clear_edge - trial.last_edge, offset));
 +        else if (trial.error_end != (offset <= collision))
 +          fail($sformatf("revision B: STATUS_CLEAR %0d cycle(s) from the set left sts_error %b", offset - collision, trial.error_end));
++        else if (offset < collision)
++          pass("revision B: a STATUS_CLEAR one cycle before the set left sts_error set");
 +        else if (offset == collision)
 +          pass("revision B: a STATUS_CLEAR in the cycle of the set left sts_error set");
 +        else
-+          pass($sformatf("revision B: a STATUS_CLEAR %0d cycle from the set left sts_error %b", offset - collision, trial.error_end));
++          pass("revision B: a STATUS_CLEAR one cycle after the set cleared sts_error");
 +        if (trial.error_end) begin
 +          write_reg(REG_STATUS_CLEAR, 32'h1);
 +          send_packets();
@@ -605,13 +607,14 @@ index fe59345..8539762 100644
 +    // MBIST entry
 +    // A set flag stays set through a test. A clamping integration that MBIST abandons has no dump, so
 +    // the flag stays clear.
++    if (sts_error !== 1'b1) fail("revision B: sts_error is clear before the MBIST entry");
 +    tap_ir(IR_MBIST_CTRL);
 +    mbist_request(1'b1, -1.0);
 +    wait_not_ready(2000);
 +    wait_core(200);
 +    mbist_request(1'b0, -1.0);
 +    wait_ready(20000, ready_cycles);
-+    if (sts_error !== 1'b1) fail("revision B: MBIST entry cleared sts_error");
++    if (sts_error !== 1'b1) fail("revision B: sts_error is clear after the MBIST entry");
 +    else pass("revision B: sts_error stayed set through an MBIST entry");
 +
 +    write_reg(REG_STATUS_CLEAR, 32'h1);
@@ -648,7 +651,7 @@ index fe59345..8539762 100644
    // Cases without extra steps. Two of them run the sample clock and the TAP
    // clock slightly off their nominal frequencies.
    task automatic test_plain_case(input string name, input real limit);
-@@ -1107,8 +1461,11 @@ module georgina_tb;
+@@ -1107,8 +1464,11 @@ module georgina_tb;
        for (int r = 0; r < expect_records; r++) if (record_byte(expected_record(r), 12)[4:0] != 0) flagged++;
        if (flagged == 0) fail("saturate: the expect file holds no overflow flag");
        else pass($sformatf("saturate: %0d records carry overflow flags and saturated peaks", flagged));
