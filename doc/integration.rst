@@ -426,7 +426,7 @@ scan. Capture-IR loads ``0001``, and Test-Logic-Reset selects IDCODE.
    * - IDCODE
      - 0001
      - 32 bits, 0x1475_2001 (version 0x1, part 0x4752, manufacturer field
-       0x000, bit 0 set)
+       0x000, bit 0 set), and 0x2475_2001 (version 0x2) in revision B
    * - MBIST_CTRL
      - 1000
      - 1 bit, the MBIST request level, which Capture-DR loads
@@ -443,7 +443,8 @@ follows:
 
 1. Reset the TAP with ``trst_n`` low (``tms`` high) or five ``tck`` cycles with
    ``tms`` high. ``rst_n`` is high and ``clk_core`` runs.
-2. Optionally read IDCODE and compare with 0x1475_2001.
+2. Optionally read IDCODE and compare with 0x1475_2001, or 0x2475_2001 on
+   revision B.
 3. Load MBIST_CTRL and shift a 1. Update-DR raises the request.
 4. Wait for ``sts_busy`` to fall, or read MBIST_STATUS until bit 0 is set. Keep
    ``tck`` running, because done reaches the TAP through a two-flop

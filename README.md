@@ -128,7 +128,8 @@ since none changes an output pin:
 
 The test command is `make ci`, which `.ci/run` calls after checking the tools.
 It runs the model's self-checks and case check, the bench, coverage and mutants
-through `signoff`, the flow through placement (which stops on an unconstrained
+through `signoff`, the same model checks and `signoff`'s design and bench checks
+on revision B's patched copy (`make revb-function`), the flow through placement (which stops on an unconstrained
 endpoint, a constraint that names nothing, an illegal macro or an unconnected
 supply), the floorplan check and its self-test, `signoff run --early` on the
 placed database, and the scan stitching with its checks.
