@@ -10,21 +10,25 @@ src = "build/revb/src"            # the patched copy that make revb-source write
 # The layout ECO's [files] and [frozen] tables go here.
 
 # CORNERS
-# The kit's three corners, each with the pad cells' Liberty at the same core supply.
+# The kit's three corners, each with the pad cells' Liberty at the same core supply. The standard cells are timed
+# with the kit's own views, the ones that the flow reads, in place of the flow platform's older copy.
 [[corner]]
 name = "slow_1p08V_125C"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
 role = "slow"
 rc = "max"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
 
 [[corner]]
 name = "typ_1p20V_25C"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
 role = "typical"
 rc = "nom"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
 
 [[corner]]
 name = "fast_1p32V_m40C"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
 role = "fast"
 rc = "min"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
