@@ -374,7 +374,7 @@ diodes with every other cell locked; sign-off's antenna check passes too.
 pnr9
 ----
 
-``make antenna-strict BUILD=...`` on pnr9's GDS (``runs/signoff.rst``), in a
+``make antenna-strict BUILD=...`` on pnr9's GDS (``runs/pnr9-signoff.rst``), in a
 folder that holds only a link to that GDS, four threads, 44 minutes, beside
 its sign-off run::
 

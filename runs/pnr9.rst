@@ -115,7 +115,7 @@ Sign-off
 ``top_layer`` tool row); not applicable: frozen, rebuilt, levels, faults,
 record. Electrical passes with no pin over its limit, setup is +0.047 ns and
 hold +0.056 ns, DRC has no marker (6,604 s) and LVS passes
-(``runs/signoff.rst``). Setup is 0.089 ns under pnr8b's; its worst endpoint
+(``runs/pnr9-signoff.rst``). Setup is 0.089 ns under pnr8b's; its worst endpoint
 was not compared with pnr8b's.
 
 Not done

@@ -275,6 +275,29 @@ reports, over a core of 1,920.96 x 1,867.32 um.
      - 2,137,077
      - the ECO reads each corner's capacitance: no capacitance miss; timed
        at 1.12 times the nominal capacitance, unlike the rows above
+   * - pnr10
+     - GDS and sign-off, from an empty build at dca3943
+     - 38,309
+     - -0.129
+     - -1.70
+     - +0.050
+     - 0
+     - 0, no net open
+     - 2,140,874
+     - sign-off reads the kit's Liberty; hold delay kept off setup-critical
+       nets and the core tree 0.5 ns after the 60 MHz tree: 1,527 delay cells
+       against 1,990, setup still open
+   * - eco10
+     - second ECO round by hand on pnr10's first round
+     - 38,309
+     - -0.031
+     - -0.03
+     - +0.049
+     - 0
+     - 0, no net open
+     - 2,140,874
+     - a second round closes most of the first round's loss from estimate to
+       route
 
 Cells are standard cells without pads, ties and buffers, as ``flow/synth.tcl``
 counts them. run1's figures are those of its second placement, with setup
@@ -286,8 +309,8 @@ round with extracted parasitics, and their area is that after the tree. pnr4a
 is timed after its tree and hold sessions, one corner a session, and pnr4b
 after its tree, both corners in one session (``runs/pnr4.rst``, and
 ``runs/pnr5-signoff.rst`` for pnr5, ``runs/pnr6.rst`` for pnr6 and pnr6b, ``runs/pnr7.rst``
-for eco1, eco2 and pnr7, ``runs/pnr8.rst`` for eco8a, pnr8 and pnr8b, and ``runs/pnr9.rst`` for eco9
-and pnr9). run8 and run9 are
+for eco1, eco2 and pnr7, ``runs/pnr8.rst`` for eco8a, pnr8 and pnr8b, ``runs/pnr9.rst`` for eco9
+and pnr9, and ``runs/pnr10.rst`` for pnr10 and eco10). run8 and run9 are
 placements at four threads, run7 and pnr3 ran at eight (``runs/run7.rst``,
 ``runs/pnr3.rst``).
 
