@@ -63,13 +63,13 @@ route: $(BUILD)/route.odb
 # ECO
 # Rounds on the routed database, each in a session of its own on the extraction of the one before, which has a
 # session of its own too (flow/extract.tcl, flow/eco.tcl), and a last session routes any net that a round left
-# without wire (flow/eco_mend.tcl). ECO_ROUNDS=2 adds a second round. In pnr7 the first
-# round's route ended with no marker, while the second's ended with 10 (Metal2 shorts and spacing in one spot of
-# the post_corr lanes) that three passes over the nets they named did not clear (runs/pnr7.rst), so one round
-# is the default. The last round is followed by a capacitance round on its extraction (flow/eco.tcl), since the
-# round's own reroute can take a net over its limit.
-ECO_ROUNDS ?= 1
-ECO_SETUP_MARGIN = 0.1
+# without wire (flow/eco_mend.tcl). The last round is followed by a capacitance round on its extraction, since the
+# round's own reroute can take a net over its limit. Each round loses 0.13 to 0.17 ns of setup from its estimates
+# to its extraction, so two rounds repair to a 0.2 ns margin: on pnr10's first route they read -0.048 and then
+# -0.014 ns, where one round at 0.1 ns read -0.129 ns (runs/pnr10.rst). The second round's markers, which stopped
+# pnr7, are now cleared by the round's own passes.
+ECO_ROUNDS ?= 2
+ECO_SETUP_MARGIN = 0.2
 ECO_MARKER_ROUNDS = $(if $(filter 2,$(ECO_ROUNDS)),eco_round1 eco_round2,eco_round1) eco_capacitance
 $(BUILD)/eco.key: $(BUILD)/route.odb FORCE
 	$(call key,$< flow/common.tcl flow/corners.tcl flow/regions.tcl flow/extract.tcl flow/eco_common.tcl flow/hold_guard.tcl flow/eco.tcl flow/corner_check.tcl $(SDC_FILES),$(ROUTE_LAYERS) $(HOLD_MARGIN) $(HOLD_SETUP_GUARD) $(ECO_SETUP_MARGIN) $(SRAM_CLOCK_EARLY) $(FLOW_SDC))

@@ -179,6 +179,16 @@ their own, on copies of pnr10's databases, with the ECO scripts of 33461a0.
   +0.101 ns on its estimates, changed 32 cells, routed 84 nets in 1,438 s with
   no marker, and read -0.031 ns of setup at slow (one endpoint) and +0.049 ns
   of hold on its extraction.
+- Two rounds from pnr10's first route with ``ECO_SETUP_MARGIN`` 0.2: the
+  first changed 178 cells and routed in 2,325 s, and read -0.048 ns (TNS
+  -0.24 ns) on its extraction; the second changed 27 cells, routed in 1,489 s,
+  and read -0.014 ns at slow (one endpoint, ``u_post_corr`` lane 0
+  ``carry_q``) and +0.048 ns of hold at fast. Neither route had a marker.
+
+The lane's ``carry_q`` stays the limit in every round. Its repair stops at
++0.015 to +0.041 ns on the estimates, on the path from the register tree into
+the lane's gated tree, which the tree skew shortened. ``flow/backend.mk`` now
+runs two rounds at a 0.2 ns margin; no run from an empty build has used it.
 
 Sign-off
 --------
