@@ -64,6 +64,18 @@ class Code(str):
     pass
 
 
+class Mixed(str):
+    def __new__(cls, *parts):
+        text = "".join(str(part) for part in parts)
+        value = super().__new__(cls, text)
+        value.parts = parts
+        return value
+
+
+def escaped(text):
+    return re.sub(r"([*_|`\\])", r"\\\1", text)
+
+
 class Table:
     def __init__(self, key, title, header, rows, notes=()):
         need(rows, f"table {key}: no rows")
@@ -87,16 +99,18 @@ class Table:
 
     def rst(self, run):
         def cell(value):
+            if isinstance(value, Mixed):
+                return "".join(cell(part) for part in value.parts)
             if isinstance(value, Code) and value:
                 return f"``{value}``"
-            return re.sub(r"([*_|`\\])", r"\\\1", value)
+            return escaped(value)
 
         lines = [f".. list-table:: {self.title}, {run}", "   :header-rows: 1", ""]
         for row in [self.header] + self.rows:
             for index, value in enumerate(row):
                 lines.append(f"   {'*' if index == 0 else ' '} - {cell(value)}".rstrip())
         for note in self.notes:
-            lines += ["", note]
+            lines += ["", escaped(note)]
         return "\n".join(lines)
 
 
@@ -277,7 +291,7 @@ def power_tables(report, signoff):
     need(match, f"power total item {run!r} names no run, mode and corner")
     annotated = item(report, "power", "annotated")["text"]
     notes = [f"Activity of {match.group(1)} ({figure(report, 'workload_ns') / 1000:.1f} us), mode {match.group(2)}, "
-             f"corner {match.group(3)}; switching activity annotated on {annotated}; "
+             f"corner {match.group(3)}. Annotated pins: {annotated}. "
              f"{len(lines) - 1:,} instances in power/instances.tsv add up to {summed * 1e3:.2f} mW."]
     notes += [f"Sign-off note: {note}" for note in check(report, "power").get("notes", [])]
     tables = [Table("power", "Power on the workload (mW)", ["Part", "Power", "Share"], rows, notes)]
@@ -302,7 +316,7 @@ def power_tables(report, signoff):
         percent = number(parsed.group(1), "drop percent")
         need(abs(percent - values["Percentage drop"]) < 0.01, f"ir/{net}.log gives {values['Percentage drop']} %, the report {percent} %")
         rows.append([net, entry["status"], f"{values['Worstcase IR drop'] * 1e3:.1f}", f"{percent:.3f}%", f"{parsed.group(2)}%",
-                     f"{Code(parsed.group(4))} at ({parsed.group(5)}, {parsed.group(6)})", f"{values['Total power'] * 1e3:.1f}"])
+                     Mixed(Code(parsed.group(4)), f" at ({parsed.group(5)}, {parsed.group(6)})"), f"{values['Total power'] * 1e3:.1f}"])
     need(rows, "sign-off ir check has no drop/<net> item")
     notes = [f"Sign-off note: {note}" for note in drop.get("notes", [])]
     tables.append(Table("drop", "Static drop per rail", ["Net", "Status", "Worst drop (mV)", "Drop", "Limit",
@@ -1082,8 +1096,8 @@ def timing_tables(sessions, report, signoff, corners):
             need((group, "setup") in found and (group, "hold") in found, f"no setup or hold slack of port group {group} at {corner}")
             setup = found[(group, "setup")]
             hold = found[(group, "hold")]
-            rows.append([Code(labels[group]), corner, f"{setup[0]:+.3f}", f"{Code(setup[1])} to {Code(setup[2])}",
-                         f"{hold[0]:+.3f}", f"{Code(hold[1])} to {Code(hold[2])}"])
+            rows.append([Code(labels[group]), corner, f"{setup[0]:+.3f}", Mixed(Code(setup[1]), " to ", Code(setup[2])),
+                         f"{hold[0]:+.3f}", Mixed(Code(hold[1]), " to ", Code(hold[2]))])
     tables.append(Table("port_slack", "Port groups as timed, func (ns)",
                         ["Ports", "Corner", "Setup slack", "Worst setup path", "Hold slack", "Worst hold path"], rows))
 
