@@ -1,157 +1,669 @@
 Georgina-PNR integration and test
 =================================
 
+.. BEGIN FIGURES substitutions (written by scripts/integration_figures.py)
+
+.. |run| replace:: pnr9
+.. |build| replace:: ``/var/cache/georgina-clean9/georgina``
+.. |signoff| replace:: ``/var/cache/georgina-clean9/signoff/georgina-georgina``
+
+.. END FIGURES substitutions
+
 Georgina-PNR is a PN ranging correlator in IHP SG13G2, built as one flat
 level, ``georgina``, that holds its own 76-pad ring and seal ring. Two 50 Msps
 downlink channels arrive on a DDR sample bus and are folded into ten two-port
 SRAM accumulators at the 120 MHz core clock. After each integration the chip
 reports the round-trip delay as a 76-byte record on an 8-bit port with a
 forwarded 60 MHz clock, and it drives the CCSDS uplink ranging code on three
-pins. The die is 2,688.96 x 2,638.44 um around a core of 1,928.64 x
-1,874.88 um. Test access is full scan in six chains and MBIST of the ten macros
-over JTAG. Registers, records and pin behaviour are specified in the interface
+pins. Test access is full scan in six chains and MBIST of the ten macros over
+JTAG. Registers, records and pin behaviour are specified in the interface
 specification.
 
-The design is not signed off. The last whole run, pnr6 (``make signoff`` of
-01514c0 on a clean checkout), built every stage up to the GDS and the hand-off
-views. ``make`` then stopped in our routed check, because the SRAM clocks were
-out of their window, and the simulations on the final netlist and the
-sign-off run were run on their own with the commands that ``make signoff``
-runs. The sign-off run ended in ``SIGNOFF FAIL``, and what it left open is
-listed under `Open at hand-off`_. Every figure that a run produced is kept in
-the tables that name the run, so that a later run can replace them.
+This note serves chip integration and production test. Its measured and
+extracted figures all come from one build, run |run|, with the build folder
+|build| and the sign-off output |signoff|. Each table of such figures names
+the run in its title. The tables are written by
+``scripts/integration_figures.py``, which reads the two folders, times the
+final database in one OpenROAD session per corner and stops with an error when
+a file, a report section or a figure is missing. For another run we replace
+every figure table and the run name with::
 
-pnr7 (``runs/pnr7-signoff.rst``), pnr8b (``runs/pnr8b-signoff.rst``) and
-pnr9 (``runs/signoff.rst``) changed only the ECO stage, which keeps the first
-route's wires, and pnr9 the SPEF views as well: their stages before the ECO
-match pnr6's, and the pads, macros and scan chains below are the same. Their
-timing, clock and electrical figures, in the README and in those run records,
-are not yet carried into the tables of this document, which stay pnr6's.
-pnr8b and pnr9 add one buffer behind the ``test_mode`` pad.
+    scripts/integration_figures.py BUILD SIGNOFF --run NAME --update doc/integration.rst
+
+The other tables hold design data. Their titles name the interface
+specification, the RTL or the flow script that they come from, and they do not
+change from run to run. Only a sign-off verdict of ``SIGNOFF PASS`` signs the
+design off. The verdict of the run is in the run table below, and the checks it
+left open are under `Open at hand-off`_.
+
+.. BEGIN FIGURES run (written by scripts/integration_figures.py)
+
+.. list-table:: Run, pnr9
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Run
+     - pnr9
+   * - Build folder
+     - ``/var/cache/georgina-clean9/georgina``
+   * - Sign-off folder
+     - ``/var/cache/georgina-clean9/signoff/georgina-georgina``
+   * - Sign-off verdict
+     - SIGNOFF OPEN (n/a 5, open 1, pass 28), signoff 1.6d, release false
+   * - Die
+     - 2,688.96 x 2,638.44 um
+   * - Core
+     - 1,928.64 x 1,874.88 um, 55,921 placed cells, 6,895 registers
+   * - final.odb
+     - sha256 cab655a1c5a8, the database that sign-off read
+   * - Flow files
+     - 18 flow files of the checkout that ran the script match the build's stage keys
+
+.. END FIGURES run
 
 Pad map
 -------
 
-Each pad is a kit cell ``sg13g2_IOPad<Cell>`` (80 x 180 um) with a
-``bondpad_70x70`` on TopMetal2, and ``sg13g2_Corner`` and ``sg13g2_Filler*``
-cells close the ring. West and east are listed from south to north, north and
-south from west to east, in the order that ``flow/floorplan.tcl`` places them.
-The ``final.def`` of make signoff at f8cec62, of pnr5 and of pnr6 have the
-same order, cells and positions. The bond pad positions are the pin shapes of
-``georgina.lef``.
+Each pad is a kit cell ``sg13g2_IOPad<Cell>`` with a ``bondpad_70x70`` on
+TopMetal2, and ``sg13g2_Corner`` and ``sg13g2_Filler*`` cells close the ring.
+West and east are listed from south to north, north and south from west to
+east, in the order that ``flow/floorplan.tcl`` places them. The bond pad
+centres are also the pin shapes of ``georgina.lef``. The tables are read from
+``final.def``: the side and order from the pad cell positions, the pad name
+from the net on its pad pin, and the direction from the port.
 
-===  ================  ======  =====  ===============  ======  =======
-No.  West              Dir     Cell   East             Dir     Cell
-===  ================  ======  =====  ===============  ======  =======
-1    IOVDD             supply  IOVdd  IOVSS            supply  IOVss
-2    VDD               supply  Vdd    IOVDD            supply  IOVdd
-3    ``smp_data[0]``   in      In     ``upl_epoch``    out     Out30mA
-4    ``smp_data[1]``   in      In     ``upl_chip``     out     Out30mA
-5    ``smp_data[2]``   in      In     ``upl_code``     out     Out30mA
-6    ``smp_data[3]``   in      In     VSS              supply  Vss
-7    ``smp_data[4]``   in      In     ``out_valid``    out     Out30mA
-8    ``smp_data[5]``   in      In     ``out_data[0]``  out     Out30mA
-9    ``smp_clk``       in      In     ``out_data[1]``  out     Out30mA
-10   ``smp_frame``     in      In     ``out_data[2]``  out     Out30mA
-11   ``smp_data[6]``   in      In     ``out_data[3]``  out     Out30mA
-12   ``smp_data[7]``   in      In     ``out_clk``      out     Out30mA
-13   ``smp_data[8]``   in      In     ``out_data[4]``  out     Out30mA
-14   ``smp_data[9]``   in      In     ``out_data[5]``  out     Out30mA
-15   ``smp_data[10]``  in      In     ``out_data[6]``  out     Out30mA
-16   ``smp_data[11]``  in      In     ``out_data[7]``  out     Out30mA
-17   ``clk_core``      in      In     IOVDD            supply  IOVdd
-18   VSS               supply  Vss    VDD              supply  Vdd
-19   IOVSS             supply  IOVss  IOVSS            supply  IOVss
-===  ================  ======  =====  ===============  ======  =======
+.. BEGIN FIGURES pads_west (written by scripts/integration_figures.py)
 
-===  ==============  ======  =====  ===============  ======  =======
-No.  North           Dir     Cell   South            Dir     Cell
-===  ==============  ======  =====  ===============  ======  =======
-1    IOVDD           supply  IOVdd  IOVSS            supply  IOVss
-2    ``scan_in[0]``  in      In     VDD              supply  Vdd
-3    ``scan_in[1]``  in      In     ``scan_out[0]``  out     Out16mA
-4    ``scan_in[2]``  in      In     ``scan_out[1]``  out     Out16mA
-5    VDD             supply  Vdd    ``scan_out[2]``  out     Out16mA
-6    VSS             supply  Vss    VSS              supply  Vss
-7    ``scan_in[3]``  in      In     IOVDD            supply  IOVdd
-8    ``scan_in[4]``  in      In     ``scan_out[3]``  out     Out16mA
-9    ``scan_in[5]``  in      In     ``scan_out[4]``  out     Out16mA
-10   ``scan_en``     in      In     ``scan_out[5]``  out     Out16mA
-11   ``test_mode``   in      In     ``rst_n``        in      In
-12   IOVSS           supply  IOVss  VDD              supply  Vdd
-13   VDD             supply  Vdd    VSS              supply  Vss
-14   VSS             supply  Vss    ``sts_busy``     out     Out16mA
-15                                  ``sts_dump``     out     Out16mA
-16                                  ``sts_ready``    out     Out16mA
-17                                  ``sts_error``    out     Out16mA
-18                                  IOVSS            supply  IOVss
-19                                  ``tck``          in      In
-20                                  ``tms``          in      In
-21                                  ``tdi``          in      In
-22                                  ``tdo``          out     Out16mA
-23                                  ``trst_n``       in      In
-24                                  IOVDD            supply  IOVdd
-===  ==============  ======  =====  ===============  ======  =======
+.. list-table:: Pads on the west side, south to north, pnr9
+   :header-rows: 1
 
-There are 52 signal pads and 24 supply pads, six each of VDD, VSS, IOVDD and
-IOVSS. The result, ``out_clk`` and uplink outputs use the 30 mA cell so that
-the pad delay appears in the clock and in the data. The ``sts_*`` pins are
-timed against ``out_clk`` as well but use the 16 mA cell, and in pnr6
-``sts_error`` is the slowest output to follow ``out_clk`` (see `Figures of the
-last run`_). ``tdo`` is a plain output and is driven at all times, never high
-impedance.
+   * - No.
+     - Pad
+     - Dir
+     - Cell
+     - Bond pad centre (um)
+   * - 1
+     - IOVDD
+     - supply
+     - IOVdd
+     - 105.0, 653.0
+   * - 2
+     - VDD
+     - supply
+     - Vdd
+     - 105.0, 743.0
+   * - 3
+     - ``smp_data[0]``
+     - in
+     - In
+     - 105.0, 833.0
+   * - 4
+     - ``smp_data[1]``
+     - in
+     - In
+     - 105.0, 923.0
+   * - 5
+     - ``smp_data[2]``
+     - in
+     - In
+     - 105.0, 1013.0
+   * - 6
+     - ``smp_data[3]``
+     - in
+     - In
+     - 105.0, 1103.0
+   * - 7
+     - ``smp_data[4]``
+     - in
+     - In
+     - 105.0, 1193.0
+   * - 8
+     - ``smp_data[5]``
+     - in
+     - In
+     - 105.0, 1283.0
+   * - 9
+     - ``smp_clk``
+     - in
+     - In
+     - 105.0, 1373.0
+   * - 10
+     - ``smp_frame``
+     - in
+     - In
+     - 105.0, 1463.0
+   * - 11
+     - ``smp_data[6]``
+     - in
+     - In
+     - 105.0, 1553.0
+   * - 12
+     - ``smp_data[7]``
+     - in
+     - In
+     - 105.0, 1643.0
+   * - 13
+     - ``smp_data[8]``
+     - in
+     - In
+     - 105.0, 1733.0
+   * - 14
+     - ``smp_data[9]``
+     - in
+     - In
+     - 105.0, 1823.0
+   * - 15
+     - ``smp_data[10]``
+     - in
+     - In
+     - 105.0, 1913.0
+   * - 16
+     - ``smp_data[11]``
+     - in
+     - In
+     - 105.0, 2003.0
+   * - 17
+     - ``clk_core``
+     - in
+     - In
+     - 105.0, 2093.0
+   * - 18
+     - VSS
+     - supply
+     - Vss
+     - 105.0, 2183.0
+   * - 19
+     - IOVSS
+     - supply
+     - IOVss
+     - 105.0, 2273.0
+
+.. END FIGURES pads_west
+
+.. BEGIN FIGURES pads_east (written by scripts/integration_figures.py)
+
+.. list-table:: Pads on the east side, south to north, pnr9
+   :header-rows: 1
+
+   * - No.
+     - Pad
+     - Dir
+     - Cell
+     - Bond pad centre (um)
+   * - 1
+     - IOVSS
+     - supply
+     - IOVss
+     - 2583.0, 509.0
+   * - 2
+     - IOVDD
+     - supply
+     - IOVdd
+     - 2583.0, 599.0
+   * - 3
+     - ``upl_epoch``
+     - out
+     - Out30mA
+     - 2583.0, 689.0
+   * - 4
+     - ``upl_chip``
+     - out
+     - Out30mA
+     - 2583.0, 779.0
+   * - 5
+     - ``upl_code``
+     - out
+     - Out30mA
+     - 2583.0, 869.0
+   * - 6
+     - VSS
+     - supply
+     - Vss
+     - 2583.0, 959.0
+   * - 7
+     - ``out_valid``
+     - out
+     - Out30mA
+     - 2583.0, 1049.0
+   * - 8
+     - ``out_data[0]``
+     - out
+     - Out30mA
+     - 2583.0, 1139.0
+   * - 9
+     - ``out_data[1]``
+     - out
+     - Out30mA
+     - 2583.0, 1229.0
+   * - 10
+     - ``out_data[2]``
+     - out
+     - Out30mA
+     - 2583.0, 1319.0
+   * - 11
+     - ``out_data[3]``
+     - out
+     - Out30mA
+     - 2583.0, 1409.0
+   * - 12
+     - ``out_clk``
+     - out
+     - Out30mA
+     - 2583.0, 1499.0
+   * - 13
+     - ``out_data[4]``
+     - out
+     - Out30mA
+     - 2583.0, 1589.0
+   * - 14
+     - ``out_data[5]``
+     - out
+     - Out30mA
+     - 2583.0, 1679.0
+   * - 15
+     - ``out_data[6]``
+     - out
+     - Out30mA
+     - 2583.0, 1769.0
+   * - 16
+     - ``out_data[7]``
+     - out
+     - Out30mA
+     - 2583.0, 1859.0
+   * - 17
+     - IOVDD
+     - supply
+     - IOVdd
+     - 2583.0, 1949.0
+   * - 18
+     - VDD
+     - supply
+     - Vdd
+     - 2583.0, 2039.0
+   * - 19
+     - IOVSS
+     - supply
+     - IOVss
+     - 2583.0, 2129.0
+
+.. END FIGURES pads_east
+
+.. BEGIN FIGURES pads_north (written by scripts/integration_figures.py)
+
+.. list-table:: Pads on the north side, west to east, pnr9
+   :header-rows: 1
+
+   * - No.
+     - Pad
+     - Dir
+     - Cell
+     - Bond pad centre (um)
+   * - 1
+     - IOVDD
+     - supply
+     - IOVdd
+     - 759.0, 2533.0
+   * - 2
+     - ``scan_in[0]``
+     - in
+     - In
+     - 849.0, 2533.0
+   * - 3
+     - ``scan_in[1]``
+     - in
+     - In
+     - 939.0, 2533.0
+   * - 4
+     - ``scan_in[2]``
+     - in
+     - In
+     - 1029.0, 2533.0
+   * - 5
+     - VDD
+     - supply
+     - Vdd
+     - 1119.0, 2533.0
+   * - 6
+     - VSS
+     - supply
+     - Vss
+     - 1209.0, 2533.0
+   * - 7
+     - ``scan_in[3]``
+     - in
+     - In
+     - 1299.0, 2533.0
+   * - 8
+     - ``scan_in[4]``
+     - in
+     - In
+     - 1389.0, 2533.0
+   * - 9
+     - ``scan_in[5]``
+     - in
+     - In
+     - 1479.0, 2533.0
+   * - 10
+     - ``scan_en``
+     - in
+     - In
+     - 1569.0, 2533.0
+   * - 11
+     - ``test_mode``
+     - in
+     - In
+     - 1659.0, 2533.0
+   * - 12
+     - IOVSS
+     - supply
+     - IOVss
+     - 1749.0, 2533.0
+   * - 13
+     - VDD
+     - supply
+     - Vdd
+     - 1839.0, 2533.0
+   * - 14
+     - VSS
+     - supply
+     - Vss
+     - 1929.0, 2533.0
+
+.. END FIGURES pads_north
+
+.. BEGIN FIGURES pads_south (written by scripts/integration_figures.py)
+
+.. list-table:: Pads on the south side, west to east, pnr9
+   :header-rows: 1
+
+   * - No.
+     - Pad
+     - Dir
+     - Cell
+     - Bond pad centre (um)
+   * - 1
+     - IOVSS
+     - supply
+     - IOVss
+     - 363.0, 105.0
+   * - 2
+     - VDD
+     - supply
+     - Vdd
+     - 448.0, 105.0
+   * - 3
+     - ``scan_out[0]``
+     - out
+     - Out16mA
+     - 533.0, 105.0
+   * - 4
+     - ``scan_out[1]``
+     - out
+     - Out16mA
+     - 619.0, 105.0
+   * - 5
+     - ``scan_out[2]``
+     - out
+     - Out16mA
+     - 704.0, 105.0
+   * - 6
+     - VSS
+     - supply
+     - Vss
+     - 790.0, 105.0
+   * - 7
+     - IOVDD
+     - supply
+     - IOVdd
+     - 875.0, 105.0
+   * - 8
+     - ``scan_out[3]``
+     - out
+     - Out16mA
+     - 960.0, 105.0
+   * - 9
+     - ``scan_out[4]``
+     - out
+     - Out16mA
+     - 1046.0, 105.0
+   * - 10
+     - ``scan_out[5]``
+     - out
+     - Out16mA
+     - 1131.0, 105.0
+   * - 11
+     - ``rst_n``
+     - in
+     - In
+     - 1216.0, 105.0
+   * - 12
+     - VDD
+     - supply
+     - Vdd
+     - 1302.0, 105.0
+   * - 13
+     - VSS
+     - supply
+     - Vss
+     - 1387.0, 105.0
+   * - 14
+     - ``sts_busy``
+     - out
+     - Out16mA
+     - 1473.0, 105.0
+   * - 15
+     - ``sts_dump``
+     - out
+     - Out16mA
+     - 1558.0, 105.0
+   * - 16
+     - ``sts_ready``
+     - out
+     - Out16mA
+     - 1643.0, 105.0
+   * - 17
+     - ``sts_error``
+     - out
+     - Out16mA
+     - 1729.0, 105.0
+   * - 18
+     - IOVSS
+     - supply
+     - IOVss
+     - 1814.0, 105.0
+   * - 19
+     - ``tck``
+     - in
+     - In
+     - 1899.0, 105.0
+   * - 20
+     - ``tms``
+     - in
+     - In
+     - 1985.0, 105.0
+   * - 21
+     - ``tdi``
+     - in
+     - In
+     - 2070.0, 105.0
+   * - 22
+     - ``tdo``
+     - out
+     - Out16mA
+     - 2156.0, 105.0
+   * - 23
+     - ``trst_n``
+     - in
+     - In
+     - 2241.0, 105.0
+   * - 24
+     - IOVDD
+     - supply
+     - IOVdd
+     - 2326.0, 105.0
+
+.. END FIGURES pads_south
+
+.. BEGIN FIGURES pad_cells (written by scripts/integration_figures.py)
+
+.. list-table:: Pad cells, pnr9
+   :header-rows: 1
+
+   * - Cell
+     - Pads
+     - Dir
+     - Size (um)
+   * - ``sg13g2_IOPadIOVdd``
+     - 6
+     - supply
+     - 80 x 180
+   * - ``sg13g2_IOPadIOVss``
+     - 6
+     - supply
+     - 80 x 180
+   * - ``sg13g2_IOPadIn``
+     - 28
+     - in
+     - 80 x 180
+   * - ``sg13g2_IOPadOut16mA``
+     - 11
+     - out
+     - 80 x 180
+   * - ``sg13g2_IOPadOut30mA``
+     - 13
+     - out
+     - 80 x 180
+   * - ``sg13g2_IOPadVdd``
+     - 6
+     - supply
+     - 80 x 180
+   * - ``sg13g2_IOPadVss``
+     - 6
+     - supply
+     - 80 x 180
+
+76 pads: 52 signal and 24 supply; 76 bond pads (bondpad\_70x70, 70 x 70 um), 4 corner cells and 131 ring fillers.
+
+.. END FIGURES pad_cells
+
+The result, ``out_clk`` and uplink outputs use the 30 mA cell, so that the pad
+delay appears in the clock and in the data alike. The ``sts_*`` pins are timed
+against ``out_clk`` as well but use the 16 mA cell, and their trail behind
+``out_clk`` is given under `Pin timing`_. ``tdo`` is a plain output and is
+driven at all times, never high impedance.
 
 Supplies and power grid
 -----------------------
 
-.. list-table::
+The core grid is fed at the VDD and VSS pads. IOVDD and IOVSS reach only the
+pad ring, through the abutment of the pad cells. The supply levels are those of
+the kit corners that ``flow/corners.tcl`` reads.
+
+.. BEGIN FIGURES supplies (written by scripts/integration_figures.py)
+
+.. list-table:: Supply nets, pads and routed grid, pnr9
    :header-rows: 1
-   :widths: 10 30 26 34
 
    * - Net
      - Pads
      - Level
-     - Feeds
+     - Connects
+     - Routed shapes in final.def
    * - VDD
      - W2, E18, N5, N13, S2, S12
-     - 1.20 V (1.08 to 1.32 V over the corners)
-     - standard cells, SRAM ``VDD!`` and ``VDDARRAY!``, pad ring core rail
+     - 1.20 V (1.08 to 1.32 V)
+     - standard-cell rails (VDD); SRAM periphery (VDD!); SRAM array (VDDARRAY!); pad ring core rail (vdd)
+     - Metal1 followpin 0.44 um x 213; Metal5 drcfill 0.62 um x 3240; Metal5 stripe 2 um x 86; TopMetal1 ring 5 um x 2; TopMetal1 stripe 2.2 um x 25; TopMetal2 ring 5 um x 2; TopMetal2 stripe 2.2 um x 25; TopMetal2 stripe 8.33 um x 7; TopMetal2 stripe 13.33 um x 36
    * - VSS
      - W18, E6, N6, N14, S6, S13
      - 0 V
-     - standard cells, SRAM ``VSS!``, pad ring core rail
+     - standard-cell rails (VSS); SRAM ground (VSS!); pad ring core rail (vss)
+     - Metal1 followpin 0.44 um x 214; Metal5 drcfill 0.62 um x 3475; Metal5 stripe 2 um x 86; TopMetal1 ring 5 um x 2; TopMetal1 stripe 2.2 um x 26; TopMetal2 ring 5 um x 2; TopMetal2 stripe 2.2 um x 25; TopMetal2 stripe 3.33 um x 4; TopMetal2 stripe 8.33 um x 7; TopMetal2 stripe 13.33 um x 35; TopMetal2 stripe 20 um x 2
    * - IOVDD
      - W1, E2, E17, N1, S7, S24
-     - 3.3 V (3.0 to 3.6 V over the corners)
-     - pad ring only
+     - 3.30 V (3.00 to 3.60 V)
+     - pad ring I/O rail (iovdd)
+     - none (pad ring abutment)
    * - IOVSS
      - W19, E1, E19, N12, S1, S18
      - 0 V
-     - pad ring only
+     - pad ring I/O rail (iovss)
+     - none (pad ring abutment)
 
-The core grid is fed at the six VDD and six VSS pads:
+.. END FIGURES supplies
 
-- A core ring on TopMetal1 and TopMetal2, 5 um wide at 2 um spacing and
-  4.5 um outside the core, joined to those pads.
-- Straps over the whole core, TopMetal1 vertical and TopMetal2 horizontal,
-  2.2 um wide at a 75.6 um pitch.
-- Metal1 followpins (0.44 um) on the standard-cell rows, reached from
-  TopMetal1 by via stacks.
-- Metal5 straps (2 um at a 20 um pitch) over each SRAM, tied to its Metal4
-  supply pins and to TopMetal1.
+``flow/pdn.tcl`` builds the grid as follows:
 
-Nothing of the grid lies on Metal2 to Metal5 outside the macros. The
-requirement is a static drop under 2% per rail at 1.25 times the workload
-power. Static drop is linear in current, so we hold it to 2% / 1.25 = 1.6% at
-the workload power itself, fed at the pads. The workload power and the drop
-of the last run are in `Figures of the last run`_.
+- a core ring on TopMetal1 and TopMetal2 just outside the core, joined to the
+  VDD and VSS pads (the wide TopMetal2 shapes in the table above);
+- straps over the whole core, TopMetal1 vertical and TopMetal2 horizontal;
+- Metal1 followpins on the standard-cell rows, reached from TopMetal1 by via
+  stacks;
+- Metal5 straps over each SRAM, tied to its upright Metal4 supply pins and to
+  TopMetal1.
+
+.. BEGIN FIGURES grid (written by scripts/integration_figures.py)
+
+.. list-table:: Power grid settings (flow/pdn.tcl), pnr9
+   :header-rows: 1
+
+   * - Grid
+     - Item
+     - Layers
+     - Settings
+   * - core (core area)
+     - ring
+     - TopMetal1, TopMetal2
+     - width 5.0 um; spacing 2.0 um; outside the core by 4.5 um; connect to pads
+   * - core (core area)
+     - straps
+     - Metal1
+     - width 0.44 um; followpins; extend to core ring
+   * - core (core area)
+     - straps
+     - TopMetal1
+     - width 2.2 um; pitch 75.6 um; offset 13.6 um; extend to core ring
+   * - core (core area)
+     - straps
+     - TopMetal2
+     - width 2.2 um; pitch 75.6 um; offset 13.6 um; extend to core ring
+   * - core (core area)
+     - vias
+     - Metal1, TopMetal1
+     -
+   * - core (core area)
+     - vias
+     - TopMetal1, TopMetal2
+     -
+   * - sram (over the SRAM macros)
+     - straps
+     - Metal5
+     - width 2.0 um; pitch 20.0 um; spacing 8.0 um; offset 4.0 um
+   * - sram (over the SRAM macros)
+     - vias
+     - Metal4, Metal5
+     -
+   * - sram (over the SRAM macros)
+     - vias
+     - Metal5, TopMetal1
+     -
+
+.. END FIGURES grid
+
+Outside the macros the grid has no straps on Metal2 to Metal5, only the via
+stacks from the Metal1 rails up to TopMetal1 with their Metal5 fill patches.
+The keep-out has no rows, so it holds no grid below TopMetal1. The requirement is a static drop under 2% per
+rail at 1.25 times the workload power. Static drop is linear in current, so we
+hold it to 2% / 1.25 = 1.6% at the workload power itself, fed at the pads. The
+power and the drop of the run are under `Figures of the run`_.
 
 Clocks and resets
 -----------------
 
 ``clk_core``, ``smp_clk`` and ``tck`` are mutually asynchronous.
 
-.. list-table::
+.. list-table:: Clock pins, from the interface specification (Ports) and flow/sdc/clocks_func.sdc
    :header-rows: 1
    :widths: 12 16 12 60
 
@@ -180,15 +692,343 @@ Clocks and resets
      - output, forwarded from the 60 MHz domain and high for 4.167 ns. Only
        its rising edge is a timing reference
 
-The 60 MHz domain passes every other core pulse through a clock gate, so each
-``out_clk`` rising edge is a ``clk_core`` rising edge. One channel A word and
-the channel B word after it form a slot in the sample FIFO.
+The 60 MHz domain (``clk_half`` in the constraints) passes every other core
+pulse through a clock gate, so each ``out_clk`` rising edge is a ``clk_core``
+rising edge. One channel A word and the channel B word after it form a slot in
+the sample FIFO.
 
-Pin timing budgets (``flow/sdc/budgets_func.sdc``, 10 pF board load on all
+Clock latency
+~~~~~~~~~~~~~
+
+The latencies are taken from the clock pad to the clock pin of every flop, as
+the tree stage and our routed check take them: the late arrival at the pin,
+read with ``get_property``, less the time of the clock edge. They come from one
+OpenROAD session per corner on ``final.odb``, with that corner's Liberty, the
+``func`` constraints with the tree built, and the sign-off parasitics of the
+corner. ``report_clock_latency`` is not used, since it counts the source
+latency of the generated clocks twice. The ``clk_half`` flops are also reached
+by ``clk_core``, through the divider gate and the clock mux, and are counted
+under ``clk_half`` only.
+
+.. BEGIN FIGURES clock_latency (written by scripts/integration_figures.py)
+
+.. list-table:: Clock latency at the register clock pins, func (ns), pnr9
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Corner
+     - Flops
+     - Min
+     - Mean
+     - Max
+     - Skew
+   * - ``clk_core``
+     - 8.333
+     - slow
+     - 5,731
+     - 4.494
+     - 4.599
+     - 4.908
+     - 0.415
+   * - ``clk_half``
+     - 16.666
+     - slow
+     - 768
+     - 4.648
+     - 4.686
+     - 4.769
+     - 0.121
+   * - ``smp_clk``
+     - 20.000
+     - slow
+     - 266
+     - 1.442
+     - 1.489
+     - 1.918
+     - 0.476
+   * - ``tck``
+     - 50.000
+     - slow
+     - 130
+     - 0.956
+     - 0.974
+     - 1.694
+     - 0.738
+   * - ``clk_core``
+     - 8.333
+     - fast
+     - 5,731
+     - 1.966
+     - 2.024
+     - 2.186
+     - 0.220
+   * - ``clk_half``
+     - 16.666
+     - fast
+     - 768
+     - 2.036
+     - 2.059
+     - 2.106
+     - 0.069
+   * - ``smp_clk``
+     - 20.000
+     - fast
+     - 266
+     - 0.604
+     - 0.626
+     - 0.775
+     - 0.171
+   * - ``tck``
+     - 50.000
+     - fast
+     - 130
+     - 0.392
+     - 0.406
+     - 0.709
+     - 0.317
+
+Late arrival at each flop's clock pin less the clock edge, from the clock pad, with the derate of flow/sdc/margins.sdc; the clk\_half flops count only under clk\_half, and SRAM pins are listed apart.
+
+.. END FIGURES clock_latency
+
+The SRAM clocks are placed ahead of the ``clk_core`` flops by useful skew, by
+0.5 ns at the slow corner within 0.25 ns. The lead below is the ``clk_core``
+flop mean of the same corner less the pin's latency.
+
+.. BEGIN FIGURES sram_clocks (written by scripts/integration_figures.py)
+
+.. list-table:: SRAM clock pins on clk_core, func (ns), pnr9
+   :header-rows: 1
+
+   * - Macro
+     - Pin
+     - Slow latency
+     - Slow lead
+     - Fast latency
+     - Fast lead
+   * - ``a11``
+     - ``A_CLK``
+     - 4.062
+     - 0.538
+     - 1.793
+     - 0.231
+   * - ``a11``
+     - ``B_CLK``
+     - 4.062
+     - 0.537
+     - 1.794
+     - 0.231
+   * - ``a15``
+     - ``A_CLK``
+     - 3.897
+     - 0.702
+     - 1.720
+     - 0.304
+   * - ``a15``
+     - ``B_CLK``
+     - 3.898
+     - 0.702
+     - 1.720
+     - 0.304
+   * - ``a19``
+     - ``A_CLK``
+     - 4.027
+     - 0.572
+     - 1.782
+     - 0.242
+   * - ``a19``
+     - ``B_CLK``
+     - 4.027
+     - 0.572
+     - 1.783
+     - 0.242
+   * - ``a23``
+     - ``A_CLK``
+     - 3.895
+     - 0.705
+     - 1.723
+     - 0.301
+   * - ``a23``
+     - ``B_CLK``
+     - 3.895
+     - 0.705
+     - 1.723
+     - 0.301
+   * - ``a7``
+     - ``A_CLK``
+     - 3.936
+     - 0.664
+     - 1.755
+     - 0.269
+   * - ``a7``
+     - ``B_CLK``
+     - 3.936
+     - 0.664
+     - 1.755
+     - 0.269
+   * - ``b11``
+     - ``A_CLK``
+     - 4.071
+     - 0.529
+     - 1.794
+     - 0.231
+   * - ``b11``
+     - ``B_CLK``
+     - 4.071
+     - 0.528
+     - 1.794
+     - 0.230
+   * - ``b15``
+     - ``A_CLK``
+     - 4.201
+     - 0.398
+     - 1.858
+     - 0.166
+   * - ``b15``
+     - ``B_CLK``
+     - 4.202
+     - 0.398
+     - 1.859
+     - 0.166
+   * - ``b19``
+     - ``A_CLK``
+     - 4.048
+     - 0.551
+     - 1.741
+     - 0.284
+   * - ``b19``
+     - ``B_CLK``
+     - 4.049
+     - 0.550
+     - 1.741
+     - 0.283
+   * - ``b23``
+     - ``A_CLK``
+     - 4.132
+     - 0.467
+     - 1.806
+     - 0.219
+   * - ``b23``
+     - ``B_CLK``
+     - 4.132
+     - 0.467
+     - 1.806
+     - 0.219
+   * - ``b7``
+     - ``A_CLK``
+     - 4.233
+     - 0.366
+     - 1.882
+     - 0.143
+   * - ``b7``
+     - ``B_CLK``
+     - 4.233
+     - 0.366
+     - 1.882
+     - 0.142
+
+Lead is the clk\_core flop mean less the pin's latency; at slow the 20 pins lead by 0.366 to 0.705 ns. Each macro is u\_core.u\_fold\_<unit>.u\_ram.g\_macro.u\_macro.
+
+.. END FIGURES sram_clocks
+
+Sign-off checks the skew of the registers at the ports against their clock's
+mean and the clock slew at the typical corner:
+
+.. BEGIN FIGURES signoff_clocks (written by scripts/integration_figures.py)
+
+.. list-table:: Sign-off clock checks, func and capture, pnr9
+   :header-rows: 1
+
+   * - Item
+     - Status
+     - Result
+   * - tree/func
+     - pass
+     - 6925 clock pins
+   * - port\_skew/func/slow\_1p08V\_125C/smp\_clk
+     - pass
+     - 0.40003 ns (at most 0.6), u\_core.u\_smp\_capture.fall\_a\_q[5]$\_DFF\_NN0\_/CLK at 1.787, mean 1.387; 0 of 26 port registers over
+   * - port\_skew/func/slow\_1p08V\_125C/clk\_core
+     - pass
+     - 0.23987 ns (at most 0.5), u\_core.u\_post\_corr.g\_lane[1].u\_lane.low\_q[9]$\_DFF\_P\_/CLK at 4.569, mean 4.329; 0 of 4 port registers over
+   * - port\_skew/func/slow\_1p08V\_125C/clk\_half
+     - pass
+     - 0.075923 ns (at most 0.5), sts\_error\_c2p$\_DFF\_PN0\_/CLK at 4.477, mean 4.402; 0 of 17 port registers over
+   * - port\_skew/func/slow\_1p08V\_125C/tck
+     - pass
+     - 0.67944 ns (at most 1.5), tdo\_c2p$\_DFF\_NN0\_/CLK at 1.577, mean 0.8973; 0 of 21 port registers over
+   * - slew/func/typ\_1p20V\_25C
+     - pass
+     - 47.989 ps (at most 150), u\_core.u\_post\_corr.g\_lane[3].u\_lane.low\_q[14]$\_DFF\_P\_/CLK; 0 of 6905 pins over
+   * - port\_skew/func/typ\_1p20V\_25C/smp\_clk
+     - pass
+     - 0.23893 ns (at most 0.6), u\_core.u\_smp\_capture.fall\_a\_q[5]$\_DFF\_NN0\_/CLK at 1.115, mean 0.8757; 0 of 26 port registers over
+   * - port\_skew/func/typ\_1p20V\_25C/clk\_core
+     - pass
+     - 0.14059 ns (at most 0.5), u\_core.u\_post\_corr.g\_lane[1].u\_lane.low\_q[9]$\_DFF\_P\_/CLK at 2.905, mean 2.765; 0 of 4 port registers over
+   * - port\_skew/func/typ\_1p20V\_25C/clk\_half
+     - pass
+     - 0.055633 ns (at most 0.5), sts\_error\_c2p$\_DFF\_PN0\_/CLK at 2.884, mean 2.828; 0 of 17 port registers over
+   * - port\_skew/func/typ\_1p20V\_25C/tck
+     - pass
+     - 0.43194 ns (at most 1.5), tdo\_c2p$\_DFF\_NN0\_/CLK at 1.002, mean 0.5697; 0 of 21 port registers over
+   * - port\_skew/func/fast\_1p32V\_m40C/smp\_clk
+     - pass
+     - 0.13738 ns (at most 0.6), u\_core.u\_smp\_capture.fall\_a\_q[5]$\_DFF\_NN0\_/CLK at 0.7204, mean 0.583; 0 of 26 port registers over
+   * - port\_skew/func/fast\_1p32V\_m40C/clk\_core
+     - pass
+     - 0.080908 ns (at most 0.5), u\_core.u\_post\_corr.g\_lane[1].u\_lane.low\_q[9]$\_DFF\_P\_/CLK at 1.983, mean 1.902; 0 of 4 port registers over
+   * - port\_skew/func/fast\_1p32V\_m40C/clk\_half
+     - pass
+     - 0.041956 ns (at most 0.5), sts\_error\_c2p$\_DFF\_PN0\_/CLK at 1.969, mean 1.927; 0 of 17 port registers over
+   * - port\_skew/func/fast\_1p32V\_m40C/tck
+     - pass
+     - 0.28431 ns (at most 1.5), tdo\_c2p$\_DFF\_NN0\_/CLK at 0.6581, mean 0.3738; 0 of 21 port registers over
+   * - tree/capture
+     - pass
+     - 6925 clock pins
+   * - port\_skew/capture/slow\_1p08V\_125C/smp\_clk
+     - pass
+     - 0.40003 ns (at most 1.2), u\_core.u\_smp\_capture.fall\_a\_q[5]$\_DFF\_NN0\_/CLK at 1.787, mean 1.387; 0 of 266 port registers over
+   * - port\_skew/capture/slow\_1p08V\_125C/clk\_core
+     - pass
+     - 0.41843 ns (at most 1.2), u\_core.u\_result\_tx.record\_q[527]$\_DFF\_PN0\_/CLK at 3.86, mean 4.278; 0 of 6499 port registers over
+   * - port\_skew/capture/slow\_1p08V\_125C/tck
+     - pass
+     - 0.67944 ns (at most 1.2), tdo\_c2p$\_DFF\_NN0\_/CLK at 1.577, mean 0.8973; 0 of 130 port registers over
+   * - slew/capture/typ\_1p20V\_25C
+     - pass
+     - 47.989 ps (at most 150), u\_core.u\_post\_corr.g\_lane[3].u\_lane.low\_q[14]$\_DFF\_P\_/CLK; 0 of 6905 pins over
+   * - port\_skew/capture/typ\_1p20V\_25C/smp\_clk
+     - pass
+     - 0.23893 ns (at most 1.2), u\_core.u\_smp\_capture.fall\_a\_q[5]$\_DFF\_NN0\_/CLK at 1.115, mean 0.8757; 0 of 266 port registers over
+   * - port\_skew/capture/typ\_1p20V\_25C/clk\_core
+     - pass
+     - 0.25 ns (at most 1.2), u\_core.u\_result\_tx.record\_q[527]$\_DFF\_PN0\_/CLK at 2.485, mean 2.735; 0 of 6499 port registers over
+   * - port\_skew/capture/typ\_1p20V\_25C/tck
+     - pass
+     - 0.43194 ns (at most 1.2), tdo\_c2p$\_DFF\_NN0\_/CLK at 1.002, mean 0.5697; 0 of 130 port registers over
+   * - port\_skew/capture/fast\_1p32V\_m40C/smp\_clk
+     - pass
+     - 0.13738 ns (at most 1.2), u\_core.u\_smp\_capture.fall\_a\_q[5]$\_DFF\_NN0\_/CLK at 0.7204, mean 0.583; 0 of 266 port registers over
+   * - port\_skew/capture/fast\_1p32V\_m40C/clk\_core
+     - pass
+     - 0.181 ns (at most 1.2), u\_core.u\_result\_tx.record\_q[527]$\_DFF\_PN0\_/CLK at 1.7, mean 1.881; 0 of 6499 port registers over
+   * - port\_skew/capture/fast\_1p32V\_m40C/tck
+     - pass
+     - 0.28431 ns (at most 1.2), tdo\_c2p$\_DFF\_NN0\_/CLK at 0.6581, mean 0.3738; 0 of 130 port registers over
+
+.. END FIGURES signoff_clocks
+
+Pin timing
+~~~~~~~~~~
+
+The pin budgets (``flow/sdc/budgets_func.sdc``, 10 pF board load on all
 outputs) are given at the chip pins, against each clock at its clock pad. The
 test modes use the same reference.
 
-.. list-table::
+.. list-table:: Pin budgets, from the interface specification (Sample bus) and flow/sdc/budgets_func.sdc
    :header-rows: 1
    :widths: 30 20 50
 
@@ -209,6 +1049,179 @@ test modes use the same reference.
      - ``tck`` rising (launched on the falling edge)
      - receiver setup and board up to 15 ns, hold 0 ns
 
+The same sessions time each port group in ``func``:
+
+.. BEGIN FIGURES port_slack (written by scripts/integration_figures.py)
+
+.. list-table:: Port groups as timed, func (ns), pnr9
+   :header-rows: 1
+
+   * - Ports
+     - Corner
+     - Setup slack
+     - Worst setup path
+     - Hold slack
+     - Worst hold path
+   * - ``smp_data[11:0], smp_frame``
+     - slow
+     - +4.345
+     - ``smp_data[0]`` to ``u_core.u_smp_capture.fall_a_q[0]$_DFF_NN0_/D``
+     - +0.090
+     - ``smp_data[5]`` to ``u_core.capture_data[5]$_DFF_PN0_/D``
+   * - ``out_data[7:0], out_valid, upl_*, sts_*``
+     - slow
+     - +4.416
+     - ``sts_error_c2p$_DFF_PN0_/Q`` to ``sts_error``
+     - +0.816
+     - ``out_data_c2p[1]$_DFF_PN0_/Q`` to ``out_data[1]``
+   * - ``tms, tdi``
+     - slow
+     - +33.336
+     - ``tdi`` to ``u_core.u_jtag_tap.dr_shift_q[0]$_DFFE_PN0P_/D``
+     - +0.661
+     - ``tms`` to ``u_core.u_jtag_tap.state_q[13]$_DFF_PN0_/D``
+   * - ``tdo``
+     - slow
+     - +2.838
+     - ``tdo_c2p$_DFF_NN0_/Q`` to ``tdo``
+     - +30.739
+     - ``tdo_c2p$_DFF_NN0_/Q`` to ``tdo``
+   * - ``smp_data[11:0], smp_frame``
+     - fast
+     - +5.253
+     - ``smp_data[0]`` to ``u_core.u_smp_capture.fall_a_q[0]$_DFF_NN0_/D``
+     - +0.574
+     - ``smp_data[5]`` to ``u_core.capture_data[5]$_DFF_PN0_/D``
+   * - ``out_data[7:0], out_valid, upl_*, sts_*``
+     - fast
+     - +7.196
+     - ``sts_error_c2p$_DFF_PN0_/Q`` to ``sts_error``
+     - +0.085
+     - ``out_data_c2p[1]$_DFF_PN0_/Q`` to ``out_data[1]``
+   * - ``tms, tdi``
+     - fast
+     - +34.209
+     - ``tdi`` to ``u_core.u_jtag_tap.dr_shift_q[0]$_DFFE_PN0P_/D``
+     - +0.821
+     - ``tms`` to ``u_core.u_jtag_tap.state_q[13]$_DFF_PN0_/D``
+   * - ``tdo``
+     - fast
+     - +6.826
+     - ``tdo_c2p$_DFF_NN0_/Q`` to ``tdo``
+     - +27.185
+     - ``tdo_c2p$_DFF_NN0_/Q`` to ``tdo``
+
+.. END FIGURES port_slack
+
+The result outputs must trail ``out_clk`` at the pins by the window above. We
+measure it as our routed check does, with data and ``out_clk`` both late at the
+slow corner and both early at the fast corner:
+
+.. BEGIN FIGURES output_trail (written by scripts/integration_figures.py)
+
+.. list-table:: Outputs after out_clk at the pins (ns), pnr9
+   :header-rows: 1
+
+   * - Output
+     - Slow, late
+     - Fast, early
+   * - ``out_data[0]``
+     - 1.917
+     - 0.340
+   * - ``out_data[1]``
+     - 1.907
+     - 0.339
+   * - ``out_data[2]``
+     - 2.143
+     - 0.375
+   * - ``out_data[3]``
+     - 2.096
+     - 0.372
+   * - ``out_data[4]``
+     - 1.944
+     - 0.344
+   * - ``out_data[5]``
+     - 2.117
+     - 0.371
+   * - ``out_data[6]``
+     - 2.256
+     - 0.392
+   * - ``out_data[7]``
+     - 2.302
+     - 0.400
+   * - ``out_valid``
+     - 2.477
+     - 0.474
+   * - ``sts_busy``
+     - 2.635
+     - 0.478
+   * - ``sts_dump``
+     - 2.580
+     - 0.469
+   * - ``sts_error``
+     - 4.040
+     - 0.845
+   * - ``sts_ready``
+     - 2.617
+     - 0.474
+   * - ``upl_chip``
+     - 3.286
+     - 0.398
+   * - ``upl_code``
+     - 3.372
+     - 0.415
+   * - ``upl_epoch``
+     - 3.341
+     - 0.410
+   * - (worst)
+     - 4.040 (sts\_error)
+     - 0.339 (out\_data[1])
+
+Each output's arrival at its pin less the out\_clk arrival at its pin, both late at slow and both early at fast, as scripts/check\_routed.tcl measures it. The window is 0.050 to 8.917 ns (16.667 ns less 7.5 ns of receiver setup and board skew and 0.25 ns of uncertainty).
+
+.. END FIGURES output_trail
+
+The sessions read the Liberty of ``read_corner_libs``. Where sign-off read
+other files, its slacks differ from the sessions', and the table below names
+both. The per-mode slacks under `Figures of the run`_ are sign-off's own.
+
+.. BEGIN FIGURES timing_sessions (written by scripts/integration_figures.py)
+
+.. list-table:: Timing sessions of this script against sign-off, func (ns), pnr9
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells here
+     - Setup here
+     - Hold here
+     - Standard cells at sign-off
+     - Setup at sign-off
+     - Hold at sign-off
+     - Capacitance unit
+   * - slow
+     - ``/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib``
+     - -0.163
+     - +0.090
+     - ``/opt/orfs/flow/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib``
+     - +0.047
+     - +0.101
+     - 1.12
+   * - fast
+     - ``/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib``
+     - +2.946
+     - +0.018
+     - ``/opt/orfs/flow/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib``
+     - +2.988
+     - +0.056
+     - 0.88
+
+Each session reads final.odb, the corner's Liberty (read\_corner\_libs), flow/sdc/func.sdc with the tree built and the sign-off parasitics of the corner. The standard-cell Liberty differs from the one sign-off read, so these sessions' slacks differ from sign-off's.
+
+.. END FIGURES timing_sessions
+
+Resets
+~~~~~~
+
 Resets are asserted asynchronously. ``rst_n`` is released through a two-flop
 synchronizer in each of its three domains, and ``trst_n`` acts on the TAP
 alone. Both pins are timed as asynchronous inputs in every mode, shift and
@@ -216,7 +1229,7 @@ capture included, with 8.333 ns from the pin to every synchronizer and flop
 they reach and no hold check (``flow/sdc/resets.sdc``). In the test modes the
 tester releases them with the clocks stopped.
 
-.. list-table::
+.. list-table:: Reset release, from the interface specification (Resets) and the RTL
    :header-rows: 1
    :widths: 16 10 34 40
 
@@ -251,55 +1264,48 @@ directly.
 Scan test
 ---------
 
-Test settings (``scan_modes.txt``):
+The test settings are written by the stitch stage into ``scan_modes.txt``:
 
-.. list-table::
+.. BEGIN FIGURES test_settings (written by scripts/integration_figures.py)
+
+.. list-table:: Test-mode settings (scan_modes.txt), pnr9
    :header-rows: 1
-   :widths: 20 16 32 32
 
-   * - Pin
-     - Function
-     - Shift
-     - Capture
+   * - Pin or step
+     - Setting
    * - ``test_mode``
-     - 0
-     - 1
-     - 1
-   * - ``scan_en``
-     - 0
-     - 1
-     - 0
+     - 1, set while rst\_n is low and held through shift and capture
    * - ``rst_n``
-     - 1
-     - 1
-     - 1
+     - low once with test\_mode at 1, then 1 through shift and capture
    * - ``trst_n``
      - 1
-     - 1
-     - 1
-   * - ``clk_core``, ``smp_clk``, ``tck``
-     - as above
-     - one 40 ns waveform on all three, 50% duty, rising edge at 0 ns
-     - one domain pulsed per capture cycle, ``clk_core``, then ``smp_clk``,
-       then ``tck``
+   * - ``scan_en``
+     - 1 to shift, 0 to capture
+   * - ``capture``
+     - one clock domain pulsed in each capture cycle, clk\_core, then smp\_clk, then tck
+   * - ``clk_core``
+     - 40 ns test clock, 50% duty, rising edge at 0 ns
+   * - ``smp_clk``
+     - the clk\_core waveform
+   * - ``tck``
+     - the clk\_core waveform
    * - ``scan_in[5:0]``
-     - unused
      - changes 5 ns after the rising edge
-     -
    * - ``scan_out[5:0]``
-     - held low
      - strobed before the next rising edge
-     - held low
+
+.. END FIGURES test_settings
 
 ``test_mode`` must change only while ``rst_n`` is low. The tester raises it
 with ``rst_n`` low, then releases ``rst_n`` and holds it high through shift
-and capture. With ``test_mode`` high, ``clk_mux2`` runs the 60 MHz domain and
-``out_clk`` on the ``clk_core`` pin, so those flops shift and capture with
-``clk_core``. The ``smp_clk`` and ``tck`` trees are kept short for their pin
-timing and arrive well before the ``clk_core`` tree, so a capture of all
+and capture. ``trst_n`` stays high. With ``test_mode`` high, ``clk_mux2`` runs
+the 60 MHz domain and ``out_clk`` on the ``clk_core`` pin, so those flops shift
+and capture with ``clk_core``. In shift all three clock pins carry the one
+40 ns test waveform. The ``smp_clk`` and ``tck`` trees are kept short for their
+pin timing and arrive well before the ``clk_core`` tree, so a capture of all
 domains at once would need several nanoseconds of hold delay on each crossing.
-The tester therefore pulses one domain per capture cycle in the order above,
-which the capture-mode constraints assume.
+The tester therefore pulses one domain per capture cycle, ``clk_core``, then
+``smp_clk``, then ``tck``, which the capture-mode constraints assume.
 
 Each ``scan_out`` pad is driven through an AND gate with ``scan_en``
 (``scan_out_gate_<chain>``), so it is low outside shift. The uplink outputs
@@ -319,96 +1325,121 @@ with GATE_N on the clock of the launching flop, one at each change of clock
 domain. In this file ``clk_half`` is the 60 MHz branch behind ``clk_mux2``,
 which is ``clk_core`` in test.
 
-Chains of pnr6 (``scan_chains.txt`` and
-``scan_modes.txt``, chain k from ``scan_in[k]`` to ``scan_out[k]``):
+.. BEGIN FIGURES chains (written by scripts/integration_figures.py)
 
-.. list-table::
+.. list-table:: Scan chains, chain k from scan_in[k] to scan_out[k], pnr9
    :header-rows: 1
-   :widths: 8 10 10 52 20
 
    * - Chain
      - Flops
      - Shift clocks
      - Clock groups in order (flops)
-     - Lockup latch after flop
+     - Lockup latch after flop (launching clock)
+     - Head from scan\_in (um)
+     - Tail to scan\_out (um)
+     - Longest hop (um)
+     - First flop
+     - Last flop
    * - 0
      - 1,149
      - 1,148
-     - ``smp_clk`` fall (13), ``smp_clk`` rise (251), ``clk_core`` (885)
-     - 264
+     - smp\_clk fall (13), smp\_clk rise (251), clk\_core (885)
+     - 264 (smp\_clk)
+     - 1,154
+     - 370
+     - 426
+     - ``u_core.u_smp_capture.fall_a_q[7]$_DFF_NN0_``
+     - ``u_core.u_fold_a23.capture_q[0]$_DFF_P_``
    * - 1
      - 1,149
      - 1,149
-     - ``clk_core`` (1,074), ``smp_clk`` (2), ``clk_half`` (73)
-     - 1,074 and 1,076
+     - clk\_core (1,074), smp\_clk (2), clk\_half (73)
+     - 1,074 (clk\_core) and 1,076 (smp\_clk)
+     - 344
+     - 845
+     - 665
+     - ``u_core.u_fold_b23.write1_data_q[19]$_SDFF_PP1_``
+     - ``u_core.u_ul_nco.fraction_q[15]$_DFFE_PN0P_``
    * - 2
      - 1,150
      - 1,150
-     - ``clk_core`` (1,107), ``clk_half`` (43)
-     - 1,107
+     - clk\_core (1,107), clk\_half (43)
+     - 1,107 (clk\_core)
+     - 521
+     - 867
+     - 413
+     - ``u_core.u_fold_b19.capture_q[1]$_DFF_P_``
+     - ``u_core.u_ul_nco.fraction_q[25]$_DFFE_PN0P_``
    * - 3
      - 1,149
      - 1,149
-     - ``clk_core`` (954), ``clk_half`` (184), ``tck`` (11)
-     - 954 and 1,138
+     - clk\_core (954), clk\_half (184), tck (11)
+     - 954 (clk\_core) and 1,138 (clk\_half)
+     - 709
+     - 1,075
+     - 464
+     - ``u_core.u_fold_b19.capture_q[16]$_DFF_P_``
+     - ``u_core.u_jtag_tap.dr_shift_q[80]$_DFFE_PN0P_``
    * - 4
      - 1,149
      - 1,149
-     - ``clk_core`` (838), ``clk_half`` (251), ``tck`` (60)
-     - 838 and 1,089
+     - clk\_core (838), clk\_half (251), tck (60)
+     - 838 (clk\_core) and 1,089 (clk\_half)
+     - 1,050
+     - 1,039
+     - 269
+     - ``u_core.u_post_corr.g_lane[1].u_lane.low_q[9]$_DFF_P_``
+     - ``u_core.u_jtag_tap.dr_shift_q[44]$_DFFE_PN0P_``
    * - 5
      - 1,149
      - 1,148
-     - ``tck`` fall (1), ``tck`` rise (58), ``clk_half`` (217),
-       ``clk_core`` (873)
-     - 59 and 276
+     - tck fall (1), tck rise (58), clk\_half (217), clk\_core (873)
+     - 59 (tck) and 276 (clk\_half)
+     - 2,619
+     - 1,142
+     - 162
+     - ``tdo_c2p$_DFF_NN0_``
+     - ``u_core.mbist_status[28]$_DFFE_PN0P_``
 
-That is 6,895 scan flops and 10 lockup latches. Chains 0 and 5 begin with
-falling-edge flops, the 13 channel A capture flops (``fall_a_q``) and the
-``tdo`` register (``tdo_c2p``). They take ``scan_in`` on the falling edge, so
-their first bit reaches ``scan_out`` one rising edge early, and a load needs
-one shift clock fewer than the chain has flops.
+6,895 scan flops, 10 lockup latches, 14 synchronizers; scan hops add up to 121,386 um (stitch.rpt, Manhattan, pad pin to flop centre).
+
+.. END FIGURES chains
+
+A chain that holds falling-edge flops begins with them: the channel A capture
+flops (``fall_a_q``) and the ``tdo`` register (``tdo_c2p``). They take
+``scan_in`` on the falling edge, so their first bit reaches ``scan_out`` one
+rising edge early, and a load needs one shift clock fewer than the chain has
+flops.
 
 The chains are ordered on the placed database with their pads as fixed ends,
 so each chain starts near its ``scan_in`` pad on the north side and ends near
 its ``scan_out`` pad on the south side. A falling-edge group must lead its
-chain, and it goes whole to the chain whose ``scan_in`` pad is nearest. The
-``tdo`` register therefore heads chain 5, although it lies 2,619 um from
-``scan_in[5]`` in pnr6. The distances below are pnr6's (``stitch.rpt``),
-Manhattan, from the pad pin to the flop centre:
+chain, and it goes whole to the chain whose ``scan_in`` pad is nearest, which
+is why the ``tdo`` register heads chain 5 although it sits by the JTAG pads on
+the south side. The distances in the table are Manhattan, from the pad pin to
+the flop centre (``stitch.rpt``).
 
-.. list-table::
+``make signoff`` also shifts a pattern through every chain of the final
+netlist (``make scan-shift``) and checks that no control output is unknown
+through reset and release (``make fourstate``). The script takes the netlist
+from each compiled simulation and accepts only ``final.v``.
+
+.. BEGIN FIGURES netlist_sims (written by scripts/integration_figures.py)
+
+.. list-table:: Simulations on the final netlist (build folders scan_shift and fourstate), pnr9
    :header-rows: 1
-   :widths: 10 30 30 30
 
-   * - Chain
-     - Head from ``scan_in`` (um)
-     - Tail to ``scan_out`` (um)
-     - Longest hop (um)
-   * - 0
-     - 1,154
-     - 370
-     - 426
-   * - 1
-     - 344
-     - 845
-     - 665
-   * - 2
-     - 521
-     - 867
-     - 413
-   * - 3
-     - 709
-     - 1,075
-     - 464
-   * - 4
-     - 1,050
-     - 1,039
-     - 269
-   * - 5
-     - 2,619
-     - 1,142
-     - 162
+   * - Simulation
+     - Netlist
+     - Result
+   * - Scan shift through every chain
+     - ``build/georgina/final.v``
+     - SCAN SHIFT PASSED: six chains of 1149 1149 1150 1149 1149 1149 flops; loaded 1150 cycles, 0 flop mismatches
+   * - Control outputs in reset and release
+     - ``build/georgina/final.v``
+     - FOUR-STATE PASSED: no control output unknown in 640 samples
+
+.. END FIGURES netlist_sims
 
 JTAG and MBIST
 --------------
@@ -416,7 +1447,7 @@ JTAG and MBIST
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary
 scan. Capture-IR loads ``0001``, and Test-Logic-Reset selects IDCODE.
 
-.. list-table::
+.. list-table:: Instructions, from the interface specification (Test access port) and rtl/jtag_tap.sv
    :header-rows: 1
    :widths: 18 10 72
 
@@ -445,10 +1476,11 @@ follows:
    ``tms`` high. ``rst_n`` is high and ``clk_core`` runs.
 2. Optionally read IDCODE and compare with 0x1475_2001.
 3. Load MBIST_CTRL and shift a 1. Update-DR raises the request.
-4. Wait for ``sts_busy`` to fall, or read MBIST_STATUS until bit 0 is set. Keep
-   ``tck`` running, because done reaches the TAP through a two-flop
-   synchronizer. Do not pass through Test-Logic-Reset, which drops the request
-   and ends the test without setting done.
+4. With ``run`` clear, wait for ``sts_busy`` to fall and ``sts_ready`` to rise,
+   or read MBIST_STATUS until bit 0 is set. Keep ``tck`` running, because done
+   reaches the TAP through a two-flop synchronizer. Do not pass through
+   Test-Logic-Reset, which drops the request and ends the test without setting
+   done.
 5. Load MBIST_STATUS and shift out 102 bits. The memories pass when bit 0
    (done) is 1 and bit 1 (any failure) is 0.
 6. Load MBIST_CTRL and shift a 0. The request is a level, so this is needed
@@ -458,9 +1490,7 @@ MBIST abandons any integration in progress, and the chip starts again from the
 clear sweep. A core reset while the request is set runs MBIST again after the
 sweep that follows the reset.
 
-MBIST_STATUS, bit 0 shifted out first:
-
-.. list-table::
+.. list-table:: MBIST_STATUS, bit 0 shifted out first, from the interface specification (Test access port) and the RTL
    :header-rows: 1
    :widths: 14 16 16 16 38
 
@@ -528,263 +1558,571 @@ MBIST_STATUS, bit 0 shifted out first:
 The address field holds the first failing address of its macro, least
 significant bit first, and is zero when the flag is clear. The first failing
 address is that of the earliest read, in time, that returned a wrong word.
-Each macro is ``u_core.<instance>.u_ram.g_macro.u_macro``. The cycle count on
-the final netlist is in `Figures of the last run`_.
+Each macro is ``u_core.<instance>.u_ram.g_macro.u_macro``.
+
+Sign-off runs the bench over JTAG on the final netlist (``test=mbist``), from
+four initial register states. The MBIST cycle count is the length of the
+``sts_busy`` pulse of the full pass, in core cycles, and covers the test and the
+clear sweep.
+
+.. BEGIN FIGURES mbist (written by scripts/integration_figures.py)
+
+.. list-table:: MBIST over JTAG on the final netlist (gatesim/final, test=mbist), pnr9
+   :header-rows: 1
+
+   * - Start state
+     - MBIST cycles (sts\_busy high)
+     - us at the bench period
+     - Checks passed
+     - Failed
+     - Verdict
+   * - ones
+     - 6,160
+     - 51.3
+     - 15
+     - 0
+     - BENCH PASS
+   * - seed1
+     - 6,160
+     - 51.3
+     - 15
+     - 0
+     - BENCH PASS
+   * - seed2
+     - 6,160
+     - 51.3
+     - 15
+     - 0
+     - BENCH PASS
+   * - seed3
+     - 6,160
+     - 51.3
+     - 15
+     - 0
+     - BENCH PASS
+
+Netlist /var/cache/georgina-clean9/signoff/georgina-georgina/layout/final.v; sign-off gatesim final/test=mbist: pass, passes from seed1, seed2, seed3, ones. RTL bench: 6,160 to 6,160 cycles (goal item: 6160 (at most 20000)).
+
+.. END FIGURES mbist
+
+The bench checks, in this order:
+
+.. BEGIN FIGURES mbist_checks (written by scripts/integration_figures.py)
+
+.. list-table:: Checks of the MBIST-over-JTAG bench, in order, pnr9
+   :header-rows: 1
+
+   * - No.
+     - Check
+   * - 1
+     - IDCODE 0x14752001 after power-up
+   * - 2
+     - one-bit bypass with BYPASS
+   * - 3
+     - one-bit bypass with unused code 0110
+   * - 4
+     - IDCODE 0x14752001 with IDCODE loaded
+   * - 5
+     - IDCODE read through Pause-DR
+   * - 6
+     - one-bit bypass after an instruction loaded through Pause-IR
+   * - 7
+     - mbist: full pass in 6160 core cycles
+   * - 8
+     - mbist: MBIST\_STATUS done, every macro clean
+   * - 9
+     - mbist: request in the clear sweep ran after it and passed
+   * - 10
+     - mbist: twelve start phases, the last during a dump
+   * - 11
+     - mbist: no record from integrations cut by MBIST
+   * - 12
+     - IDCODE 0x14752001 after trst\_n ended MBIST
+   * - 13
+     - mbist: done clear after trst\_n ended the test
+   * - 14
+     - first integration after MBIST, A: record 0 matches 1024 samples of 613 at chip 0 bin 0, UL 0
+   * - 15
+     - first integration after MBIST, B: record 1 matches 1024 samples of -277 at chip 0 bin 0, UL 0
+
+.. END FIGURES mbist_checks
+
+A second run injects a coupling fault into one macro and checks the flag and
+the address that MBIST_STATUS reports for it (macros are counted from 0 in the
+order of the status table):
+
+.. BEGIN FIGURES mbist_fault (written by scripts/integration_figures.py)
+
+.. list-table:: MBIST with an injected fault on the final netlist, pnr9
+   :header-rows: 1
+
+   * - Start state
+     - Fault
+     - Reported
+     - Verdict
+   * - ones
+     - fault\_macro=u\_fold\_b23, fault\_kind=coupling, fault\_addr=5, fault\_victim=6, fault\_bit=17
+     - macro 9 reported at address 6
+     - BENCH PASS
+   * - seed1
+     - fault\_macro=u\_fold\_b23, fault\_kind=coupling, fault\_addr=5, fault\_victim=6, fault\_bit=17
+     - macro 9 reported at address 6
+     - BENCH PASS
+   * - seed2
+     - fault\_macro=u\_fold\_b23, fault\_kind=coupling, fault\_addr=5, fault\_victim=6, fault\_bit=17
+     - macro 9 reported at address 6
+     - BENCH PASS
+   * - seed3
+     - fault\_macro=u\_fold\_b23, fault\_kind=coupling, fault\_addr=5, fault\_victim=6, fault\_bit=17
+     - macro 9 reported at address 6
+     - BENCH PASS
+
+.. END FIGURES mbist_fault
 
 Process-monitor keep-out
 ------------------------
 
 The process monitor goes into a square keep-out at the northeast corner of the
-core. Its side is 0.2 times the core width, 0.2 x 1,928.64 = 385.728 um,
-rounded up to whole sites (0.48 um), which gives 804 sites or 385.92 um. The
-core origin lies at (380.16, 381.78) um in the die, that is 140 um of seal ring
-and bond pad, 180 um of pad cell and 60 um of clearance, rounded up to the site
-width in x and to the row height (3.78 um) in y. Every coordinate that the
-floorplan sets is on the 5 nm grid. The figures below are those of pnr6
-(``floorplan.rpt`` and the blockages of ``final.def``).
+core. Its side is a fifth of the core width, rounded up to whole sites, so its
+west edge lies on the site grid and the rows that reach into it end on that
+edge. The core origin in the die is the depth of the seal ring and bond pad,
+of the pad cell and of the clearance that holds the core ring, rounded up to
+the site width in x and to the row height in y. Every coordinate that the
+floorplan sets is on the 5 nm grid.
 
-.. list-table::
+.. BEGIN FIGURES keepout (written by scripts/integration_figures.py)
+
+.. list-table:: Process-monitor keep-out, pnr9
    :header-rows: 1
-   :widths: 28 72
 
    * - Item
      - Value
+   * - Side
+     - 0.2 x 1,928.64 = 385.728 um, rounded up to 804 sites of 0.48 um = 385.92 um
+   * - Core origin in the die
+     - (380.16, 381.78) um = 140 + 180 + 60 um rounded up to a site (0.48 um) in x and a row (3.78 um) in y
    * - Core coordinates
      - x 1,542.72 to 1,928.64 um, y 1,488.96 to 1,874.88 um
    * - Die coordinates
      - x 1,922.88 to 2,308.80 um, y 1,870.74 to 2,256.66 um
-   * - Blocked
-     - cell placement, routing on Metal1 to Metal5, standard-cell rows and
-       their rails
-   * - May cross
-     - the TopMetal1 and TopMetal2 power straps (the core ring runs just
-       outside it)
-   * - In ``final.gds``
-     - fill only (Activ, GatPoly and metal squares), which must be cleared
-       where the monitor is placed
+   * - Blockages in final.def
+     - placement, and routing on Metal1, Metal2, Metal3, Metal4, Metal5
+   * - Macros reaching it
+     - none of the 10
+   * - Pads alongside
+     - E16 out\_data[7] (28 of 80 um), E17 IOVDD (80 of 80 um), E18 VDD (80 of 80 um), E19 IOVSS (80 of 80 um), N14 VSS (46 of 80 um)
 
-The pads alongside the keep-out are the supply pads E17 to E19 and N14, and
-the northern 28 um of E16 (``out_data[7]``). No macro reaches it. Note that
-``georgina.lef`` carries one obstruction over the ring and core on all layers
-from Metal1 to TopMetal2, so the keep-out is not open in the abstract, and the
-monitor has to be merged into the layout itself.
+.. END FIGURES keepout
 
-The west edge lies on the site grid, and the rows that reach into the
-keep-out end on it. The off-grid Metal1 markers of make signoff at f8cec62
-were rail ends at its 385.728 um side. pnr5 and pnr6 have none.
+The standard-cell rows and their rails stop at the keep-out. The TopMetal1 and
+TopMetal2 straps cross it, and the core ring runs just outside it. In
+``final.gds`` it holds fill only (Activ, GatPoly and metal squares), which must
+be cleared where the monitor is placed. Note that ``georgina.lef`` carries one
+obstruction over the ring and core on every layer from Metal1 to TopMetal2, so
+the keep-out is not open in the abstract, and the monitor has to be merged into
+the layout itself.
+
+The floorplan settings that the build was made with:
+
+.. BEGIN FIGURES floorplan_settings (written by scripts/integration_figures.py)
+
+.. list-table:: Floorplan settings of the build (floorplan.key, flow/config.mk), pnr9
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - ``CORE_UTILIZATION``
+     - 0.52
+   * - ``CORE_ASPECT``
+     - 0.97
+   * - ``PAD_TO_CORE``
+     - 60
+   * - ``MACRO_HALO``
+     - 40
+   * - ``MACRO_CORRIDOR``
+     - 80
+   * - ``FENCE_STRIP_ROWS``
+     - 8
+   * - ``FENCE_BLOCK_SHARE``
+     - 0.45
+   * - ``FLOW_SDC``
+     - flow/sdc/flow.sdc
+
+.. END FIGURES floorplan_settings
 
 Hand-off views
 --------------
 
-``make views`` writes ``build/georgina/views`` in one OpenROAD session per
+``make views`` writes ``views`` in the build folder in one OpenROAD session per
 corner and needs ``final.gds``, which ``make gds`` writes with the kit's seal
 ring and our fill. The LEF, netlist and SDC come from the slow session.
 
-.. list-table::
+.. BEGIN FIGURES views (written by scripts/integration_figures.py)
+
+.. list-table:: Hand-off views (build folder views, and final.gds), pnr9
    :header-rows: 1
-   :widths: 26 40 16 18
 
    * - File
-     - Content
+     - Size
      - Corner or mode
-     - Made by
+     - Content
    * - ``georgina.lef``
-     - abstract, 2,688.96 x 2,638.44 um, 52 signal pins and the four supply
-       nets (six ports each) on the TopMetal2 bond pads
+     - 10.0 KiB
      - none
-     - pnr6
+     - abstract, 2,688.96 x 2,638.44 um, 56 pins (4 supply)
    * - ``georgina.v``
-     - final netlist with scan chains, lockup latches and fill cells, and no
-       supply ports
+     - 9.9 MiB
      - none
-     - pnr6
+     - netlist of module georgina, 24 ports of 52 bits, no supply ports
    * - ``georgina.sdc``
-     - constraints as read from ``flow/sdc/func.sdc``
-     - ``func``
-     - pnr6
+     - 19.2 KiB
+     - func
+     - constraints, 6 clocks
    * - ``georgina_slow.lib``
-     - timing model of the block
-     - slow_1p08V_125C, ``func``
-     - pnr6
+     - 28.1 KiB
+     - slow\_1p08V\_125C, func
+     - timing model georgina\_slow, 1.08 V, 125 C
    * - ``georgina_typ.lib``
-     - timing model of the block
-     - typ_1p20V_25C, ``func``
-     - pnr6
+     - 28.1 KiB
+     - typ\_1p20V\_25C, func
+     - timing model georgina\_typ, 1.20 V, 25 C
    * - ``georgina_fast.lib``
-     - timing model of the block (SRAM views at -55 C stand in for -40 C)
-     - fast_1p32V_m40C, ``func``
-     - pnr6
-   * - ``georgina_slow.spef``, ``georgina_typ.spef``, ``georgina_fast.spef``
-     - parasitics of the final database, all three from one extraction with
-       ``IHP_rcx_patterns.rules``, with a capacitance unit of 1.12 (slow), 1
-       (typical) and 0.88 (fast) times the nominal, as sign-off takes them
-     - named by corner, same resistance
-     - pnr9
+     - 28.1 KiB
+     - fast\_1p32V\_m40C, func
+     - timing model georgina\_fast, 1.32 V, -40 C
+   * - ``georgina_slow.spef``
+     - 54.6 MiB
+     - slow\_1p08V\_125C
+     - parasitics, capacitance unit 1.12 pF
+   * - ``georgina_typ.spef``
+     - 54.6 MiB
+     - typ\_1p20V\_25C
+     - parasitics, capacitance unit 1 pF
+   * - ``georgina_fast.spef``
+     - 54.6 MiB
+     - fast\_1p32V\_m40C
+     - parasitics, capacitance unit 0.88 pF
    * - ``scan_chains.txt``
-     - chain order and lockup latches
+     - 422.7 KiB
      - shift
-     - pnr6
+     - same as the build's
    * - ``scan_modes.txt``
-     - test settings, chain lengths and shift clocks
+     - 976 B
      - shift, capture
-     - pnr6
-   * - ``build/georgina/final.gds``
-     - layout with seal ring and fill
+     - same as the build's
+   * - ``final.gds``
+     - 110.5 MiB
      - none
-     - pnr6
+     - layout with seal ring and fill, the one that sign-off read
+
+.. END FIGURES views
+
+The views are:
+
+- ``georgina.lef``, the abstract, with the signal pins and the four supply nets
+  on the TopMetal2 bond pads;
+- ``georgina.v``, the final netlist with scan chains, lockup latches and fill
+  cells, and no supply ports;
+- ``georgina.sdc``, the constraints as read from ``flow/sdc/func.sdc``;
+- ``georgina_<corner>.lib``, the timing model of the block in ``func``. The
+  fast one uses the SRAM views at -55 C, which stand in for -40 C;
+- ``georgina_<corner>.spef``, the parasitics of the final database, each
+  extracted with ``IHP_rcx_patterns.rules`` at its one process corner. The
+  capacitance unit is 1.12 (slow), 1 (typical) or 0.88 (fast) times the
+  nominal, as sign-off takes them, and the resistance is the same in all three;
+- ``scan_chains.txt`` and ``scan_modes.txt``, the chain order and the test
+  settings;
+- ``final.gds`` in the build folder, the layout with seal ring and fill.
 
 The views carry the ``func`` constraints only. The test modes are constrained
 by ``flow/sdc/shift.sdc`` and ``flow/sdc/capture.sdc``, and MBIST and JTAG by
-``flow/sdc/mbist.sdc`` and ``flow/sdc/jtag.sdc``. The constraint files have
-changed since make signoff at f8cec62. Port budgets count from the clock pad,
-``rst_n`` and ``trst_n`` are asynchronous inputs in shift and capture as well,
-and the clocks are propagated once the tree is built. pnr5 was the first whole
-run on these files, and pnr6 uses them unchanged.
+``flow/sdc/mbist.sdc`` and ``flow/sdc/jtag.sdc``. Port budgets count from the
+clock pad, ``rst_n`` and ``trst_n`` are asynchronous inputs in shift and
+capture as well, and the clocks are propagated once the tree is built.
 
-The netlists of pnr5 and pnr6 differ from earlier ones in ways that an
-integrator will see:
+The netlist holds cells that the flow adds and names, which an integrator will
+see:
 
 - Every driven SRAM input has a buffer of its own (``sg13g2_buf_2``, named
   ``sram_input_<n>``) placed beside the pin, so the macro pin hangs on
-  ``sram_input_<n>_net``. There are 1,086 of them in pnr6, and an antenna
-  diode (``sram_diode_<n>``) sits on each of those nets.
+  ``sram_input_<n>_net``, and an antenna diode (``sram_diode_<n>``) sits on
+  each of those nets.
 - The named cells of each fold unit (its registers, collar and SRAM input
   buffers) lie in an exclusive region (``fold_<unit>``) on the pin side of the
-  unit's macro, which no other cell may enter. Since pnr6 the region is an
-  8-row strip along the pins, as wide as the macro, and a block of 45% of the
-  macro width beyond it. The unit's combinational logic and the SRAM diodes
-  are placed outside the region.
-- Since pnr6, ``scan_en`` reaches its loads through a balanced tree of 994
-  buffers in four levels (``scan_en_tree_<level>_<n>``), from
-  ``sg13g2_buf_2`` at the leaves to ``sg13g2_buf_16`` at the root, instead of
-  the chains of ``sg13g2_buf_1`` that placement makes.
-- Since pnr6, a clock gate whose output net runs further than one leaf cluster
-  (60 um) drives it through an ``sg13g2_buf_16`` (``clock_gate_out_<n>``). In
-  pnr6 only the divider's gate, on ``u_core.clk_divided``, has one.
+  unit's macro, which no other cell may enter. The region is a strip along the
+  pins, ``FENCE_STRIP_ROWS`` rows deep and as wide as the macro, and a block of
+  ``FENCE_BLOCK_SHARE`` of the macro width beyond it. The unit's combinational
+  logic and the SRAM diodes are placed outside the region.
+- ``scan_en`` reaches its loads through a balanced buffer tree
+  (``scan_en_tree_<level>_<n>``), from ``sg13g2_buf_2`` at the leaves to
+  ``sg13g2_buf_16`` at the root.
+- A clock gate whose output net runs further than one leaf cluster (60 um)
+  drives it through an ``sg13g2_buf_16`` (``clock_gate_out_<n>``), and a
+  register that the tree builder hangs straight on a trunk gets a leaf buffer
+  of its own (``clock_lone_<n>``).
 
-Figures of the last run
------------------------
+.. BEGIN FIGURES netlist_cells (written by scripts/integration_figures.py)
 
-.. list-table::
+.. list-table:: Named cells of the flow in the final netlist (final.def), pnr9
    :header-rows: 1
-   :widths: 34 28 14 24
 
-   * - Figure
-     - Value
-     - Limit
-     - Run
-   * - Power on the workload (``test=workload``, ``func``, typ_1p20V_25C)
-     - 91.9 mW
-     -
-     - pnr6
-   * - of which standard cells (clock tree 36.8, sequential 31.0,
-       combinational 6.5 mW)
-     - 74.3 mW
-     -
-     - pnr6
-   * - of which SRAM macros
-     - 7.3 mW
-     -
-     - pnr6
-   * - of which pad cells
-     - 10.4 mW
-     -
-     - pnr6
-   * - Static drop, VDD, fed at the six VDD pads
-     - 1.07% (12.9 mV)
-     - 1.6% (19.2 mV)
-     - pnr6
-   * - Static drop, VSS
-     - 0.835% (10.0 mV)
-     - 1.6% (19.2 mV)
-     - pnr6
-   * - Result outputs after ``out_clk`` at the pins, slow corner
-     - at most 3.599 ns (``sts_error``)
-     - 8.917 ns
-     - pnr6
-   * - Result outputs after ``out_clk`` at the pins, fast corner
-     - at least 0.359 ns (``out_data[1]``)
-     - 0.050 ns
-     - pnr6
-   * - MBIST on the final netlist, ``sts_busy`` high (test and clear sweep,
-       four starting states)
-     - 6,160 core cycles (51.3 us at 8.333 ns)
-     - 20,000 cycles
-     - pnr6
-   * - Shift through every chain on the final netlist
-     - six chains of 1,149 to 1,150 flops, 0 flop mismatches
-     -
-     - pnr6
-   * - Control outputs in reset and release on the final netlist
-     - none unknown in 640 samples
-     -
-     - pnr6
-   * - DRC (every deck with fill and density), LVS
-     - 0 markers, LVS passed
-     -
-     - pnr6
-   * - Strict antenna deck (``make antenna-strict``)
-     - 4 input stages with markers, 2 of them at a ratio of 250.5 (over 220)
-       and 2 at 201.6
-     - 220
-     - pnr6
+   * - Group
+     - Instances
+     - Count
+     - Cells
+   * - SRAM input buffers
+     - ``sram_input_<n>``
+     - 1,086
+     - sg13g2\_buf\_2 (1,086)
+   * - Antenna diodes on the SRAM input nets
+     - ``sram_diode_<n>``
+     - 1,086
+     - sg13g2\_antennanp (1,086)
+   * - scan\_en tree
+     - ``scan_en_tree_<n>_<n>``
+     - 994
+     - sg13g2\_buf\_16 (2), sg13g2\_buf\_2 (869), sg13g2\_buf\_4 (109), sg13g2\_buf\_8 (14); 4 levels
+   * - Clock gate output buffers
+     - ``clock_gate_out_<n>``
+     - 1
+     - sg13g2\_buf\_16 (1)
+   * - Leaf buffers of lone trunk sinks
+     - ``clock_lone_<n>``
+     - 45
+     - sg13g2\_buf\_4 (45)
+   * - Lockup latches and their ties
+     - ``scan_lockup_<n>_<n>[_tie]``
+     - 20
+     - sg13g2\_dllrq\_1 (10), sg13g2\_tiehi (10)
+   * - scan\_out gates
+     - ``scan_out_gate_<n>``
+     - 6
+     - sg13g2\_and2\_1 (6)
+   * - Fold-unit regions
+     - ``fold_<unit>``
+     - 10
+     - regions of type FENCE in final.def
 
-The output delays come from our routed check on the final database. The power
-comes from the activity of the whole ``test=workload`` bench (398.3 us) on the
+.. END FIGURES netlist_cells
+
+Figures of the run
+------------------
+
+The power comes from the activity of the whole ``test=workload`` bench on the
 final database with typical parasitics. The drop analysis leaves out the
 current of the pad cells.
+
+.. BEGIN FIGURES power (written by scripts/integration_figures.py)
+
+.. list-table:: Power on the workload (mW), pnr9
+   :header-rows: 1
+
+   * - Part
+     - Power
+     - Share
+   * - Total
+     - 91.91
+     - 100.0%
+   * - Standard cells, clock tree
+     - 36.82
+     - 40.1%
+   * - Standard cells, sequential
+     - 30.97
+     - 33.7%
+   * - Standard cells, combinational
+     - 6.43
+     - 7.0%
+   * - SRAM macros
+     - 7.27
+     - 7.9%
+   * - Pad cells
+     - 10.42
+     - 11.3%
+   * - Internal
+     - 67.119
+     - 73.0%
+   * - Switching
+     - 24.772
+     - 27.0%
+   * - Leakage
+     - 0.016
+     - 0.0%
+
+Activity of test=workload (398.3 us), mode func, corner typ\_1p20V\_25C. Annotated pins: 100 % (at least 95), of 184086 pins. 136,466 instances in power/instances.tsv add up to 91.91 mW.
+
+Sign-off note: activity comes from a run without cell delays, so glitch power is left out
+
+.. END FIGURES power
+
+.. BEGIN FIGURES drop (written by scripts/integration_figures.py)
+
+.. list-table:: Static drop per rail, pnr9
+   :header-rows: 1
+
+   * - Net
+     - Status
+     - Worst drop (mV)
+     - Drop
+     - Limit
+     - Worst at (um)
+     - Power analysed (mW)
+   * - VSS
+     - pass
+     - 10.0
+     - 0.836%
+     - 1.6%
+     - ``sram_diode_139`` at (940.08, 873.18)
+     - 81.5
+   * - VDD
+     - pass
+     - 12.8
+     - 1.069%
+     - 1.6%
+     - ``clkbuf_7_61_0_clk_core_p2c_regs`` at (1297.68, 1556.85)
+     - 81.5
+
+Sign-off note: the pads' own current is left out
+
+Sign-off note: not analysed, since they feed no logic cell or macro: IOVDD, IOVSS
+
+Sign-off note: static, with ideal supplies: VSS over its 6 pin shapes on TopMetal2, at pads; VDD over its 6 pin shapes on TopMetal2, at pads
+
+.. END FIGURES drop
+
+Sign-off times every mode at the three corners:
+
+.. BEGIN FIGURES slack (written by scripts/integration_figures.py)
+
+.. list-table:: Worst setup and hold slack by mode and corner (ns), pnr9
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - slow\_1p08V\_125C
+     - +0.047
+     - +0.101
+   * - func
+     - typ\_1p20V\_25C
+     - +2.459
+     - +0.135
+   * - func
+     - fast\_1p32V\_m40C
+     - +2.988
+     - +0.056
+   * - shift
+     - slow\_1p08V\_125C
+     - +1.797
+     - +0.101
+   * - shift
+     - typ\_1p20V\_25C
+     - +4.402
+     - +0.134
+   * - shift
+     - fast\_1p32V\_m40C
+     - +5.908
+     - +0.056
+   * - capture
+     - slow\_1p08V\_125C
+     - +1.797
+     - +0.101
+   * - capture
+     - typ\_1p20V\_25C
+     - +4.402
+     - +0.134
+   * - capture
+     - fast\_1p32V\_m40C
+     - +5.908
+     - +0.056
+   * - mbist
+     - slow\_1p08V\_125C
+     - +0.047
+     - +0.101
+   * - mbist
+     - typ\_1p20V\_25C
+     - +2.459
+     - +0.135
+   * - mbist
+     - fast\_1p32V\_m40C
+     - +2.988
+     - +0.056
+   * - jtag
+     - slow\_1p08V\_125C
+     - +0.047
+     - +0.101
+   * - jtag
+     - typ\_1p20V\_25C
+     - +2.459
+     - +0.135
+   * - jtag
+     - fast\_1p32V\_m40C
+     - +2.988
+     - +0.056
+
+.. END FIGURES slack
+
+.. BEGIN FIGURES drc_lvs (written by scripts/integration_figures.py)
+
+.. list-table:: DRC, LVS and antenna verdicts, pnr9
+   :header-rows: 1
+
+   * - Check
+     - Status
+     - Result
+   * - DRC
+     - pass
+     - 0 markers; ran 863 KLayout rules, density; 6603.6 s
+   * - LVS
+     - pass
+     - compared 136466 instances, 55170 nets and 56 ports
+   * - Antenna
+     - pass
+     - 0 nets break an antenna rule
+   * - GDS against database (gds/wires)
+     - pass
+     - 0 shapes of the database are missing from the GDS
+   * - GDS against database (gds/cells)
+     - pass
+     - 0 cells differ between the GDS and the database
+
+DRC: black boxes, not checked inside: RM\_IHPSG13\_2P\_256x32\_c2\_bm\_bist, RM\_IHPSG13\_2P\_512x32\_c2\_bm\_bist, bondpad\_70x70, sg13g2\_Corner, sg13g2\_Filler1000, sg13g2\_Filler10000, sg13g2\_Filler200, sg13g2\_Filler2000, sg13g2\_Filler400, sg13g2\_Filler4000, sg13g2\_IOPadIOVdd, sg13g2\_IOPadIOVss, sg13g2\_IOPadIn, sg13g2\_IOPadOut16mA, sg13g2\_IOPadOut30mA, sg13g2\_IOPadVdd, sg13g2\_IOPadVss (the kit's)
+
+DRC: not counted: 1019 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR\_M2, Pad.fR\_M3, Pad.fR\_M4, Pad.fR\_M5, Pad.fR\_TM1, Pad.fR\_TM2)
+
+Antenna: not checked, for want of ANTENNAGATEAREA in the LEF: the inputs of bondpad\_70x70, sg13g2\_IOPadOut30mA, sg13g2\_IOPadOut16mA
+
+.. END FIGURES drc_lvs
 
 Open at hand-off
 ----------------
 
-.. list-table::
+.. BEGIN FIGURES signoff_open (written by scripts/integration_figures.py)
+
+.. list-table:: Sign-off checks not passed, pnr9
    :header-rows: 1
-   :widths: 24 52 24
 
-   * - Item
-     - Figure
-     - Run
-   * - Core setup, ``func``, ``mbist`` and ``jtag``, slow
-     - -2.48 ns in the fold loop of ``u_fold_b23`` (131 endpoints), from
-       ``u_fold_b11.sample_s5[7]``, which also feeds that unit, through two
-       ``sg13g2_buf_1`` driving 380 and 245 fF
-     - pnr6
-   * - Hold in shift and capture
-     - -0.076 ns at fast, ``ul_index`` to ``start_ul_q``, 8 endpoints, and
-       -0.030 ns at typical, ``rec_taken`` to ``rec_valid``, 2 endpoints
-     - pnr6
-   * - Slew and capacitance
-     - 31 slew and 16 capacitance misses on long standard-cell nets at slow
-       (``place24379/A`` 4.19 ns, ``fanout27889/X`` 652.4 fF); no SRAM pin is
-       over its limit
-     - pnr6
-   * - Antenna
-     - one net, ``_046345_`` into ``u_core.u_post_corr.band_q[0][63]``, at a
-       Metal2 ratio of 249.5 (limit 200), which the strict deck finds at 250.5
-     - pnr6
-   * - Parasitics
-     - one net, ``_039572_``, with partial parasitics in all three corners
-     - pnr6
-   * - SRAM clock lead
-     - the ten SRAM clocks 0.040 to 0.711 ns ahead of the ``clk_core`` mean at
-       slow, against 0.50 +- 0.25 ns, worst ``u_fold_b7`` ``B_CLK``
-     - pnr6
+   * - Check
+     - Status
+     - Item
+   * - routing
+     - open
+     - top\_layer: 52 nets above Metal5: clk\_core on TopMetal2 at 105.000 2093.000 um, out\_clk on TopMetal2 at 2583.000 1499.000 um, out\_data[0] on TopMetal2 at 2583.000 1139.000 um, out\_data[1] on TopMetal2 at 2583.000 1229.000 um, out\_data[2] on TopMetal2 at 2583.000 1319.000 um and 47 more
 
-The capture-mode setup and the clock pins, open in pnr5, pass in pnr6.
-``scan_en`` now reaches the falling-edge capture registers with 2.21 ns to
-spare at slow (pnr5: -18.5 ns), the worst clock pin has 45.9 ps of slew at
-typical (limit 150 ps), and no port register in capture is more than 0.68 ns
-from its clock's mean (limit 1.2 ns). The clocks check failed only on a
-pending row under which nothing fails any more. Every other sign-off check
-passed in pnr6: LVS and DRC, grid, power, drop, crossings, port budgets and
-constraints, and gate-level simulation. The open item of the routing check
-counts the TopMetal2 pins on the bond pads as wires above Metal5 and is a tool
-row. Our routed check finds all signal and clock wires on Metal1 to Metal5.
+Not applicable: frozen, rebuilt, levels, faults, record. Not run: none.
+
+.. END FIGURES signoff_open
+
+When the ``top_layer`` item of the routing check is open, it counts the bond
+pads' TopMetal2 port pins as nets above Metal5 and is a tool row. Our routed
+check (``make check-routed``) finds instead whether every signal and clock wire
+lies on Metal1 to Metal5.
 
 Not checked
 -----------
 
-.. list-table::
+.. list-table:: Not checked in run |run|
    :header-rows: 1
    :widths: 40 60
 
@@ -799,18 +2137,29 @@ Not checked
    * - Antenna at the inputs of ``bondpad_70x70``, ``sg13g2_IOPadOut30mA`` and
        ``sg13g2_IOPadOut16mA``
      - the LEF of the kit has no ANTENNAGATEAREA for them, so the router does
-       not check them. The strict antenna deck, which reads the layout, found
-       no marker there (pnr5 and pnr6)
+       not check them. The strict antenna deck (``make antenna-strict``) reads
+       the layout, but its result is not part of the build and sign-off
+       folders that this note is made from
    * - DRC and LVS inside the SRAM, pad, corner, filler and bond pad cells
-     - they are checked as black boxes, and the 1,019 markers where a bond pad
-       meets its I/O cell are not counted
+     - they are checked as black boxes, and the markers where a bond pad meets
+       its I/O cell are not counted (see the DRC notes under `Figures of the
+       run`_)
    * - Slew and load at the 24 board-facing output pads
-     - the 10 pF board load is above the Liberty limit of the pads (about 2.6 pF),
-       though inside their delay tables, so only delay is judged
+     - the 10 pF board load is above the Liberty limit of the pads (about
+       2.6 pF), though inside their delay tables, so only delay is judged
    * - RC corners in the SPEF views
      - ``flow/views.tcl`` extracts one process corner for all three views and
        scales only their capacitance (1.12 and 0.88), so the resistance is
        the same in every corner
+   * - Clock latency, port slack and output trail at the typical corner and in
+       the test modes
+     - the sessions of this note time ``func`` at the slow and fast corners
+       only. Sign-off's worst slack per mode and corner is under `Figures of
+       the run`_
+   * - Gate-level simulation with cell and wire delays
+     - the simulations on the final netlist run without delays, so MBIST over
+       JTAG, the scan shift and the reset behaviour are checked for function,
+       and their timing by static analysis only
    * - Scan patterns and fault coverage
      - the flow has no pattern generator, so the final netlist is checked by
        the shift simulation and by capture-mode timing only
