@@ -28,7 +28,11 @@ final database in one OpenROAD session per corner and stops with an error when
 a file, a report section or a figure is missing. For another run we replace
 every figure table and the run name with::
 
-    scripts/integration_figures.py BUILD SIGNOFF --run NAME --update doc/integration.rst
+    make integration-figures BUILD=<build folder> SIGNOFF_OUT=<sign-off folder> RUN=<name>
+
+which runs ``scripts/integration_figures.py BUILD SIGNOFF --run NAME --update
+doc/integration.rst``. Without ``--update`` the script prints the same tables
+as plain text.
 
 The other tables hold design data. Their titles name the interface
 specification, the RTL or the flow script that they come from, and they do not

@@ -40,7 +40,7 @@ export CTS_INPUT CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SRAM_CLO
     HOLD_SETUP_GUARD ECO_SETUP_MARGIN
 export GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER ECO_ROUNDS FINISH_INPUT FILL_CELLS VIEW_SDC
 
-.PHONY: cts route eco finish gds picture views check-routed check-routed-selftest hold-cells signoff
+.PHONY: cts route eco finish gds picture views check-routed check-routed-selftest hold-cells signoff integration-figures
 
 # CLOCK TREE
 $(BUILD)/cts.key: $(BUILD)/$(CTS_INPUT).odb FORCE
@@ -148,3 +148,9 @@ signoff: $(BUILD)/final.gds views check-floorplan check-scan check-routed hold-c
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v
 	$(MAKE) fourstate FOURSTATE_NETLIST=$(BUILD)/final.v
 	signoff run signoff/georgina.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# INTEGRATION NOTE
+# The figure tables of doc/integration.rst come from one build and its sign-off folder, named RUN.
+integration-figures:
+	$(if $(RUN),,$(error RUN must name the run of $(BUILD)))
+	$(PYTHON) scripts/integration_figures.py $(BUILD) $(SIGNOFF_OUT) --run "$(RUN)" --update doc/integration.rst
