@@ -657,10 +657,12 @@ the kit corners that ``flow/corners.tcl`` reads.
 
 Outside the macros the grid has no straps on Metal2 to Metal5, only the via
 stacks from the Metal1 rails up to TopMetal1 with their Metal5 fill patches.
-The keep-out has no rows, so it holds no grid below TopMetal1. The requirement is a static drop under 2% per
-rail at 1.25 times the workload power. Static drop is linear in current, so we
-hold it to 2% / 1.25 = 1.6% at the workload power itself, fed at the pads. The
-power and the drop of the run are under `Figures of the run`_.
+The keep-out has no rows, so it holds no grid below TopMetal1.
+
+The requirement is a static drop under 2% per rail at 1.25 times the workload
+power. Static drop is linear in current, so we hold it to 2% / 1.25 = 1.6% at
+the workload power itself, fed at the pads. The power and the drop of the run
+are under `Figures of the run`_.
 
 Clocks and resets
 -----------------
