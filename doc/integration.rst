@@ -3,9 +3,9 @@ Georgina-PNR integration and test
 
 .. BEGIN FIGURES substitutions (written by scripts/integration_figures.py)
 
-.. |run| replace:: pnr9
-.. |build| replace:: ``/var/cache/georgina-clean9/georgina``
-.. |signoff| replace:: ``/var/cache/georgina-clean9/signoff/georgina-georgina``
+.. |run| replace:: pnr10
+.. |build| replace:: ``build/georgina`` of pnr10's clone of dca3943
+.. |signoff| replace:: ``build/signoff/georgina-georgina``
 
 .. END FIGURES substitutions
 
@@ -42,25 +42,25 @@ left open are under `Open at hand-off`_.
 
 .. BEGIN FIGURES run (written by scripts/integration_figures.py)
 
-.. list-table:: Run, pnr9
+.. list-table:: Run, pnr10
    :header-rows: 1
 
    * - Item
      - Value
    * - Run
-     - pnr9
+     - pnr10
    * - Build folder
-     - ``/var/cache/georgina-clean9/georgina``
+     - ``/work/main/build/georgina``
    * - Sign-off folder
-     - ``/var/cache/georgina-clean9/signoff/georgina-georgina``
+     - ``/work/main/build/signoff/georgina-georgina``
    * - Sign-off verdict
-     - SIGNOFF OPEN (n/a 5, open 1, pass 28), signoff 1.6d, release false
+     - SIGNOFF FAIL (fail 2, n/a 5, open 1, pass 26), signoff 1.6d, release false
    * - Die
      - 2,688.96 x 2,638.44 um
    * - Core
-     - 1,928.64 x 1,874.88 um, 55,921 placed cells, 6,895 registers
+     - 1,928.64 x 1,874.88 um, 55,484 placed cells, 6,895 registers
    * - final.odb
-     - sha256 cab655a1c5a8, the database that sign-off read
+     - sha256 a708609b6d59, the database that sign-off read
    * - Flow files
      - 18 flow files of the checkout that ran the script match the build's stage keys
 
@@ -79,7 +79,7 @@ from the net on its pad pin, and the direction from the port.
 
 .. BEGIN FIGURES pads_west (written by scripts/integration_figures.py)
 
-.. list-table:: Pads on the west side, south to north, pnr9
+.. list-table:: Pads on the west side, south to north, pnr10
    :header-rows: 1
 
    * - No.
@@ -187,7 +187,7 @@ from the net on its pad pin, and the direction from the port.
 
 .. BEGIN FIGURES pads_east (written by scripts/integration_figures.py)
 
-.. list-table:: Pads on the east side, south to north, pnr9
+.. list-table:: Pads on the east side, south to north, pnr10
    :header-rows: 1
 
    * - No.
@@ -295,7 +295,7 @@ from the net on its pad pin, and the direction from the port.
 
 .. BEGIN FIGURES pads_north (written by scripts/integration_figures.py)
 
-.. list-table:: Pads on the north side, west to east, pnr9
+.. list-table:: Pads on the north side, west to east, pnr10
    :header-rows: 1
 
    * - No.
@@ -378,7 +378,7 @@ from the net on its pad pin, and the direction from the port.
 
 .. BEGIN FIGURES pads_south (written by scripts/integration_figures.py)
 
-.. list-table:: Pads on the south side, west to east, pnr9
+.. list-table:: Pads on the south side, west to east, pnr10
    :header-rows: 1
 
    * - No.
@@ -511,7 +511,7 @@ from the net on its pad pin, and the direction from the port.
 
 .. BEGIN FIGURES pad_cells (written by scripts/integration_figures.py)
 
-.. list-table:: Pad cells, pnr9
+.. list-table:: Pad cells, pnr10
    :header-rows: 1
 
    * - Cell
@@ -566,7 +566,7 @@ the kit corners that ``flow/corners.tcl`` reads.
 
 .. BEGIN FIGURES supplies (written by scripts/integration_figures.py)
 
-.. list-table:: Supply nets, pads and routed grid, pnr9
+.. list-table:: Supply nets, pads and routed grid, pnr10
    :header-rows: 1
 
    * - Net
@@ -609,7 +609,7 @@ the kit corners that ``flow/corners.tcl`` reads.
 
 .. BEGIN FIGURES grid (written by scripts/integration_figures.py)
 
-.. list-table:: Power grid settings (flow/pdn.tcl), pnr9
+.. list-table:: Power grid settings (flow/pdn.tcl), pnr10
    :header-rows: 1
 
    * - Grid
@@ -718,7 +718,7 @@ under ``clk_half`` only.
 
 .. BEGIN FIGURES clock_latency (written by scripts/integration_figures.py)
 
-.. list-table:: Clock latency at the register clock pins, func (ns), pnr9
+.. list-table:: Clock latency at the register clock pins, func (ns), pnr10
    :header-rows: 1
 
    * - Clock
@@ -733,66 +733,66 @@ under ``clk_half`` only.
      - 8.333
      - slow
      - 5,731
-     - 4.494
-     - 4.599
-     - 4.908
-     - 0.415
+     - 4.928
+     - 5.025
+     - 5.292
+     - 0.364
    * - ``clk_half``
      - 16.666
      - slow
      - 768
-     - 4.648
-     - 4.686
-     - 4.769
-     - 0.121
+     - 4.505
+     - 4.547
+     - 4.622
+     - 0.117
    * - ``smp_clk``
      - 20.000
      - slow
      - 266
-     - 1.442
-     - 1.489
-     - 1.918
-     - 0.476
+     - 1.385
+     - 1.434
+     - 1.864
+     - 0.478
    * - ``tck``
      - 50.000
      - slow
      - 130
-     - 0.956
-     - 0.974
+     - 0.958
+     - 0.975
      - 1.694
-     - 0.738
+     - 0.736
    * - ``clk_core``
      - 8.333
      - fast
      - 5,731
-     - 1.966
-     - 2.024
-     - 2.186
-     - 0.220
+     - 2.153
+     - 2.208
+     - 2.383
+     - 0.230
    * - ``clk_half``
      - 16.666
      - fast
      - 768
-     - 2.036
-     - 2.059
-     - 2.106
-     - 0.069
+     - 1.933
+     - 1.956
+     - 1.996
+     - 0.063
    * - ``smp_clk``
      - 20.000
      - fast
      - 266
-     - 0.604
-     - 0.626
-     - 0.775
-     - 0.171
+     - 0.585
+     - 0.609
+     - 0.759
+     - 0.174
    * - ``tck``
      - 50.000
      - fast
      - 130
-     - 0.392
+     - 0.390
      - 0.406
      - 0.709
-     - 0.317
+     - 0.319
 
 Late arrival at each flop's clock pin less the clock edge, from the clock pad, with the derate of flow/sdc/margins.sdc; the clk\_half flops count only under clk\_half, and SRAM pins are listed apart.
 
@@ -804,7 +804,7 @@ flop mean of the same corner less the pin's latency.
 
 .. BEGIN FIGURES sram_clocks (written by scripts/integration_figures.py)
 
-.. list-table:: SRAM clock pins on clk_core, func (ns), pnr9
+.. list-table:: SRAM clock pins on clk_core, func (ns), pnr10
    :header-rows: 1
 
    * - Macro
@@ -815,126 +815,126 @@ flop mean of the same corner less the pin's latency.
      - Fast lead
    * - ``a11``
      - ``A_CLK``
-     - 4.062
-     - 0.538
-     - 1.793
-     - 0.231
+     - 4.410
+     - 0.615
+     - 1.915
+     - 0.293
    * - ``a11``
      - ``B_CLK``
-     - 4.062
-     - 0.537
-     - 1.794
-     - 0.231
+     - 4.411
+     - 0.614
+     - 1.916
+     - 0.292
    * - ``a15``
      - ``A_CLK``
-     - 3.897
-     - 0.702
-     - 1.720
-     - 0.304
+     - 4.433
+     - 0.592
+     - 1.948
+     - 0.259
    * - ``a15``
      - ``B_CLK``
-     - 3.898
-     - 0.702
-     - 1.720
-     - 0.304
+     - 4.433
+     - 0.592
+     - 1.948
+     - 0.259
    * - ``a19``
      - ``A_CLK``
-     - 4.027
-     - 0.572
-     - 1.782
-     - 0.242
+     - 4.381
+     - 0.644
+     - 1.906
+     - 0.302
    * - ``a19``
      - ``B_CLK``
-     - 4.027
-     - 0.572
-     - 1.783
-     - 0.242
+     - 4.382
+     - 0.644
+     - 1.906
+     - 0.302
    * - ``a23``
      - ``A_CLK``
-     - 3.895
-     - 0.705
-     - 1.723
-     - 0.301
+     - 4.449
+     - 0.576
+     - 1.956
+     - 0.252
    * - ``a23``
      - ``B_CLK``
-     - 3.895
-     - 0.705
-     - 1.723
-     - 0.301
+     - 4.449
+     - 0.576
+     - 1.956
+     - 0.252
    * - ``a7``
      - ``A_CLK``
-     - 3.936
-     - 0.664
-     - 1.755
-     - 0.269
+     - 4.530
+     - 0.496
+     - 2.011
+     - 0.197
    * - ``a7``
      - ``B_CLK``
-     - 3.936
-     - 0.664
-     - 1.755
-     - 0.269
+     - 4.530
+     - 0.495
+     - 2.011
+     - 0.196
    * - ``b11``
      - ``A_CLK``
-     - 4.071
-     - 0.529
-     - 1.794
-     - 0.231
+     - 4.490
+     - 0.535
+     - 1.969
+     - 0.239
    * - ``b11``
      - ``B_CLK``
-     - 4.071
-     - 0.528
-     - 1.794
-     - 0.230
+     - 4.491
+     - 0.535
+     - 1.970
+     - 0.238
    * - ``b15``
      - ``A_CLK``
-     - 4.201
-     - 0.398
-     - 1.858
-     - 0.166
+     - 4.574
+     - 0.451
+     - 2.037
+     - 0.171
    * - ``b15``
      - ``B_CLK``
-     - 4.202
-     - 0.398
-     - 1.859
-     - 0.166
+     - 4.575
+     - 0.451
+     - 2.037
+     - 0.171
    * - ``b19``
      - ``A_CLK``
-     - 4.048
-     - 0.551
-     - 1.741
-     - 0.284
+     - 4.689
+     - 0.336
+     - 2.022
+     - 0.186
    * - ``b19``
      - ``B_CLK``
-     - 4.049
-     - 0.550
-     - 1.741
-     - 0.283
+     - 4.690
+     - 0.335
+     - 2.023
+     - 0.185
    * - ``b23``
      - ``A_CLK``
-     - 4.132
-     - 0.467
-     - 1.806
-     - 0.219
+     - 4.698
+     - 0.328
+     - 2.061
+     - 0.147
    * - ``b23``
      - ``B_CLK``
-     - 4.132
-     - 0.467
-     - 1.806
-     - 0.219
+     - 4.698
+     - 0.328
+     - 2.061
+     - 0.147
    * - ``b7``
      - ``A_CLK``
-     - 4.233
-     - 0.366
-     - 1.882
-     - 0.143
+     - 4.624
+     - 0.402
+     - 2.047
+     - 0.161
    * - ``b7``
      - ``B_CLK``
-     - 4.233
-     - 0.366
-     - 1.882
-     - 0.142
+     - 4.624
+     - 0.402
+     - 2.047
+     - 0.161
 
-Lead is the clk\_core flop mean less the pin's latency; at slow the 20 pins lead by 0.366 to 0.705 ns. Each macro is u\_core.u\_fold\_<unit>.u\_ram.g\_macro.u\_macro.
+Lead is the clk\_core flop mean less the pin's latency; at slow the 20 pins lead by 0.328 to 0.644 ns. Each macro is u\_core.u\_fold\_<unit>.u\_ram.g\_macro.u\_macro.
 
 .. END FIGURES sram_clocks
 
@@ -943,7 +943,7 @@ mean and the clock slew at the typical corner:
 
 .. BEGIN FIGURES signoff_clocks (written by scripts/integration_figures.py)
 
-.. list-table:: Sign-off clock checks, func and capture, pnr9
+.. list-table:: Sign-off clock checks, func and capture, pnr10
    :header-rows: 1
 
    * - Item
@@ -954,76 +954,76 @@ mean and the clock slew at the typical corner:
      - 6925 clock pins
    * - port\_skew/func/slow\_1p08V\_125C/smp\_clk
      - pass
-     - 0.40003 ns (at most 0.6), u\_core.u\_smp\_capture.fall\_a\_q[5]$\_DFF\_NN0\_/CLK at 1.787, mean 1.387; 0 of 26 port registers over
+     - 0.40088 ns (at most 0.6), u\_core.u\_smp\_capture.fall\_a\_q[5]$\_DFF\_NN0\_/CLK at 1.735, mean 1.334; 0 of 26 port registers over
    * - port\_skew/func/slow\_1p08V\_125C/clk\_core
      - pass
-     - 0.23987 ns (at most 0.5), u\_core.u\_post\_corr.g\_lane[1].u\_lane.low\_q[9]$\_DFF\_P\_/CLK at 4.569, mean 4.329; 0 of 4 port registers over
+     - 0.19142 ns (at most 0.5), u\_core.u\_post\_corr.g\_lane[1].u\_lane.low\_q[9]$\_DFF\_P\_/CLK at 4.925, mean 4.733; 0 of 4 port registers over
    * - port\_skew/func/slow\_1p08V\_125C/clk\_half
      - pass
-     - 0.075923 ns (at most 0.5), sts\_error\_c2p$\_DFF\_PN0\_/CLK at 4.477, mean 4.402; 0 of 17 port registers over
+     - 0.06847 ns (at most 0.5), sts\_error\_c2p$\_DFF\_PN0\_/CLK at 4.337, mean 4.268; 0 of 17 port registers over
    * - port\_skew/func/slow\_1p08V\_125C/tck
      - pass
-     - 0.67944 ns (at most 1.5), tdo\_c2p$\_DFF\_NN0\_/CLK at 1.577, mean 0.8973; 0 of 21 port registers over
+     - 0.67889 ns (at most 1.5), tdo\_c2p$\_DFF\_NN0\_/CLK at 1.576, mean 0.8975; 0 of 21 port registers over
    * - slew/func/typ\_1p20V\_25C
      - pass
-     - 47.989 ps (at most 150), u\_core.u\_post\_corr.g\_lane[3].u\_lane.low\_q[14]$\_DFF\_P\_/CLK; 0 of 6905 pins over
+     - 49.134 ps (at most 150), u\_core.u\_post\_corr.g\_lane[3].u\_lane.low\_q[14]$\_DFF\_P\_/CLK; 0 of 6905 pins over
    * - port\_skew/func/typ\_1p20V\_25C/smp\_clk
      - pass
-     - 0.23893 ns (at most 0.6), u\_core.u\_smp\_capture.fall\_a\_q[5]$\_DFF\_NN0\_/CLK at 1.115, mean 0.8757; 0 of 26 port registers over
+     - 0.2404 ns (at most 0.6), u\_core.u\_smp\_capture.fall\_a\_q[5]$\_DFF\_NN0\_/CLK at 1.086, mean 0.8452; 0 of 26 port registers over
    * - port\_skew/func/typ\_1p20V\_25C/clk\_core
      - pass
-     - 0.14059 ns (at most 0.5), u\_core.u\_post\_corr.g\_lane[1].u\_lane.low\_q[9]$\_DFF\_P\_/CLK at 2.905, mean 2.765; 0 of 4 port registers over
+     - 0.10246 ns (at most 0.5), u\_core.u\_post\_corr.g\_lane[1].u\_lane.low\_q[9]$\_DFF\_P\_/CLK at 3.12, mean 3.018; 0 of 4 port registers over
    * - port\_skew/func/typ\_1p20V\_25C/clk\_half
      - pass
-     - 0.055633 ns (at most 0.5), sts\_error\_c2p$\_DFF\_PN0\_/CLK at 2.884, mean 2.828; 0 of 17 port registers over
+     - 0.050602 ns (at most 0.5), sts\_error\_c2p$\_DFF\_PN0\_/CLK at 2.764, mean 2.713; 0 of 17 port registers over
    * - port\_skew/func/typ\_1p20V\_25C/tck
      - pass
-     - 0.43194 ns (at most 1.5), tdo\_c2p$\_DFF\_NN0\_/CLK at 1.002, mean 0.5697; 0 of 21 port registers over
+     - 0.43197 ns (at most 1.5), tdo\_c2p$\_DFF\_NN0\_/CLK at 1.001, mean 0.5694; 0 of 21 port registers over
    * - port\_skew/func/fast\_1p32V\_m40C/smp\_clk
      - pass
-     - 0.13738 ns (at most 0.6), u\_core.u\_smp\_capture.fall\_a\_q[5]$\_DFF\_NN0\_/CLK at 0.7204, mean 0.583; 0 of 26 port registers over
+     - 0.13949 ns (at most 0.6), u\_core.u\_smp\_capture.fall\_a\_q[5]$\_DFF\_NN0\_/CLK at 0.7051, mean 0.5656; 0 of 26 port registers over
    * - port\_skew/func/fast\_1p32V\_m40C/clk\_core
      - pass
-     - 0.080908 ns (at most 0.5), u\_core.u\_post\_corr.g\_lane[1].u\_lane.low\_q[9]$\_DFF\_P\_/CLK at 1.983, mean 1.902; 0 of 4 port registers over
+     - 0.050943 ns (at most 0.5), u\_core.u\_post\_corr.g\_lane[1].u\_lane.low\_q[9]$\_DFF\_P\_/CLK at 2.126, mean 2.075; 0 of 4 port registers over
    * - port\_skew/func/fast\_1p32V\_m40C/clk\_half
      - pass
-     - 0.041956 ns (at most 0.5), sts\_error\_c2p$\_DFF\_PN0\_/CLK at 1.969, mean 1.927; 0 of 17 port registers over
+     - 0.037285 ns (at most 0.5), sts\_error\_c2p$\_DFF\_PN0\_/CLK at 1.865, mean 1.827; 0 of 17 port registers over
    * - port\_skew/func/fast\_1p32V\_m40C/tck
      - pass
-     - 0.28431 ns (at most 1.5), tdo\_c2p$\_DFF\_NN0\_/CLK at 0.6581, mean 0.3738; 0 of 21 port registers over
+     - 0.28435 ns (at most 1.5), tdo\_c2p$\_DFF\_NN0\_/CLK at 0.6581, mean 0.3737; 0 of 21 port registers over
    * - tree/capture
      - pass
      - 6925 clock pins
    * - port\_skew/capture/slow\_1p08V\_125C/smp\_clk
      - pass
-     - 0.40003 ns (at most 1.2), u\_core.u\_smp\_capture.fall\_a\_q[5]$\_DFF\_NN0\_/CLK at 1.787, mean 1.387; 0 of 266 port registers over
+     - 0.40088 ns (at most 1.2), u\_core.u\_smp\_capture.fall\_a\_q[5]$\_DFF\_NN0\_/CLK at 1.735, mean 1.334; 0 of 266 port registers over
    * - port\_skew/capture/slow\_1p08V\_125C/clk\_core
      - pass
-     - 0.41843 ns (at most 1.2), u\_core.u\_result\_tx.record\_q[527]$\_DFF\_PN0\_/CLK at 3.86, mean 4.278; 0 of 6499 port registers over
+     - 0.80888 ns (at most 1.2), u\_core.u\_result\_tx.record\_q[53]$\_DFF\_PN0\_/CLK at 3.821, mean 4.63; 0 of 6499 port registers over
    * - port\_skew/capture/slow\_1p08V\_125C/tck
      - pass
-     - 0.67944 ns (at most 1.2), tdo\_c2p$\_DFF\_NN0\_/CLK at 1.577, mean 0.8973; 0 of 130 port registers over
+     - 0.67889 ns (at most 1.2), tdo\_c2p$\_DFF\_NN0\_/CLK at 1.576, mean 0.8975; 0 of 130 port registers over
    * - slew/capture/typ\_1p20V\_25C
      - pass
-     - 47.989 ps (at most 150), u\_core.u\_post\_corr.g\_lane[3].u\_lane.low\_q[14]$\_DFF\_P\_/CLK; 0 of 6905 pins over
+     - 49.134 ps (at most 150), u\_core.u\_post\_corr.g\_lane[3].u\_lane.low\_q[14]$\_DFF\_P\_/CLK; 0 of 6905 pins over
    * - port\_skew/capture/typ\_1p20V\_25C/smp\_clk
      - pass
-     - 0.23893 ns (at most 1.2), u\_core.u\_smp\_capture.fall\_a\_q[5]$\_DFF\_NN0\_/CLK at 1.115, mean 0.8757; 0 of 266 port registers over
+     - 0.2404 ns (at most 1.2), u\_core.u\_smp\_capture.fall\_a\_q[5]$\_DFF\_NN0\_/CLK at 1.086, mean 0.8452; 0 of 266 port registers over
    * - port\_skew/capture/typ\_1p20V\_25C/clk\_core
      - pass
-     - 0.25 ns (at most 1.2), u\_core.u\_result\_tx.record\_q[527]$\_DFF\_PN0\_/CLK at 2.485, mean 2.735; 0 of 6499 port registers over
+     - 0.52567 ns (at most 1.2), u\_core.u\_result\_tx.record\_q[53]$\_DFF\_PN0\_/CLK at 2.425, mean 2.951; 0 of 6499 port registers over
    * - port\_skew/capture/typ\_1p20V\_25C/tck
      - pass
-     - 0.43194 ns (at most 1.2), tdo\_c2p$\_DFF\_NN0\_/CLK at 1.002, mean 0.5697; 0 of 130 port registers over
+     - 0.43197 ns (at most 1.2), tdo\_c2p$\_DFF\_NN0\_/CLK at 1.001, mean 0.5694; 0 of 130 port registers over
    * - port\_skew/capture/fast\_1p32V\_m40C/smp\_clk
      - pass
-     - 0.13738 ns (at most 1.2), u\_core.u\_smp\_capture.fall\_a\_q[5]$\_DFF\_NN0\_/CLK at 0.7204, mean 0.583; 0 of 266 port registers over
+     - 0.13949 ns (at most 1.2), u\_core.u\_smp\_capture.fall\_a\_q[5]$\_DFF\_NN0\_/CLK at 0.7051, mean 0.5656; 0 of 266 port registers over
    * - port\_skew/capture/fast\_1p32V\_m40C/clk\_core
      - pass
-     - 0.181 ns (at most 1.2), u\_core.u\_result\_tx.record\_q[527]$\_DFF\_PN0\_/CLK at 1.7, mean 1.881; 0 of 6499 port registers over
+     - 0.3886 ns (at most 1.2), u\_core.u\_result\_tx.record\_q[53]$\_DFF\_PN0\_/CLK at 1.637, mean 2.026; 0 of 6499 port registers over
    * - port\_skew/capture/fast\_1p32V\_m40C/tck
      - pass
-     - 0.28431 ns (at most 1.2), tdo\_c2p$\_DFF\_NN0\_/CLK at 0.6581, mean 0.3738; 0 of 130 port registers over
+     - 0.28435 ns (at most 1.2), tdo\_c2p$\_DFF\_NN0\_/CLK at 0.6581, mean 0.3737; 0 of 130 port registers over
 
 .. END FIGURES signoff_clocks
 
@@ -1059,7 +1059,7 @@ The same sessions time each port group in ``func``:
 
 .. BEGIN FIGURES port_slack (written by scripts/integration_figures.py)
 
-.. list-table:: Port groups as timed, func (ns), pnr9
+.. list-table:: Port groups as timed, func (ns), pnr10
    :header-rows: 1
 
    * - Ports
@@ -1070,51 +1070,51 @@ The same sessions time each port group in ``func``:
      - Worst hold path
    * - ``smp_data[11:0], smp_frame``
      - slow
-     - +4.345
+     - +4.159
      - ``smp_data[0]`` to ``u_core.u_smp_capture.fall_a_q[0]$_DFF_NN0_/D``
-     - +0.090
-     - ``smp_data[5]`` to ``u_core.capture_data[5]$_DFF_PN0_/D``
+     - +0.142
+     - ``smp_data[7]`` to ``u_core.capture_data[7]$_DFF_PN0_/D``
    * - ``out_data[7:0], out_valid, upl_*, sts_*``
      - slow
-     - +4.416
+     - +4.488
      - ``sts_error_c2p$_DFF_PN0_/Q`` to ``sts_error``
-     - +0.816
+     - +0.797
      - ``out_data_c2p[1]$_DFF_PN0_/Q`` to ``out_data[1]``
    * - ``tms, tdi``
      - slow
-     - +33.336
+     - +33.343
      - ``tdi`` to ``u_core.u_jtag_tap.dr_shift_q[0]$_DFFE_PN0P_/D``
-     - +0.661
+     - +0.662
      - ``tms`` to ``u_core.u_jtag_tap.state_q[13]$_DFF_PN0_/D``
    * - ``tdo``
      - slow
-     - +2.838
+     - +2.834
      - ``tdo_c2p$_DFF_NN0_/Q`` to ``tdo``
-     - +30.739
+     - +30.741
      - ``tdo_c2p$_DFF_NN0_/Q`` to ``tdo``
    * - ``smp_data[11:0], smp_frame``
      - fast
-     - +5.253
+     - +5.193
      - ``smp_data[0]`` to ``u_core.u_smp_capture.fall_a_q[0]$_DFF_NN0_/D``
-     - +0.574
+     - +0.593
      - ``smp_data[5]`` to ``u_core.capture_data[5]$_DFF_PN0_/D``
    * - ``out_data[7:0], out_valid, upl_*, sts_*``
      - fast
-     - +7.196
+     - +7.223
      - ``sts_error_c2p$_DFF_PN0_/Q`` to ``sts_error``
-     - +0.085
+     - +0.074
      - ``out_data_c2p[1]$_DFF_PN0_/Q`` to ``out_data[1]``
    * - ``tms, tdi``
      - fast
-     - +34.209
+     - +34.210
      - ``tdi`` to ``u_core.u_jtag_tap.dr_shift_q[0]$_DFFE_PN0P_/D``
      - +0.821
      - ``tms`` to ``u_core.u_jtag_tap.state_q[13]$_DFF_PN0_/D``
    * - ``tdo``
      - fast
-     - +6.826
+     - +6.824
      - ``tdo_c2p$_DFF_NN0_/Q`` to ``tdo``
-     - +27.185
+     - +27.186
      - ``tdo_c2p$_DFF_NN0_/Q`` to ``tdo``
 
 .. END FIGURES port_slack
@@ -1125,63 +1125,63 @@ slow corner and both early at the fast corner:
 
 .. BEGIN FIGURES output_trail (written by scripts/integration_figures.py)
 
-.. list-table:: Outputs after out_clk at the pins (ns), pnr9
+.. list-table:: Outputs after out_clk at the pins (ns), pnr10
    :header-rows: 1
 
    * - Output
      - Slow, late
      - Fast, early
    * - ``out_data[0]``
-     - 1.917
-     - 0.340
+     - 1.902
+     - 0.331
    * - ``out_data[1]``
-     - 1.907
-     - 0.339
+     - 1.889
+     - 0.329
    * - ``out_data[2]``
-     - 2.143
-     - 0.375
+     - 2.132
+     - 0.367
    * - ``out_data[3]``
-     - 2.096
-     - 0.372
+     - 2.086
+     - 0.364
    * - ``out_data[4]``
-     - 1.944
-     - 0.344
+     - 1.928
+     - 0.336
    * - ``out_data[5]``
-     - 2.117
-     - 0.371
+     - 2.098
+     - 0.362
    * - ``out_data[6]``
-     - 2.256
-     - 0.392
+     - 2.240
+     - 0.384
    * - ``out_data[7]``
-     - 2.302
-     - 0.400
+     - 2.284
+     - 0.391
    * - ``out_valid``
-     - 2.477
-     - 0.474
+     - 2.449
+     - 0.462
    * - ``sts_busy``
-     - 2.635
-     - 0.478
+     - 2.631
+     - 0.471
    * - ``sts_dump``
-     - 2.580
-     - 0.469
+     - 2.561
+     - 0.460
    * - ``sts_error``
-     - 4.040
-     - 0.845
+     - 3.965
+     - 0.820
    * - ``sts_ready``
-     - 2.617
-     - 0.474
+     - 2.593
+     - 0.464
    * - ``upl_chip``
-     - 3.286
-     - 0.398
+     - 3.263
+     - 0.381
    * - ``upl_code``
-     - 3.372
-     - 0.415
+     - 3.348
+     - 0.398
    * - ``upl_epoch``
-     - 3.341
-     - 0.410
+     - 3.318
+     - 0.391
    * - (worst)
-     - 4.040 (sts\_error)
-     - 0.339 (out\_data[1])
+     - 3.965 (sts\_error)
+     - 0.329 (out\_data[1])
 
 Each output's arrival at its pin less the out\_clk arrival at its pin, both late at slow and both early at fast, as scripts/check\_routed.tcl measures it. The window is 0.050 to 8.917 ns (16.667 ns less 7.5 ns of receiver setup and board skew and 0.25 ns of uncertainty).
 
@@ -1193,7 +1193,7 @@ both. The per-mode slacks under `Figures of the run`_ are sign-off's own.
 
 .. BEGIN FIGURES timing_sessions (written by scripts/integration_figures.py)
 
-.. list-table:: Timing sessions of this script against sign-off, func (ns), pnr9
+.. list-table:: Timing sessions of this script against sign-off, func (ns), pnr10
    :header-rows: 1
 
    * - Corner
@@ -1206,22 +1206,22 @@ both. The per-mode slacks under `Figures of the run`_ are sign-off's own.
      - Capacitance unit
    * - slow
      - ``/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib``
-     - -0.163
-     - +0.090
-     - ``/opt/orfs/flow/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib``
-     - +0.047
-     - +0.101
+     - -0.129
+     - +0.077
+     - ``/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib``
+     - -0.129
+     - +0.077
      - 1.12
    * - fast
      - ``/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib``
-     - +2.946
-     - +0.018
-     - ``/opt/orfs/flow/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib``
-     - +2.988
-     - +0.056
+     - +2.730
+     - +0.050
+     - ``/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib``
+     - +2.730
+     - +0.050
      - 0.88
 
-Each session reads final.odb, the corner's Liberty (read\_corner\_libs), flow/sdc/func.sdc with the tree built and the sign-off parasitics of the corner. The standard-cell Liberty differs from the one sign-off read, so these sessions' slacks differ from sign-off's.
+Each session reads final.odb, the corner's Liberty (read\_corner\_libs), flow/sdc/func.sdc with the tree built and the sign-off parasitics of the corner. Both time the standard cells with the same Liberty.
 
 .. END FIGURES timing_sessions
 
@@ -1274,7 +1274,7 @@ The test settings are written by the stitch stage into ``scan_modes.txt``:
 
 .. BEGIN FIGURES test_settings (written by scripts/integration_figures.py)
 
-.. list-table:: Test-mode settings (scan_modes.txt), pnr9
+.. list-table:: Test-mode settings (scan_modes.txt), pnr10
    :header-rows: 1
 
    * - Pin or step
@@ -1333,7 +1333,7 @@ which is ``clk_core`` in test.
 
 .. BEGIN FIGURES chains (written by scripts/integration_figures.py)
 
-.. list-table:: Scan chains, chain k from scan_in[k] to scan_out[k], pnr9
+.. list-table:: Scan chains, chain k from scan_in[k] to scan_out[k], pnr10
    :header-rows: 1
 
    * - Chain
@@ -1432,7 +1432,7 @@ from each compiled simulation and accepts only ``final.v``.
 
 .. BEGIN FIGURES netlist_sims (written by scripts/integration_figures.py)
 
-.. list-table:: Simulations on the final netlist (build folders scan_shift and fourstate), pnr9
+.. list-table:: Simulations on the final netlist (build folders scan_shift and fourstate), pnr10
    :header-rows: 1
 
    * - Simulation
@@ -1574,7 +1574,7 @@ clear sweep.
 
 .. BEGIN FIGURES mbist (written by scripts/integration_figures.py)
 
-.. list-table:: MBIST over JTAG on the final netlist (gatesim/final, test=mbist), pnr9
+.. list-table:: MBIST over JTAG on the final netlist (gatesim/final, test=mbist), pnr10
    :header-rows: 1
 
    * - Start state
@@ -1608,7 +1608,7 @@ clear sweep.
      - 0
      - BENCH PASS
 
-Netlist /var/cache/georgina-clean9/signoff/georgina-georgina/layout/final.v; sign-off gatesim final/test=mbist: pass, passes from seed1, seed2, seed3, ones. RTL bench: 6,160 to 6,160 cycles (goal item: 6160 (at most 20000)).
+Netlist /var/cache/georgina-rel1/signoff/georgina-georgina/layout/final.v; sign-off gatesim final/test=mbist: pass, passes from seed1, seed2, seed3, ones. RTL bench: 6,160 to 6,160 cycles (goal item: 6160 (at most 20000)).
 
 .. END FIGURES mbist
 
@@ -1616,7 +1616,7 @@ The bench checks, in this order:
 
 .. BEGIN FIGURES mbist_checks (written by scripts/integration_figures.py)
 
-.. list-table:: Checks of the MBIST-over-JTAG bench, in order, pnr9
+.. list-table:: Checks of the MBIST-over-JTAG bench, in order, pnr10
    :header-rows: 1
 
    * - No.
@@ -1660,7 +1660,7 @@ order of the status table):
 
 .. BEGIN FIGURES mbist_fault (written by scripts/integration_figures.py)
 
-.. list-table:: MBIST with an injected fault on the final netlist, pnr9
+.. list-table:: MBIST with an injected fault on the final netlist, pnr10
    :header-rows: 1
 
    * - Start state
@@ -1699,7 +1699,7 @@ floorplan sets is on the 5 nm grid.
 
 .. BEGIN FIGURES keepout (written by scripts/integration_figures.py)
 
-.. list-table:: Process-monitor keep-out, pnr9
+.. list-table:: Process-monitor keep-out, pnr10
    :header-rows: 1
 
    * - Item
@@ -1733,7 +1733,7 @@ The floorplan settings that the build was made with:
 
 .. BEGIN FIGURES floorplan_settings (written by scripts/integration_figures.py)
 
-.. list-table:: Floorplan settings of the build (floorplan.key, flow/config.mk), pnr9
+.. list-table:: Floorplan settings of the build (floorplan.key, flow/config.mk), pnr10
    :header-rows: 1
 
    * - Setting
@@ -1766,7 +1766,7 @@ ring and our fill. The LEF, netlist and SDC come from the slow session.
 
 .. BEGIN FIGURES views (written by scripts/integration_figures.py)
 
-.. list-table:: Hand-off views (build folder views, and final.gds), pnr9
+.. list-table:: Hand-off views (build folder views, and final.gds), pnr10
    :header-rows: 1
 
    * - File
@@ -1798,15 +1798,15 @@ ring and our fill. The LEF, netlist and SDC come from the slow session.
      - fast\_1p32V\_m40C, func
      - timing model georgina\_fast, 1.32 V, -40 C
    * - ``georgina_slow.spef``
-     - 54.6 MiB
+     - 54.3 MiB
      - slow\_1p08V\_125C
      - parasitics, capacitance unit 1.12 pF
    * - ``georgina_typ.spef``
-     - 54.6 MiB
+     - 54.3 MiB
      - typ\_1p20V\_25C
      - parasitics, capacitance unit 1 pF
    * - ``georgina_fast.spef``
-     - 54.6 MiB
+     - 54.3 MiB
      - fast\_1p32V\_m40C
      - parasitics, capacitance unit 0.88 pF
    * - ``scan_chains.txt``
@@ -1818,7 +1818,7 @@ ring and our fill. The LEF, netlist and SDC come from the slow session.
      - shift, capture
      - same as the build's
    * - ``final.gds``
-     - 110.5 MiB
+     - 110.3 MiB
      - none
      - layout with seal ring and fill, the one that sign-off read
 
@@ -1870,7 +1870,7 @@ see:
 
 .. BEGIN FIGURES netlist_cells (written by scripts/integration_figures.py)
 
-.. list-table:: Named cells of the flow in the final netlist (final.def), pnr9
+.. list-table:: Named cells of the flow in the final netlist (final.def), pnr10
    :header-rows: 1
 
    * - Group
@@ -1921,41 +1921,41 @@ current of the pad cells.
 
 .. BEGIN FIGURES power (written by scripts/integration_figures.py)
 
-.. list-table:: Power on the workload (mW), pnr9
+.. list-table:: Power on the workload (mW), pnr10
    :header-rows: 1
 
    * - Part
      - Power
      - Share
    * - Total
-     - 91.91
+     - 92.92
      - 100.0%
    * - Standard cells, clock tree
-     - 36.82
-     - 40.1%
+     - 37.49
+     - 40.3%
    * - Standard cells, sequential
-     - 30.97
-     - 33.7%
+     - 31.00
+     - 33.4%
    * - Standard cells, combinational
-     - 6.43
-     - 7.0%
+     - 6.73
+     - 7.2%
    * - SRAM macros
      - 7.27
-     - 7.9%
+     - 7.8%
    * - Pad cells
      - 10.42
-     - 11.3%
+     - 11.2%
    * - Internal
-     - 67.119
-     - 73.0%
+     - 67.321
+     - 72.5%
    * - Switching
-     - 24.772
-     - 27.0%
+     - 25.580
+     - 27.5%
    * - Leakage
      - 0.016
      - 0.0%
 
-Activity of test=workload (398.3 us), mode func, corner typ\_1p20V\_25C. Annotated pins: 100 % (at least 95), of 184086 pins. 136,466 instances in power/instances.tsv add up to 91.91 mW.
+Activity of test=workload (398.3 us), mode func, corner typ\_1p20V\_25C. Annotated pins: 100 % (at least 95), of 183217 pins. 136,500 instances in power/instances.tsv add up to 92.92 mW.
 
 Sign-off note: activity comes from a run without cell delays, so glitch power is left out
 
@@ -1963,7 +1963,7 @@ Sign-off note: activity comes from a run without cell delays, so glitch power is
 
 .. BEGIN FIGURES drop (written by scripts/integration_figures.py)
 
-.. list-table:: Static drop per rail, pnr9
+.. list-table:: Static drop per rail, pnr10
    :header-rows: 1
 
    * - Net
@@ -1975,18 +1975,18 @@ Sign-off note: activity comes from a run without cell delays, so glitch power is
      - Power analysed (mW)
    * - VSS
      - pass
-     - 10.0
-     - 0.836%
+     - 10.1
+     - 0.844%
      - 1.6%
-     - ``sram_diode_139`` at (940.08, 873.18)
-     - 81.5
+     - ``clkload13`` at (933.36, 872.79)
+     - 82.5
    * - VDD
      - pass
-     - 12.8
-     - 1.069%
+     - 12.9
+     - 1.071%
      - 1.6%
      - ``clkbuf_7_61_0_clk_core_p2c_regs`` at (1297.68, 1556.85)
-     - 81.5
+     - 82.5
 
 Sign-off note: the pads' own current is left out
 
@@ -2000,7 +2000,7 @@ Sign-off times every mode at the three corners:
 
 .. BEGIN FIGURES slack (written by scripts/integration_figures.py)
 
-.. list-table:: Worst setup and hold slack by mode and corner (ns), pnr9
+.. list-table:: Worst setup and hold slack by mode and corner (ns), pnr10
    :header-rows: 1
 
    * - Mode
@@ -2009,70 +2009,70 @@ Sign-off times every mode at the three corners:
      - Hold
    * - func
      - slow\_1p08V\_125C
-     - +0.047
-     - +0.101
+     - -0.129
+     - +0.077
    * - func
      - typ\_1p20V\_25C
-     - +2.459
-     - +0.135
+     - +2.111
+     - +0.081
    * - func
      - fast\_1p32V\_m40C
-     - +2.988
-     - +0.056
+     - +2.730
+     - +0.050
    * - shift
      - slow\_1p08V\_125C
-     - +1.797
-     - +0.101
+     - +2.065
+     - +0.078
    * - shift
      - typ\_1p20V\_25C
-     - +4.402
-     - +0.134
+     - +4.538
+     - +0.081
    * - shift
      - fast\_1p32V\_m40C
-     - +5.908
-     - +0.056
+     - +5.965
+     - +0.050
    * - capture
      - slow\_1p08V\_125C
-     - +1.797
-     - +0.101
+     - +2.065
+     - +0.077
    * - capture
      - typ\_1p20V\_25C
-     - +4.402
-     - +0.134
+     - +4.538
+     - +0.081
    * - capture
      - fast\_1p32V\_m40C
-     - +5.908
-     - +0.056
+     - +5.965
+     - +0.050
    * - mbist
      - slow\_1p08V\_125C
-     - +0.047
-     - +0.101
+     - -0.129
+     - +0.077
    * - mbist
      - typ\_1p20V\_25C
-     - +2.459
-     - +0.135
+     - +2.111
+     - +0.081
    * - mbist
      - fast\_1p32V\_m40C
-     - +2.988
-     - +0.056
+     - +2.730
+     - +0.050
    * - jtag
      - slow\_1p08V\_125C
-     - +0.047
-     - +0.101
+     - -0.129
+     - +0.077
    * - jtag
      - typ\_1p20V\_25C
-     - +2.459
-     - +0.135
+     - +2.111
+     - +0.081
    * - jtag
      - fast\_1p32V\_m40C
-     - +2.988
-     - +0.056
+     - +2.730
+     - +0.050
 
 .. END FIGURES slack
 
 .. BEGIN FIGURES drc_lvs (written by scripts/integration_figures.py)
 
-.. list-table:: DRC, LVS and antenna verdicts, pnr9
+.. list-table:: DRC, LVS and antenna verdicts, pnr10
    :header-rows: 1
 
    * - Check
@@ -2080,10 +2080,10 @@ Sign-off times every mode at the three corners:
      - Result
    * - DRC
      - pass
-     - 0 markers; ran 863 KLayout rules, density; 6603.6 s
+     - 0 markers; ran 863 KLayout rules, density; 5654.6 s
    * - LVS
      - pass
-     - compared 136466 instances, 55170 nets and 56 ports
+     - compared 136500 instances, 54738 nets and 56 ports
    * - Antenna
      - pass
      - 0 nets break an antenna rule
@@ -2107,7 +2107,7 @@ Open at hand-off
 
 .. BEGIN FIGURES signoff_open (written by scripts/integration_figures.py)
 
-.. list-table:: Sign-off checks not passed, pnr9
+.. list-table:: Sign-off checks not passed, pnr10
    :header-rows: 1
 
    * - Check
@@ -2116,6 +2116,24 @@ Open at hand-off
    * - routing
      - open
      - top\_layer: 52 nets above Metal5: clk\_core on TopMetal2 at 105.000 2093.000 um, out\_clk on TopMetal2 at 2583.000 1499.000 um, out\_data[0] on TopMetal2 at 2583.000 1139.000 um, out\_data[1] on TopMetal2 at 2583.000 1229.000 um, out\_data[2] on TopMetal2 at 2583.000 1319.000 um and 47 more
+   * - parasitics
+     - fail
+     - slow\_1p08V\_125C: 1 of 54101 loaded nets have no or partial parasitics (unrouted or open?): \_039572\_
+   * - parasitics
+     - fail
+     - typ\_1p20V\_25C: 1 of 54101 loaded nets have no or partial parasitics (unrouted or open?): \_039572\_
+   * - parasitics
+     - fail
+     - fast\_1p32V\_m40C: 1 of 54101 loaded nets have no or partial parasitics (unrouted or open?): \_039572\_
+   * - slack
+     - fail
+     - setup/func/slow\_1p08V\_125C: -0.12857 ns (at least 0), u\_core.u\_fold\_a11.hit3\_s5$\_DFF\_PN0\_/Q to u\_core.u\_fold\_a11.write1\_data\_q[30]$\_SDFF\_PP1\_/D; 23 of 14874 endpoints miss, by 1.698 ns in all
+   * - slack
+     - fail
+     - setup/mbist/slow\_1p08V\_125C: -0.12857 ns (at least 0), u\_core.u\_fold\_a11.hit3\_s5$\_DFF\_PN0\_/Q to u\_core.u\_fold\_a11.write1\_data\_q[30]$\_SDFF\_PP1\_/D; 23 of 14873 endpoints miss, by 1.698 ns in all
+   * - slack
+     - fail
+     - setup/jtag/slow\_1p08V\_125C: -0.12857 ns (at least 0), u\_core.u\_fold\_a11.hit3\_s5$\_DFF\_PN0\_/Q to u\_core.u\_fold\_a11.write1\_data\_q[30]$\_SDFF\_PP1\_/D; 23 of 14874 endpoints miss, by 1.698 ns in all
 
 Not applicable: frozen, rebuilt, levels, faults, record. Not run: none.
 

@@ -7,7 +7,7 @@ each integration and reports the round-trip delay on an 8-bit result port. The
 chip is one flat level, `georgina`, inside a 76-pad ring, with full scan, MBIST
 over JTAG and a park flag on the uplink outputs.
 
-![Routed georgina, pnr9](runs/pnr9-routed.png)
+![Routed georgina, pnr10](runs/pnr10-routed.png)
 
 The interface is specified in `doc/interface.rst`, the implementation and its
 budgets in `doc/plan.rst`, and the review of the plan in
@@ -17,34 +17,35 @@ integration and production test. Runs are recorded under `runs/`.
 
 ## Targets and results
 
-Figures come from pnr9, the sixth closure run of `make signoff`, and from the
-bench. Every stage of pnr9 has the content of 7c497cf: its stages up to the
-first route were built in the same clean checkout at 267bf69, whose stage
-inputs up to there are the same, and `make` was started again there at
-7c497cf as the ECO began (`runs/signoff.rst`, with what changed in
-`runs/pnr9.rst`). Its sign-off figures come from `make`'s own sign-off run
-(SIGNOFF OPEN: 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record).
+Sign-off times the standard cells with the kit's Liberty, the views that the
+flow reads (design review, change p). Figures come from pnr10, `make signoff
+THREADS=7 SIGNOFF_FLAGS=--record` in a fresh clone of dca3943 with an empty
+build folder, never stopped (`runs/signoff.rst`, with the changes in
+`runs/pnr10.rst`), and from the bench. Its sign-off run gave
+SIGNOFF FAIL: 26 passed; failed: parasitics, slack; open: routing; not applicable: frozen, rebuilt, levels, faults, record. pnr9, the last run before, passed sign-off on the flow
+platform's older copy of the views and reads -0.163 ns of setup on the kit's.
 
-| Target | Limit | Measured in pnr9 | Source |
+| Target | Limit | Measured in pnr10 | Source |
 |---|---|---|---|
-| Core clock, setup | 8.333 ns, slow corner, 5% OCV, 250 ps uncertainty | +0.047 ns, every mode (pnr8b +0.136 ns) | sign-off |
-| Hold, every mode and corner | 0 ns | +0.056 ns (pnr8b +0.057 ns) | sign-off |
+| Core clock, setup | 8.333 ns, slow corner, 5% OCV, 250 ps uncertainty | -0.129 ns in `func`, `mbist` and `jtag`, 23 endpoints in `u_fold_a11` (pnr9 on the same views -0.163 ns) | sign-off |
+| Hold, every mode and corner | 0 ns | +0.050 ns (pnr9 on the same views +0.018 ns) | sign-off |
 | Capture mode, 25 MHz | 40 ns | setup passes at every corner, hold in the row above | sign-off |
 | Clock slew and port-register skew | 150 ps at typical, Liberty limits | passes | sign-off |
-| Power, workload | for the IR limit | 91.91 mW | sign-off |
-| Static IR drop | 1.6% at the workload's power | 1.07% (12.8 mV) | sign-off |
-| DRC, LVS | no marker, ports and nets match | 0 DRC markers, every deck with fill and density (6,604 s); LVS passed | sign-off |
+| Power, workload | for the IR limit | 92.92 mW (clock tree 37.5 mW) | sign-off |
+| Static IR drop | 1.6% at the workload's power | 1.07% (12.9 mV) on VDD, 0.84% (10.1 mV) on VSS | sign-off |
+| DRC, LVS | no marker, ports and nets match | 0 DRC markers, 863 KLayout rules with density (5,655 s); LVS passed | sign-off |
 | Antennas | ratio 200 | passes | sign-off |
-| SRAM pin slew and capacitance | Liberty limits | no pin over | sign-off |
-| Standard-cell slew and capacitance | Liberty limits | no pin over (pnr8b: 6 capacitance misses at slow, up to 325.9 fF) | sign-off |
+| Parasitics | every loaded net extracted | `_039572_` partial at every corner | sign-off |
+| Standard-cell and SRAM slew and capacitance | Liberty limits | no pin over | sign-off |
+| Hold delay cells | none set | 1,527, of which 465 on `clk_core` to `clk_half` (pnr9 1,990 and 809) | `make hold-cells` |
 | Standard cells | about 32,000 | 38,309 at LANES = 8 (20% over, see below) | synthesis |
 | Utilization at floorplan | 52% | 52.0% | `floorplan.rpt` |
 | Core and die at RTL freeze | die area at most 7,094,700 um2 | core 1,928.64 x 1,874.88 um, die 2,688.96 x 2,638.44 um | `floorplan.rpt` |
 | Process-monitor keep-out | a fifth of the core width | 385.92 um square, rounded up to whole sites | `make check-floorplan` |
 | Fold units on their pin side | 95% of each unit's cells | 100% in every unit | `make check-floorplan` |
 | Global-route overflow | 0 | 0 | route stage |
-| Router markers | 0 | 0 after the ECO's mend stage, no net open | ECO stage |
-| Strict antenna deck | ratio 220 at most | 0 markers | `make antenna-strict` |
+| Router markers | 0 | 0 after the ECO round, no net open | ECO stage |
+| Strict antenna deck | ratio 220 at most | not run on pnr10 (pnr9: 0 markers) | `make antenna-strict` |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | `make check-routed` |
 | Samples lost at full rate | 0 | 0 | bench `test=workload` |
 | Dump at 8 lanes | 6,200 cycles | 5,974 cycles | bench `test=workload` |
@@ -53,10 +54,10 @@ inputs up to there are the same, and `make` was started again there at
 | Mutants | 85% of 30, 70% of 20 control | 26 of 30, 18 of 20 | sign-off |
 | Scan chains | six, within 10 flops | 1,149 to 1,150 flops, 10 lockup latches | `make check-scan` |
 | Scan chain ends | within a stripe width of the closest flops to their pads | all twelve ends within 321 um | `make check-scan` |
-| Scan wirelength | under 5% of signal wire | 3.42% | `make check-routed` |
-| SRAM clock lead | 0.5 ns by useful skew, within 0.25 ns | 0.366 to 0.705 ns | `make check-routed` |
-| clk_core skew at slow | as low as the tree allows | 0.415 ns over 5,731 flops | `make check-routed` |
-| Forwarded-clock outputs | trail `out_clk` by 0.05 to 8.92 ns | 0.339 ns (fast) to 4.040 ns (slow) | `make check-routed` |
+| Scan wirelength | under 5% of signal wire | 3.56% | `make check-routed` |
+| SRAM clock lead | 0.5 ns by useful skew, within 0.25 ns | 0.328 to 0.644 ns | `make check-routed` |
+| clk_core skew at slow | as low as the tree allows | 0.364 ns over 5,731 flops | `make check-routed` |
+| Forwarded-clock outputs | trail `out_clk` by 0.05 to 8.92 ns | 0.329 ns (fast) to 3.965 ns (slow) | `make check-routed` |
 
 `LANES` is 8, the smallest lane count that meets the dump limit (7 lanes need
 7,136 reads). The standard-cell count is above the planned 32,000 at every lane
@@ -66,49 +67,59 @@ run7's 36,828. The design is 20% over the planned size and nothing was padded
 or cut. The locked limits give `cells = 64000`, twice the requirements'
 planned 32,000.
 
-The RTL is frozen at commit da3712e, with the outline above.
+The RTL is frozen at commit da3712e, with the outline above. Revision B, a
+functional change for the station software (a reported clamp also sets the
+error flag, and IDCODE reads 0x2475_2001), is kept as a patch in `eco/` on a
+copy of the sources and is not yet laid out (`doc/interface.rst`).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 0871255, whose flow is that of pnr5. Its release run
-(`signoff run --release` on pnr5's build, `runs/release-1.0.rst`) gave
-SIGNOFF FAIL, with routing, slack, clocks and electrical open, and drc and
-record failing on the pending row and the figure record of pnr3, which that
-checkout still held. The design is not signed off, because the open items below
-remain.
+Release 1.0 is commit 0871255 (pnr5's flow), whose release run gave SIGNOFF
+FAIL (`runs/release-1.0.rst`). There is no later release: pnr10 was built as
+the candidate for release 1.1 and misses setup on the kit's views.
 
 ## What is closed and what is open
 
-The design is not signed off, since only SIGNOFF PASS is. pnr9's sign-off
-run gave SIGNOFF OPEN: 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record. The only open row is the `top_layer` item of routing, a tool row: it counts the bond pads'
-TopMetal2 port pins as nets above Metal5. It was tried again with signoff 1.6d
-in pnr9 and stands, and the project's own `make check-routed` checks instead
-that every signal and clock wire lies on Metal1 to Metal5. Setup, hold,
-electrical, antenna, parasitics, DRC and LVS pass, the strict antenna deck
-finds no marker, and every own check passes.
+The design is not signed off, since only SIGNOFF PASS is. Open in pnr10:
 
-What changed since pnr8b is that the ECO judges its nets as sign-off does
-(`runs/pnr9.rst`):
+- setup at slow, -0.129 ns over 23 endpoints, all `u_fold_a11` write data
+  from `hit3_s5`. The ECO's repair reached +0.041 ns on its estimates, and the
+  routed net of `_118767_` (`sg13g2_nor4_2`, 0.06 pF, 0.88 ns of slew) lost
+  the rest. Two ECO rounds at a 0.2 ns margin, tried by hand from pnr10's
+  first route, read -0.014 ns, still short at lane 0's `carry_q`, and they
+  are now the flow's default (`runs/pnr10.rst`);
+- the parasitics of one net, `_039572_`: its extracted resistor network
+  leaves the pin `_112544_/A_N` on a piece of its own, at every corner, while
+  LVS passes. The same net was open in pnr6. The cause was not traced further;
+- the `top_layer` item of routing, a tool row: it counts the bond pads'
+  TopMetal2 port pins as nets above Metal5. It stands with signoff 1.6d in
+  pnr10, and `make check-routed` checks in its place that every signal and
+  clock wire lies on Metal1 to Metal5.
 
-- sign-off takes the slow corner's wire capacitance as 1.12 times the kit's
-  nominal extraction rules, and the fast corner's as 0.88 times. Every session
-  of the flow that times a corner on extracted wires now reads it so, and the
-  six capacitance misses of pnr8b are gone;
-- the round's own reroute lengthened five nets over their limit; a
-  capacitance round on the round's extraction resizes each driver that is
-  still over to its `_2` cell;
-- the round's route passes left four Metal2 spacing markers; the mend stage
-  routes every net within 2 um of them again.
+What changed since pnr9 (`runs/pnr10.rst`, design review changes p and q):
+
+- sign-off reads the kit's standard-cell views;
+- hold repair first marks every net with under 0.8 ns of slow setup
+  untouchable, so that the delay goes on the branch that needs it. No hold
+  delay cell in pnr10 sits on a failing path, where two sat on pnr9's worst
+  four endpoints;
+- the core register tree is set 0.5 ns after the 60 MHz tree at slow, which
+  halved the fast hold need of the crossing (0.454 to 0.215 ns before repair)
+  and its delay cells;
+- the ECO round's route passes clear the nets within 2, 4 and 6 um of a
+  marker. pnr10's round routed in 2,182 s with no marker (pnr9: 4,352 s and
+  three passes over 4 markers), so the passes were not needed.
 
 Weaknesses that stay listed:
 
-- the flow reads the standard cells' Liberty from the kit (revision 0.1.4),
-  and sign-off from the flow platform's copy (revision 0.1.3). On the eco9
-  trial's database, with sign-off's SDC and capacitance, the kit's views read
-  0.21 ns less setup at slow and 0.04 ns less hold at fast than the
-  platform's, so the flow keeps that margin;
-- `make` in pnr9's checkout was stopped as the ECO began and started again at
-  a later commit, whose stage inputs up to the first route are the same.
+- no run from an empty build has used the two-round ECO;
+- a second clean run of 59ecaa7 without the tree skew stopped in its first
+  ECO round on an SRAM output pin that the capacitance split could not look
+  up; 33461a0 mends the lookup, and no run has been through it;
+- the tree skew cost 0.09 ns of setup at the tree stage on the paths into the
+  lanes' gated trees, and the skewed and unskewed runs were not compared at
+  sign-off;
+- the strict antenna deck was not run on pnr10's GDS.
 
 Surviving mutants of the default draw, each without a test that catches it,
 since none changes an output pin:
@@ -140,7 +151,12 @@ hand-off views (`build/georgina/views`: LEF, Liberty and SPEF for each corner,
 netlist, SDC, scan chain order and test-mode settings), our own checks
 (`check-floorplan`, `check-scan`, `check-routed`, the shift simulation through
 every chain and the four-state simulation, both on the final netlist), and
-then `signoff run` in all five modes. pnr6 took 92 minutes from the floorplan to the hand-off views at eight threads, and its sign-off run took 67 minutes more at six threads, 65 of them in the DRC decks. pnr7's sign-off run took 55 minutes at eight threads, 49 of them in the DRC decks. pnr8b's ECO took 34 minutes at seven threads, and its sign-off run took 82 minutes at seven threads, beside pnr8's run and the strict antenna deck, 80 of them in the DRC decks. pnr9's ECO took 112 minutes at seven threads, 73 of them in its first round's detailed routing, and its sign-off run took 110 minutes at seven threads, beside the strict antenna deck, nearly all of them in the DRC decks (6,604 s).
+then `signoff run` in all five modes. pnr10 took 2 hours 40 minutes from an
+empty build to the end of the ECO at seven threads, beside a second run of the
+same size for most of it, 25 minutes more to the own checks, and its sign-off
+run took 97 minutes, 94 of them in the DRC decks. `make hold-cells` counts the
+delay cells by crossing. `make integration-figures` writes the figure tables
+of `doc/integration.rst` from one build and its sign-off folder.
 
 `make antenna-strict` runs a stricter copy of the kit's antenna deck on the
 final GDS (`runs/antenna.rst`). It is not part of `make signoff` and takes
