@@ -193,14 +193,24 @@ runs two rounds at a 0.2 ns margin; no run from an empty build has used it.
 Sign-off
 --------
 
-SIGNOFF_PLACEHOLDER
+``make``'s sign-off run gave SIGNOFF FAIL: 26 passed; failed: parasitics,
+slack; open: routing (``runs/signoff.rst``). Setup is -0.129 ns at slow in
+``func``, ``mbist`` and ``jtag`` on the ``u_fold_a11`` path above, hold
++0.050 ns, electrical, DRC (0 markers, 5,655 s) and LVS pass, and power is
+92.92 mW with 1.07% of drop. The parasitics check finds ``_039572_`` partial at
+every corner. Its extracted resistor network leaves the pin ``_112544_/A_N``
+on a piece of its own, joined to nothing that leads to the driver
+``_112129_/Y``, while LVS passes. The same net was open in pnr6. The cause
+was not traced further.
 
 Not done
 --------
 
-- Setup is not closed on the kit's views, so there is no release 1.1. The
-  trial shows a second round at a larger margin is the next step; it was not
-  run through ``make`` from an empty build.
+- Setup is not closed on the kit's views, and one net's parasitics are
+  partial, so there is no release 1.1. The trials show two rounds at a larger
+  margin come within 0.014 ns; they were not run through ``make`` from an
+  empty build, and ``--release`` was not run.
+- The strict antenna deck was not run on pnr10's GDS.
 - The tree skew cost setup on the first route (-1.018 against the no-skew
   run's -0.696 ns), which the ECO repaired. The two were not compared through
   to sign-off, because the no-skew run stopped.
