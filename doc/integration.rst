@@ -50,9 +50,9 @@ left open are under `Open at hand-off`_.
    * - Run
      - pnr10
    * - Build folder
-     - ``/work/main/build/georgina``
+     - ``build/georgina`` of pnr10's clone
    * - Sign-off folder
-     - ``/work/main/build/signoff/georgina-georgina``
+     - ``build/signoff/georgina-georgina`` of pnr10's clone
    * - Sign-off verdict
      - SIGNOFF FAIL (fail 2, n/a 5, open 1, pass 26), signoff 1.6d, release false
    * - Die
@@ -1608,7 +1608,7 @@ clear sweep.
      - 0
      - BENCH PASS
 
-Netlist /var/cache/georgina-rel1/signoff/georgina-georgina/layout/final.v; sign-off gatesim final/test=mbist: pass, passes from seed1, seed2, seed3, ones. RTL bench: 6,160 to 6,160 cycles (goal item: 6160 (at most 20000)).
+Netlist build/signoff/georgina-georgina/layout/final.v; sign-off gatesim final/test=mbist: pass, passes from seed1, seed2, seed3, ones. RTL bench: 6,160 to 6,160 cycles (goal item: 6160 (at most 20000)).
 
 .. END FIGURES mbist
 
