@@ -120,6 +120,7 @@ revb-function: revb-source
 
 # CONTINUOUS INTEGRATION
 ci: model-check function revb-function
+	flow/split_nets_selftest.sh $(BUILD)/split_nets_selftest
 	$(MAKE) place check-floorplan check-floorplan-selftest early stitch check-scan check-scan-selftest
 
 include flow/scan.mk flow/backend.mk flow/antenna.mk

@@ -68,7 +68,17 @@ route: $(BUILD)/route.odb
 # to its extraction, so two rounds repair to a 0.2 ns margin: on pnr10's first route they read -0.048 and then
 # -0.014 ns, where one round at 0.1 ns read -0.129 ns (runs/pnr10.rst). The second round's markers, which stopped
 # pnr7, are now cleared by the round's own passes.
-ECO_ROUNDS ?= 2
+# The extractor can leave one pin of a routed net apart from the rest (_039572_ in pnr6 and pnr10, which failed
+# sign-off's parasitics check): the nets that the mended stage's extraction splits are routed again alone
+# (flow/split_nets.py, flow/eco_split.tcl), and the stage stops if the final extraction still splits one.
+# ECO_ROUNDS is exported above, which defines it empty, so a ?= here would leave it empty: pnr10 and every run
+# before this line ran one round whatever the default said.
+ifeq ($(ECO_ROUNDS),)
+ECO_ROUNDS = 2
+endif
+ifeq ($(filter 1 2,$(ECO_ROUNDS)),)
+$(error ECO_ROUNDS must be 1 or 2, not '$(ECO_ROUNDS)')
+endif
 ECO_SETUP_MARGIN = 0.2
 ECO_MARKER_ROUNDS = $(if $(filter 2,$(ECO_ROUNDS)),eco_round1 eco_round2,eco_round1) eco_capacitance
 $(BUILD)/eco.key: $(BUILD)/route.odb FORCE
@@ -77,7 +87,7 @@ $(BUILD)/eco_round1.odb: $(BUILD)/eco.key
 	EXTRACT_STAGE=route $(OPENROAD) -log $(BUILD)/route_extract.log flow/extract.tcl
 	ECO_ROUND=1 ECO_INPUT=route ECO_OUTPUT=eco_round1 $(OPENROAD) -log $(BUILD)/eco_round1.log flow/eco.tcl
 $(BUILD)/eco_rounds.key: $(BUILD)/eco_round1.odb FORCE
-	$(call key,$< flow/eco_common.tcl flow/hold_guard.tcl flow/eco.tcl flow/eco_capacitance.tcl flow/eco_mend.tcl,$(ECO_ROUNDS) $(HOLD_SETUP_GUARD) $(ECO_SETUP_MARGIN))
+	$(call key,$< flow/eco_common.tcl flow/hold_guard.tcl flow/eco.tcl flow/eco_capacitance.tcl flow/eco_mend.tcl flow/eco_split.tcl flow/split_nets.py flow/extract.tcl,$(ECO_ROUNDS) $(HOLD_SETUP_GUARD) $(ECO_SETUP_MARGIN))
 $(BUILD)/eco.odb: $(BUILD)/eco_rounds.key
 ifeq ($(ECO_ROUNDS),2)
 	EXTRACT_STAGE=eco_round1 $(OPENROAD) -log $(BUILD)/eco_round1_extract.log flow/extract.tcl
@@ -88,8 +98,14 @@ else
 	EXTRACT_STAGE=eco_round1 $(OPENROAD) -log $(BUILD)/eco_round1_extract.log flow/extract.tcl
 	ECO_ROUND=capacitance ECO_INPUT=eco_round1 ECO_OUTPUT=eco_capacitance $(OPENROAD) -log $(BUILD)/eco_capacitance.log flow/eco.tcl
 endif
-	MEND_INPUT=eco_capacitance MEND_OUTPUT=eco MEND_MARKERS="$(ECO_MARKER_ROUNDS)" $(OPENROAD) -log $(BUILD)/eco_mend.log flow/eco_mend.tcl
-	EXTRACT_STAGE=eco $(OPENROAD) -log $(BUILD)/eco_extract.log flow/extract.tcl
+	MEND_INPUT=eco_capacitance MEND_OUTPUT=eco_mended MEND_MARKERS="$(ECO_MARKER_ROUNDS)" $(OPENROAD) -log $(BUILD)/eco_mend.log flow/eco_mend.tcl
+	EXTRACT_STAGE=eco_mended $(OPENROAD) -log $(BUILD)/eco_mended_extract.log flow/extract.tcl
+	$(PYTHON) flow/split_nets.py $(BUILD)/eco_mended.spef --list $(BUILD)/eco_split.txt
+	SPLIT_INPUT=eco_mended SPLIT_OUTPUT=eco SPLIT_LIST=$(BUILD)/eco_split.txt $(OPENROAD) -log $(BUILD)/eco_split.log flow/eco_split.tcl
+	if [ -s $(BUILD)/eco_split.txt ]; then \
+	    EXTRACT_STAGE=eco $(OPENROAD) -log $(BUILD)/eco_extract.log flow/extract.tcl; \
+	else cp $(BUILD)/eco_mended.spef $(BUILD)/eco.spef; fi
+	$(PYTHON) flow/split_nets.py $(BUILD)/eco.spef --fail
 	ECO_ROUND=report ECO_INPUT=eco ECO_OUTPUT=eco $(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl
 	VIEW_CORNER=slow CHECK_STAGE=eco $(OPENROAD) -log $(BUILD)/eco_slow.log flow/corner_check.tcl
 	VIEW_CORNER=fast CHECK_STAGE=eco $(OPENROAD) -log $(BUILD)/eco_fast.log flow/corner_check.tcl

@@ -573,6 +573,66 @@ proc remove_rebuffer_chains {before min} {
     return [llength $removed]
 }
 
+# CAPTURE CLOCK PUSH
+# repair_timing stops short on a few long paths: in the second round of trial eco3 it changed 27 instances and
+# left u_post_corr lane 0's carry_q at -0.014 ns, a 30-stage path from broadcast_word_q, and in pnr10 23
+# u_fold_a11 write1_data_q endpoints stayed at -0.129 ns (runs/pnr10.rst). Where a register's data input stays
+# under the margin after the repair, its clock pin gets a buffer of its own (sg13g2_buf_4, about 0.17 ns at
+# slow), so that it captures later. Only a register whose output has setup slack above the margin by
+# push_setup_room and whose data input has hold slack above push_hold_room takes one, since the push takes that
+# much from each; on trial eco3's first round the 71 registers under 0.2 ns had 0.28 ns of hold or more. Port
+# and synchronizer registers keep their clocks, for the port budgets and the crossings. At most push_limit
+# registers a round.
+set ::push_setup_room 0.3
+set ::push_hold_room 0.12
+set ::push_limit 200
+proc push_capture_clocks {round margin report} {
+    # Every slack is read before the first insertion: timing is not read between insertions.
+    set candidates [list]
+    foreach cell [all_registers -cells] {
+        if {![string match sg13g2_sdf* [get_property $cell ref_name]]} {
+            continue
+        }
+        set setup [get_property [get_pins -of_objects $cell -filter "lib_pin_name==D"] slack_max]
+        if {$setup < $margin} {
+            lappend candidates [list [get_full_name $cell] $setup \
+                [get_property [get_pins -of_objects $cell -filter "direction==output"] slack_max] \
+                [get_property [get_pins -of_objects $cell -filter "lib_pin_name==D"] slack_min]]
+        }
+    }
+    set pushes [list]
+    set skipped [dict create]
+    foreach candidate [lsort -real -index 1 $candidates] {
+        lassign $candidate name setup q_slack hold
+        if {[llength $pushes] >= $::push_limit} {
+            dict incr skipped "over the limit"
+        } elseif {[regexp {_c2p|_p2c|sync|u_smp_capture|u_jtag_tap} $name]} {
+            dict incr skipped "port or synchronizer register"
+        } elseif {$q_slack < $margin + $::push_setup_room} {
+            dict incr skipped "outputs short of [expr {$margin + $::push_setup_room}] ns"
+        } elseif {$hold < $::push_hold_room} {
+            dict incr skipped "data hold short of $::push_hold_room ns"
+        } else {
+            lappend pushes $candidate
+        }
+    }
+    set pushed 0
+    foreach candidate $pushes {
+        lassign $candidate name setup q_slack hold
+        set box [[sta::sta_to_db_inst [get_cells $name]] getBBox]
+        set buffer clock_push_${round}_$pushed
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $name/CLK] -buffer_name $buffer \
+            -net_name ${buffer}_net -location [list [microns [$box xMin]] [microns [$box yMax]]]
+        puts $report [format "clock push %s: %s setup %.3f outputs %.3f hold %.3f ns" $buffer $name $setup \
+            $q_slack $hold]
+        incr pushed
+    }
+    dict for {why count} $skipped {
+        puts $report "clock push skipped: $count registers, $why"
+    }
+    return $pushed
+}
+
 # ROUND
 # The round repairs on the extracted wires, then routes only what it changed: the SRAM clock chains (first round
 # only), the pad outputs (first round only), slew and capacitance, setup, and hold in every scene. The nets that
@@ -614,6 +674,7 @@ if {$round eq "capacitance"} {
     if {$chained > 0} {
         repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_passes 10 -skip_buffering
     }
+    puts $report "clock_push_registers [push_capture_clocks $round $::env(ECO_SETUP_MARGIN) $report]"
     # Hold delay goes only on nets with setup to spare at slow (flow/hold_guard.tcl).
     lassign [guarded_hold_repair [setup_guard_nets $::env(HOLD_SETUP_GUARD)] -hold_margin $::env(HOLD_MARGIN) \
         -max_buffer_percent 5] guarded guarded_cells unguarded_cells

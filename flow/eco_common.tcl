@@ -261,3 +261,23 @@ proc clear_near_markers {file reach} {
     }
     return $destroyed
 }
+
+# Every net's guides come back from the file; a net that has wires then loses them again.
+proc guide_open_nets {file} {
+    foreach net [[ord::get_db_block] getNets] {
+        $net clearGuides
+    }
+    read_guides $file
+    set unguided 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            $net clearGuides
+        } elseif {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr unguided
+        }
+    }
+    return $unguided
+}

@@ -22,26 +22,6 @@ file copy -force $stage_dir/$input.guide $stage_dir/$output.guide
 set guides $stage_dir/$output.guide
 set drc $stage_dir/eco_mend_drc.rpt
 
-# Every net's guides come back from the file; a net that has wires then loses them again.
-proc guide_open_nets {file} {
-    foreach net [[ord::get_db_block] getNets] {
-        $net clearGuides
-    }
-    read_guides $file
-    set unguided 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        if {[$net getWire] ne "NULL"} {
-            $net clearGuides
-        } elseif {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            incr unguided
-        }
-    }
-    return $unguided
-}
-
 # MARKERS THE ROUNDS LEFT
 # Every net within 2 um of a marker that a round's own passes left (MEND_MARKERS names the rounds) is cleared here
 # and routed with the open nets below.
