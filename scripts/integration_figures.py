@@ -180,6 +180,20 @@ def item(report, check_name, item_name):
     raise Missing(f"sign-off check {check_name!r} has no item {item_name!r}")
 
 
+def shown_path(path, within=None):
+    """A path as the note shows it: relative to the checkout, never the machine's own folders. A path inside the
+    sign-off folder WITHIN (which sign-off writes as an absolute path) is shown under WITHIN as given."""
+    if within is not None and os.path.isabs(path):
+        inside = os.path.relpath(os.path.realpath(path), os.path.realpath(within))
+        need(not inside.startswith(".."), f"{path} is not inside the sign-off folder {within}")
+        return os.path.normpath(os.path.join(shown_path(within), inside))
+    if os.path.isabs(path):
+        relative = os.path.relpath(os.path.abspath(path), os.getcwd())
+        need(not relative.startswith(".."), f"{path} is outside the checkout: pass a path inside it (build/ may be a link)")
+        return relative
+    return os.path.normpath(path)
+
+
 def run_table(args, report, odb_digest, checked):
     verdicts = {}
     for name in report["checks"]:
@@ -188,8 +202,8 @@ def run_table(args, report, odb_digest, checked):
     summary = ", ".join(f"{status} {len(names)}" for status, names in sorted(verdicts.items()))
     rows = [
         ["Run", args.run],
-        ["Build folder", Code(os.path.abspath(args.build))],
-        ["Sign-off folder", Code(os.path.abspath(args.signoff))],
+        ["Build folder", Code(shown_path(args.build))],
+        ["Sign-off folder", Code(shown_path(args.signoff))],
         ["Sign-off verdict", f"SIGNOFF {report['verdict']} ({summary}), signoff {report['version']}, release {str(report['release']).lower()}"],
         ["Die", f"{figure(report, 'die_width_um'):,.2f} x {figure(report, 'die_height_um'):,.2f} um"],
         ["Core", f"{figure(report, 'core_width_um'):,.2f} x {figure(report, 'core_height_um'):,.2f} um, "
@@ -885,7 +899,7 @@ def gatesim_tables(report, signoff, build, lengths):
     rtl = (int(figure(report, "bench_min_mbist_cycles")), int(figure(report, "bench_max_mbist_cycles")))
     tables.append(Table("mbist", "MBIST over JTAG on the final netlist (gatesim/final, test=mbist)",
                         ["Start state", "MBIST cycles (sts_busy high)", "us at the bench period", "Checks passed", "Failed", "Verdict"], rows,
-                        [f"Netlist {netlist.group(1)}; sign-off gatesim final/test=mbist: {status['status']}, {status['text']}. "
+                        [f"Netlist {shown_path(netlist.group(1), signoff)}; sign-off gatesim final/test=mbist: {status['status']}, {status['text']}. "
                          f"RTL bench: {rtl[0]:,} to {rtl[1]:,} cycles (goal item: {item(report, 'goals', 'bench_mbist_cycles')['text']})."]))
     tables.append(Table("mbist_checks", "Checks of the MBIST-over-JTAG bench, in order", ["No.", "Check"],
                         [[str(index), text] for index, text in enumerate(checks_seen, 1)]))
@@ -1152,8 +1166,8 @@ def update_document(path, tables, run, build, signoff):
     def replace(match):
         key = match.group("key")
         if key == "substitutions":
-            body = (f".. |run| replace:: {run}\n.. |build| replace:: ``{os.path.abspath(build)}``\n"
-                    f".. |signoff| replace:: ``{os.path.abspath(signoff)}``")
+            body = (f".. |run| replace:: {run}\n.. |build| replace:: ``{shown_path(build)}``\n"
+                    f".. |signoff| replace:: ``{shown_path(signoff)}``")
         else:
             body = known[key].rst(run)
         return f"{match.group('head')}\n\n{body}\n\n.. END FIGURES {key}"
