@@ -110,7 +110,7 @@ index 6f02473..a06cd0c 100644
    logic        status_clear;
    logic        cfg_error;
    logic        late_start;
-+  logic        dump_overflow;
++  (* keep *) logic dump_overflow;  // kept through synthesis: the layout ECO cuts its cone here
    logic        run;
    logic        ul_enable;
    logic        ul_t2b;
