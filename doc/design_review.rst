@@ -355,10 +355,10 @@ worked cases through each in the same way before keeping it.
        (``signoff run --only timing``, signoff 1.6d).
      - high
      - Sign-off reads the kit's views, named under each ``[[corner]]``, so the
-       flow and sign-off time the same files with every margin kept. pnr10 is
-       the first run signed off on them; its setup is still open
-       (``runs/pnr10.rst``).
-     - sign-off slack on the kit's views (pnr10)
+       flow and sign-off time the same files with every margin kept. Release 1.1
+       closes on them at +0.080 ns of setup and +0.046 ns of hold
+       (``runs/release-1.1.rst``).
+     - sign-off slack on the kit's views (release 1.1)
    * - q
      - Hold repair put its delay cells on the launching register's own net.
        It walks a hold path from its start and takes the first net with setup
@@ -374,6 +374,6 @@ worked cases through each in the same way before keeping it.
      - Every hold repair first marks the nets with under 0.8 ns of slow setup
        untouchable, so the delay goes on the branch that needs it, and the
        core register tree is set 0.5 ns after the 60 MHz tree at slow. In
-       pnr10 no hold delay cell lies on a failing path, and the crossing takes
-       465 delay cells (``runs/pnr10.rst``).
-     - sign-off slack; delay cells by crossing (``make hold-cells``, pnr10)
+       release 1.1 no hold delay cell lies on a failing path, and the crossing
+       takes 465 of 1,523 delay cells (``runs/release-1.1.rst``).
+     - sign-off slack; delay cells by crossing (``make hold-cells``, release 1.1)

@@ -3,8 +3,8 @@ Georgina-PNR integration and test
 
 .. BEGIN FIGURES substitutions (written by scripts/integration_figures.py)
 
-.. |run| replace:: pnr10
-.. |build| replace:: ``build/georgina`` of pnr10's clone of dca3943
+.. |run| replace:: release 1.1 (620d3e8, make signoff THREADS=7)
+.. |build| replace:: ``build/georgina``
 .. |signoff| replace:: ``build/signoff/georgina-georgina``
 
 .. END FIGURES substitutions
@@ -42,25 +42,25 @@ left open are under `Open at hand-off`_.
 
 .. BEGIN FIGURES run (written by scripts/integration_figures.py)
 
-.. list-table:: Run, pnr10
+.. list-table:: Run, release 1.1 (620d3e8, make signoff THREADS=7)
    :header-rows: 1
 
    * - Item
      - Value
    * - Run
-     - pnr10
+     - release 1.1 (620d3e8, make signoff THREADS=7)
    * - Build folder
-     - ``build/georgina`` of pnr10's clone
+     - ``build/georgina``
    * - Sign-off folder
-     - ``build/signoff/georgina-georgina`` of pnr10's clone
+     - ``build/signoff/georgina-georgina``
    * - Sign-off verdict
-     - SIGNOFF FAIL (fail 2, n/a 5, open 1, pass 26), signoff 1.6d, release false
+     - SIGNOFF OPEN (n/a 5, open 1, pass 28), signoff 1.6d, release false
    * - Die
      - 2,688.96 x 2,638.44 um
    * - Core
-     - 1,928.64 x 1,874.88 um, 55,484 placed cells, 6,895 registers
+     - 1,928.64 x 1,874.88 um, 55,507 placed cells, 6,895 registers
    * - final.odb
-     - sha256 a708609b6d59, the database that sign-off read
+     - sha256 285ed1106c39, the database that sign-off read
    * - Flow files
      - 18 flow files of the checkout that ran the script match the build's stage keys
 
@@ -79,7 +79,7 @@ from the net on its pad pin, and the direction from the port.
 
 .. BEGIN FIGURES pads_west (written by scripts/integration_figures.py)
 
-.. list-table:: Pads on the west side, south to north, pnr10
+.. list-table:: Pads on the west side, south to north, release 1.1 (620d3e8, make signoff THREADS=7)
    :header-rows: 1
 
    * - No.
@@ -187,7 +187,7 @@ from the net on its pad pin, and the direction from the port.
 
 .. BEGIN FIGURES pads_east (written by scripts/integration_figures.py)
 
-.. list-table:: Pads on the east side, south to north, pnr10
+.. list-table:: Pads on the east side, south to north, release 1.1 (620d3e8, make signoff THREADS=7)
    :header-rows: 1
 
    * - No.
@@ -295,7 +295,7 @@ from the net on its pad pin, and the direction from the port.
 
 .. BEGIN FIGURES pads_north (written by scripts/integration_figures.py)
 
-.. list-table:: Pads on the north side, west to east, pnr10
+.. list-table:: Pads on the north side, west to east, release 1.1 (620d3e8, make signoff THREADS=7)
    :header-rows: 1
 
    * - No.
@@ -378,7 +378,7 @@ from the net on its pad pin, and the direction from the port.
 
 .. BEGIN FIGURES pads_south (written by scripts/integration_figures.py)
 
-.. list-table:: Pads on the south side, west to east, pnr10
+.. list-table:: Pads on the south side, west to east, release 1.1 (620d3e8, make signoff THREADS=7)
    :header-rows: 1
 
    * - No.
@@ -511,7 +511,7 @@ from the net on its pad pin, and the direction from the port.
 
 .. BEGIN FIGURES pad_cells (written by scripts/integration_figures.py)
 
-.. list-table:: Pad cells, pnr10
+.. list-table:: Pad cells, release 1.1 (620d3e8, make signoff THREADS=7)
    :header-rows: 1
 
    * - Cell
@@ -566,7 +566,7 @@ the kit corners that ``flow/corners.tcl`` reads.
 
 .. BEGIN FIGURES supplies (written by scripts/integration_figures.py)
 
-.. list-table:: Supply nets, pads and routed grid, pnr10
+.. list-table:: Supply nets, pads and routed grid, release 1.1 (620d3e8, make signoff THREADS=7)
    :header-rows: 1
 
    * - Net
@@ -609,7 +609,7 @@ the kit corners that ``flow/corners.tcl`` reads.
 
 .. BEGIN FIGURES grid (written by scripts/integration_figures.py)
 
-.. list-table:: Power grid settings (flow/pdn.tcl), pnr10
+.. list-table:: Power grid settings (flow/pdn.tcl), release 1.1 (620d3e8, make signoff THREADS=7)
    :header-rows: 1
 
    * - Grid
@@ -718,7 +718,7 @@ under ``clk_half`` only.
 
 .. BEGIN FIGURES clock_latency (written by scripts/integration_figures.py)
 
-.. list-table:: Clock latency at the register clock pins, func (ns), pnr10
+.. list-table:: Clock latency at the register clock pins, func (ns), release 1.1 (620d3e8, make signoff THREADS=7)
    :header-rows: 1
 
    * - Clock
@@ -733,26 +733,26 @@ under ``clk_half`` only.
      - 8.333
      - slow
      - 5,731
-     - 4.928
-     - 5.025
-     - 5.292
-     - 0.364
+     - 4.923
+     - 5.022
+     - 5.335
+     - 0.412
    * - ``clk_half``
      - 16.666
      - slow
      - 768
-     - 4.505
-     - 4.547
-     - 4.622
-     - 0.117
+     - 4.515
+     - 4.557
+     - 4.633
+     - 0.118
    * - ``smp_clk``
      - 20.000
      - slow
      - 266
-     - 1.385
-     - 1.434
-     - 1.864
-     - 0.478
+     - 1.392
+     - 1.441
+     - 1.871
+     - 0.479
    * - ``tck``
      - 50.000
      - slow
@@ -765,25 +765,25 @@ under ``clk_half`` only.
      - 8.333
      - fast
      - 5,731
-     - 2.153
-     - 2.208
-     - 2.383
-     - 0.230
+     - 2.152
+     - 2.207
+     - 2.382
+     - 0.231
    * - ``clk_half``
      - 16.666
      - fast
      - 768
-     - 1.933
-     - 1.956
-     - 1.996
-     - 0.063
+     - 1.938
+     - 1.961
+     - 2.002
+     - 0.064
    * - ``smp_clk``
      - 20.000
      - fast
      - 266
-     - 0.585
-     - 0.609
-     - 0.759
+     - 0.588
+     - 0.611
+     - 0.762
      - 0.174
    * - ``tck``
      - 50.000
@@ -804,7 +804,7 @@ flop mean of the same corner less the pin's latency.
 
 .. BEGIN FIGURES sram_clocks (written by scripts/integration_figures.py)
 
-.. list-table:: SRAM clock pins on clk_core, func (ns), pnr10
+.. list-table:: SRAM clock pins on clk_core, func (ns), release 1.1 (620d3e8, make signoff THREADS=7)
    :header-rows: 1
 
    * - Macro
@@ -815,126 +815,126 @@ flop mean of the same corner less the pin's latency.
      - Fast lead
    * - ``a11``
      - ``A_CLK``
-     - 4.410
-     - 0.615
-     - 1.915
-     - 0.293
+     - 4.414
+     - 0.608
+     - 1.917
+     - 0.290
    * - ``a11``
      - ``B_CLK``
-     - 4.411
-     - 0.614
-     - 1.916
-     - 0.292
+     - 4.414
+     - 0.608
+     - 1.917
+     - 0.290
    * - ``a15``
      - ``A_CLK``
-     - 4.433
-     - 0.592
+     - 4.431
+     - 0.591
      - 1.948
      - 0.259
    * - ``a15``
      - ``B_CLK``
-     - 4.433
-     - 0.592
+     - 4.431
+     - 0.591
      - 1.948
      - 0.259
    * - ``a19``
      - ``A_CLK``
-     - 4.381
-     - 0.644
-     - 1.906
-     - 0.302
+     - 4.385
+     - 0.637
+     - 1.907
+     - 0.300
    * - ``a19``
      - ``B_CLK``
-     - 4.382
-     - 0.644
-     - 1.906
-     - 0.302
+     - 4.385
+     - 0.637
+     - 1.907
+     - 0.300
    * - ``a23``
      - ``A_CLK``
-     - 4.449
-     - 0.576
-     - 1.956
-     - 0.252
+     - 4.455
+     - 0.567
+     - 1.958
+     - 0.249
    * - ``a23``
      - ``B_CLK``
-     - 4.449
-     - 0.576
-     - 1.956
-     - 0.252
+     - 4.455
+     - 0.567
+     - 1.958
+     - 0.249
    * - ``a7``
      - ``A_CLK``
-     - 4.530
-     - 0.496
-     - 2.011
-     - 0.197
+     - 4.533
+     - 0.489
+     - 2.013
+     - 0.194
    * - ``a7``
      - ``B_CLK``
-     - 4.530
-     - 0.495
-     - 2.011
-     - 0.196
+     - 4.533
+     - 0.489
+     - 2.013
+     - 0.194
    * - ``b11``
      - ``A_CLK``
-     - 4.490
-     - 0.535
+     - 4.491
+     - 0.531
      - 1.969
-     - 0.239
+     - 0.238
    * - ``b11``
      - ``B_CLK``
      - 4.491
-     - 0.535
+     - 0.531
      - 1.970
-     - 0.238
+     - 0.237
    * - ``b15``
      - ``A_CLK``
-     - 4.574
-     - 0.451
-     - 2.037
-     - 0.171
+     - 4.547
+     - 0.475
+     - 2.021
+     - 0.186
    * - ``b15``
      - ``B_CLK``
-     - 4.575
-     - 0.451
-     - 2.037
-     - 0.171
+     - 4.548
+     - 0.474
+     - 2.021
+     - 0.186
    * - ``b19``
      - ``A_CLK``
-     - 4.689
-     - 0.336
+     - 4.688
+     - 0.335
      - 2.022
      - 0.186
    * - ``b19``
      - ``B_CLK``
-     - 4.690
-     - 0.335
-     - 2.023
+     - 4.688
+     - 0.334
+     - 2.022
      - 0.185
    * - ``b23``
      - ``A_CLK``
-     - 4.698
-     - 0.328
-     - 2.061
-     - 0.147
+     - 4.686
+     - 0.336
+     - 2.053
+     - 0.154
    * - ``b23``
      - ``B_CLK``
-     - 4.698
-     - 0.328
-     - 2.061
-     - 0.147
+     - 4.686
+     - 0.336
+     - 2.054
+     - 0.154
    * - ``b7``
      - ``A_CLK``
-     - 4.624
-     - 0.402
-     - 2.047
-     - 0.161
+     - 4.628
+     - 0.394
+     - 2.049
+     - 0.158
    * - ``b7``
      - ``B_CLK``
-     - 4.624
-     - 0.402
-     - 2.047
-     - 0.161
+     - 4.629
+     - 0.394
+     - 2.049
+     - 0.158
 
-Lead is the clk\_core flop mean less the pin's latency; at slow the 20 pins lead by 0.328 to 0.644 ns. Each macro is u\_core.u\_fold\_<unit>.u\_ram.g\_macro.u\_macro.
+Lead is the clk\_core flop mean less the pin's latency; at slow the 20 pins lead by 0.334 to 0.637 ns. Each macro is u\_core.u\_fold\_<unit>.u\_ram.g\_macro.u\_macro.
 
 .. END FIGURES sram_clocks
 
@@ -943,7 +943,7 @@ mean and the clock slew at the typical corner:
 
 .. BEGIN FIGURES signoff_clocks (written by scripts/integration_figures.py)
 
-.. list-table:: Sign-off clock checks, func and capture, pnr10
+.. list-table:: Sign-off clock checks, func and capture, release 1.1 (620d3e8, make signoff THREADS=7)
    :header-rows: 1
 
    * - Item
@@ -954,40 +954,40 @@ mean and the clock slew at the typical corner:
      - 6925 clock pins
    * - port\_skew/func/slow\_1p08V\_125C/smp\_clk
      - pass
-     - 0.40088 ns (at most 0.6), u\_core.u\_smp\_capture.fall\_a\_q[5]$\_DFF\_NN0\_/CLK at 1.735, mean 1.334; 0 of 26 port registers over
+     - 0.40086 ns (at most 0.6), u\_core.u\_smp\_capture.fall\_a\_q[5]$\_DFF\_NN0\_/CLK at 1.742, mean 1.341; 0 of 26 port registers over
    * - port\_skew/func/slow\_1p08V\_125C/clk\_core
      - pass
-     - 0.19142 ns (at most 0.5), u\_core.u\_post\_corr.g\_lane[1].u\_lane.low\_q[9]$\_DFF\_P\_/CLK at 4.925, mean 4.733; 0 of 4 port registers over
+     - 0.19299 ns (at most 0.5), u\_core.u\_post\_corr.g\_lane[1].u\_lane.low\_q[9]$\_DFF\_P\_/CLK at 4.923, mean 4.73; 0 of 4 port registers over
    * - port\_skew/func/slow\_1p08V\_125C/clk\_half
      - pass
-     - 0.06847 ns (at most 0.5), sts\_error\_c2p$\_DFF\_PN0\_/CLK at 4.337, mean 4.268; 0 of 17 port registers over
+     - 0.069645 ns (at most 0.5), sts\_error\_c2p$\_DFF\_PN0\_/CLK at 4.348, mean 4.278; 0 of 17 port registers over
    * - port\_skew/func/slow\_1p08V\_125C/tck
      - pass
      - 0.67889 ns (at most 1.5), tdo\_c2p$\_DFF\_NN0\_/CLK at 1.576, mean 0.8975; 0 of 21 port registers over
    * - slew/func/typ\_1p20V\_25C
      - pass
-     - 49.134 ps (at most 150), u\_core.u\_post\_corr.g\_lane[3].u\_lane.low\_q[14]$\_DFF\_P\_/CLK; 0 of 6905 pins over
+     - 49.112 ps (at most 150), u\_core.u\_post\_corr.g\_lane[3].u\_lane.low\_q[14]$\_DFF\_P\_/CLK; 0 of 6905 pins over
    * - port\_skew/func/typ\_1p20V\_25C/smp\_clk
      - pass
-     - 0.2404 ns (at most 0.6), u\_core.u\_smp\_capture.fall\_a\_q[5]$\_DFF\_NN0\_/CLK at 1.086, mean 0.8452; 0 of 26 port registers over
+     - 0.24021 ns (at most 0.6), u\_core.u\_smp\_capture.fall\_a\_q[5]$\_DFF\_NN0\_/CLK at 1.09, mean 0.8494; 0 of 26 port registers over
    * - port\_skew/func/typ\_1p20V\_25C/clk\_core
      - pass
-     - 0.10246 ns (at most 0.5), u\_core.u\_post\_corr.g\_lane[1].u\_lane.low\_q[9]$\_DFF\_P\_/CLK at 3.12, mean 3.018; 0 of 4 port registers over
+     - 0.10325 ns (at most 0.5), u\_core.u\_post\_corr.g\_lane[1].u\_lane.low\_q[9]$\_DFF\_P\_/CLK at 3.12, mean 3.016; 0 of 4 port registers over
    * - port\_skew/func/typ\_1p20V\_25C/clk\_half
      - pass
-     - 0.050602 ns (at most 0.5), sts\_error\_c2p$\_DFF\_PN0\_/CLK at 2.764, mean 2.713; 0 of 17 port registers over
+     - 0.051297 ns (at most 0.5), sts\_error\_c2p$\_DFF\_PN0\_/CLK at 2.771, mean 2.72; 0 of 17 port registers over
    * - port\_skew/func/typ\_1p20V\_25C/tck
      - pass
      - 0.43197 ns (at most 1.5), tdo\_c2p$\_DFF\_NN0\_/CLK at 1.001, mean 0.5694; 0 of 21 port registers over
    * - port\_skew/func/fast\_1p32V\_m40C/smp\_clk
      - pass
-     - 0.13949 ns (at most 0.6), u\_core.u\_smp\_capture.fall\_a\_q[5]$\_DFF\_NN0\_/CLK at 0.7051, mean 0.5656; 0 of 26 port registers over
+     - 0.13951 ns (at most 0.6), u\_core.u\_smp\_capture.fall\_a\_q[5]$\_DFF\_NN0\_/CLK at 0.7076, mean 0.5681; 0 of 26 port registers over
    * - port\_skew/func/fast\_1p32V\_m40C/clk\_core
      - pass
-     - 0.050943 ns (at most 0.5), u\_core.u\_post\_corr.g\_lane[1].u\_lane.low\_q[9]$\_DFF\_P\_/CLK at 2.126, mean 2.075; 0 of 4 port registers over
+     - 0.050979 ns (at most 0.5), u\_core.u\_post\_corr.g\_lane[1].u\_lane.low\_q[9]$\_DFF\_P\_/CLK at 2.125, mean 2.074; 0 of 4 port registers over
    * - port\_skew/func/fast\_1p32V\_m40C/clk\_half
      - pass
-     - 0.037285 ns (at most 0.5), sts\_error\_c2p$\_DFF\_PN0\_/CLK at 1.865, mean 1.827; 0 of 17 port registers over
+     - 0.037797 ns (at most 0.5), sts\_error\_c2p$\_DFF\_PN0\_/CLK at 1.87, mean 1.832; 0 of 17 port registers over
    * - port\_skew/func/fast\_1p32V\_m40C/tck
      - pass
      - 0.28435 ns (at most 1.5), tdo\_c2p$\_DFF\_NN0\_/CLK at 0.6581, mean 0.3737; 0 of 21 port registers over
@@ -996,31 +996,31 @@ mean and the clock slew at the typical corner:
      - 6925 clock pins
    * - port\_skew/capture/slow\_1p08V\_125C/smp\_clk
      - pass
-     - 0.40088 ns (at most 1.2), u\_core.u\_smp\_capture.fall\_a\_q[5]$\_DFF\_NN0\_/CLK at 1.735, mean 1.334; 0 of 266 port registers over
+     - 0.40086 ns (at most 1.2), u\_core.u\_smp\_capture.fall\_a\_q[5]$\_DFF\_NN0\_/CLK at 1.742, mean 1.341; 0 of 266 port registers over
    * - port\_skew/capture/slow\_1p08V\_125C/clk\_core
      - pass
-     - 0.80888 ns (at most 1.2), u\_core.u\_result\_tx.record\_q[53]$\_DFF\_PN0\_/CLK at 3.821, mean 4.63; 0 of 6499 port registers over
+     - 0.80346 ns (at most 1.2), u\_core.u\_result\_tx.record\_q[53]$\_DFF\_PN0\_/CLK at 3.824, mean 4.628; 0 of 6499 port registers over
    * - port\_skew/capture/slow\_1p08V\_125C/tck
      - pass
      - 0.67889 ns (at most 1.2), tdo\_c2p$\_DFF\_NN0\_/CLK at 1.576, mean 0.8975; 0 of 130 port registers over
    * - slew/capture/typ\_1p20V\_25C
      - pass
-     - 49.134 ps (at most 150), u\_core.u\_post\_corr.g\_lane[3].u\_lane.low\_q[14]$\_DFF\_P\_/CLK; 0 of 6905 pins over
+     - 49.112 ps (at most 150), u\_core.u\_post\_corr.g\_lane[3].u\_lane.low\_q[14]$\_DFF\_P\_/CLK; 0 of 6905 pins over
    * - port\_skew/capture/typ\_1p20V\_25C/smp\_clk
      - pass
-     - 0.2404 ns (at most 1.2), u\_core.u\_smp\_capture.fall\_a\_q[5]$\_DFF\_NN0\_/CLK at 1.086, mean 0.8452; 0 of 266 port registers over
+     - 0.24022 ns (at most 1.2), u\_core.u\_smp\_capture.fall\_a\_q[5]$\_DFF\_NN0\_/CLK at 1.09, mean 0.8494; 0 of 266 port registers over
    * - port\_skew/capture/typ\_1p20V\_25C/clk\_core
      - pass
-     - 0.52567 ns (at most 1.2), u\_core.u\_result\_tx.record\_q[53]$\_DFF\_PN0\_/CLK at 2.425, mean 2.951; 0 of 6499 port registers over
+     - 0.5226 ns (at most 1.2), u\_core.u\_result\_tx.record\_q[53]$\_DFF\_PN0\_/CLK at 2.427, mean 2.95; 0 of 6499 port registers over
    * - port\_skew/capture/typ\_1p20V\_25C/tck
      - pass
      - 0.43197 ns (at most 1.2), tdo\_c2p$\_DFF\_NN0\_/CLK at 1.001, mean 0.5694; 0 of 130 port registers over
    * - port\_skew/capture/fast\_1p32V\_m40C/smp\_clk
      - pass
-     - 0.13949 ns (at most 1.2), u\_core.u\_smp\_capture.fall\_a\_q[5]$\_DFF\_NN0\_/CLK at 0.7051, mean 0.5656; 0 of 266 port registers over
+     - 0.13951 ns (at most 1.2), u\_core.u\_smp\_capture.fall\_a\_q[5]$\_DFF\_NN0\_/CLK at 0.7076, mean 0.5681; 0 of 266 port registers over
    * - port\_skew/capture/fast\_1p32V\_m40C/clk\_core
      - pass
-     - 0.3886 ns (at most 1.2), u\_core.u\_result\_tx.record\_q[53]$\_DFF\_PN0\_/CLK at 1.637, mean 2.026; 0 of 6499 port registers over
+     - 0.38685 ns (at most 1.2), u\_core.u\_result\_tx.record\_q[53]$\_DFF\_PN0\_/CLK at 1.639, mean 2.025; 0 of 6499 port registers over
    * - port\_skew/capture/fast\_1p32V\_m40C/tck
      - pass
      - 0.28435 ns (at most 1.2), tdo\_c2p$\_DFF\_NN0\_/CLK at 0.6581, mean 0.3737; 0 of 130 port registers over
@@ -1059,7 +1059,7 @@ The same sessions time each port group in ``func``:
 
 .. BEGIN FIGURES port_slack (written by scripts/integration_figures.py)
 
-.. list-table:: Port groups as timed, func (ns), pnr10
+.. list-table:: Port groups as timed, func (ns), release 1.1 (620d3e8, make signoff THREADS=7)
    :header-rows: 1
 
    * - Ports
@@ -1070,13 +1070,13 @@ The same sessions time each port group in ``func``:
      - Worst hold path
    * - ``smp_data[11:0], smp_frame``
      - slow
-     - +4.159
+     - +4.227
      - ``smp_data[0]`` to ``u_core.u_smp_capture.fall_a_q[0]$_DFF_NN0_/D``
-     - +0.142
+     - +0.135
      - ``smp_data[7]`` to ``u_core.capture_data[7]$_DFF_PN0_/D``
    * - ``out_data[7:0], out_valid, upl_*, sts_*``
      - slow
-     - +4.488
+     - +4.487
      - ``sts_error_c2p$_DFF_PN0_/Q`` to ``sts_error``
      - +0.797
      - ``out_data_c2p[1]$_DFF_PN0_/Q`` to ``out_data[1]``
@@ -1094,13 +1094,13 @@ The same sessions time each port group in ``func``:
      - ``tdo_c2p$_DFF_NN0_/Q`` to ``tdo``
    * - ``smp_data[11:0], smp_frame``
      - fast
-     - +5.193
+     - +5.216
      - ``smp_data[0]`` to ``u_core.u_smp_capture.fall_a_q[0]$_DFF_NN0_/D``
-     - +0.593
+     - +0.591
      - ``smp_data[5]`` to ``u_core.capture_data[5]$_DFF_PN0_/D``
    * - ``out_data[7:0], out_valid, upl_*, sts_*``
      - fast
-     - +7.223
+     - +7.222
      - ``sts_error_c2p$_DFF_PN0_/Q`` to ``sts_error``
      - +0.074
      - ``out_data_c2p[1]$_DFF_PN0_/Q`` to ``out_data[1]``
@@ -1125,7 +1125,7 @@ slow corner and both early at the fast corner:
 
 .. BEGIN FIGURES output_trail (written by scripts/integration_figures.py)
 
-.. list-table:: Outputs after out_clk at the pins (ns), pnr10
+.. list-table:: Outputs after out_clk at the pins (ns), release 1.1 (620d3e8, make signoff THREADS=7)
    :header-rows: 1
 
    * - Output
@@ -1156,19 +1156,19 @@ slow corner and both early at the fast corner:
      - 2.284
      - 0.391
    * - ``out_valid``
-     - 2.449
-     - 0.462
+     - 2.452
+     - 0.463
    * - ``sts_busy``
      - 2.631
-     - 0.471
+     - 0.470
    * - ``sts_dump``
      - 2.561
-     - 0.460
+     - 0.459
    * - ``sts_error``
-     - 3.965
-     - 0.820
+     - 3.967
+     - 0.821
    * - ``sts_ready``
-     - 2.593
+     - 2.592
      - 0.464
    * - ``upl_chip``
      - 3.263
@@ -1180,7 +1180,7 @@ slow corner and both early at the fast corner:
      - 3.318
      - 0.391
    * - (worst)
-     - 3.965 (sts\_error)
+     - 3.967 (sts\_error)
      - 0.329 (out\_data[1])
 
 Each output's arrival at its pin less the out\_clk arrival at its pin, both late at slow and both early at fast, as scripts/check\_routed.tcl measures it. The window is 0.050 to 8.917 ns (16.667 ns less 7.5 ns of receiver setup and board skew and 0.25 ns of uncertainty).
@@ -1193,7 +1193,7 @@ both. The per-mode slacks under `Figures of the run`_ are sign-off's own.
 
 .. BEGIN FIGURES timing_sessions (written by scripts/integration_figures.py)
 
-.. list-table:: Timing sessions of this script against sign-off, func (ns), pnr10
+.. list-table:: Timing sessions of this script against sign-off, func (ns), release 1.1 (620d3e8, make signoff THREADS=7)
    :header-rows: 1
 
    * - Corner
@@ -1206,19 +1206,19 @@ both. The per-mode slacks under `Figures of the run`_ are sign-off's own.
      - Capacitance unit
    * - slow
      - ``/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib``
-     - -0.129
-     - +0.077
+     - +0.080
+     - +0.074
      - ``/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib``
-     - -0.129
-     - +0.077
+     - +0.080
+     - +0.074
      - 1.12
    * - fast
      - ``/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib``
-     - +2.730
-     - +0.050
+     - +2.736
+     - +0.046
      - ``/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib``
-     - +2.730
-     - +0.050
+     - +2.736
+     - +0.046
      - 0.88
 
 Each session reads final.odb, the corner's Liberty (read\_corner\_libs), flow/sdc/func.sdc with the tree built and the sign-off parasitics of the corner. Both time the standard cells with the same Liberty.
@@ -1274,7 +1274,7 @@ The test settings are written by the stitch stage into ``scan_modes.txt``:
 
 .. BEGIN FIGURES test_settings (written by scripts/integration_figures.py)
 
-.. list-table:: Test-mode settings (scan_modes.txt), pnr10
+.. list-table:: Test-mode settings (scan_modes.txt), release 1.1 (620d3e8, make signoff THREADS=7)
    :header-rows: 1
 
    * - Pin or step
@@ -1333,7 +1333,7 @@ which is ``clk_core`` in test.
 
 .. BEGIN FIGURES chains (written by scripts/integration_figures.py)
 
-.. list-table:: Scan chains, chain k from scan_in[k] to scan_out[k], pnr10
+.. list-table:: Scan chains, chain k from scan_in[k] to scan_out[k], release 1.1 (620d3e8, make signoff THREADS=7)
    :header-rows: 1
 
    * - Chain
@@ -1432,7 +1432,7 @@ from each compiled simulation and accepts only ``final.v``.
 
 .. BEGIN FIGURES netlist_sims (written by scripts/integration_figures.py)
 
-.. list-table:: Simulations on the final netlist (build folders scan_shift and fourstate), pnr10
+.. list-table:: Simulations on the final netlist (build folders scan_shift and fourstate), release 1.1 (620d3e8, make signoff THREADS=7)
    :header-rows: 1
 
    * - Simulation
@@ -1574,7 +1574,7 @@ clear sweep.
 
 .. BEGIN FIGURES mbist (written by scripts/integration_figures.py)
 
-.. list-table:: MBIST over JTAG on the final netlist (gatesim/final, test=mbist), pnr10
+.. list-table:: MBIST over JTAG on the final netlist (gatesim/final, test=mbist), release 1.1 (620d3e8, make signoff THREADS=7)
    :header-rows: 1
 
    * - Start state
@@ -1616,7 +1616,7 @@ The bench checks, in this order:
 
 .. BEGIN FIGURES mbist_checks (written by scripts/integration_figures.py)
 
-.. list-table:: Checks of the MBIST-over-JTAG bench, in order, pnr10
+.. list-table:: Checks of the MBIST-over-JTAG bench, in order, release 1.1 (620d3e8, make signoff THREADS=7)
    :header-rows: 1
 
    * - No.
@@ -1660,7 +1660,7 @@ order of the status table):
 
 .. BEGIN FIGURES mbist_fault (written by scripts/integration_figures.py)
 
-.. list-table:: MBIST with an injected fault on the final netlist, pnr10
+.. list-table:: MBIST with an injected fault on the final netlist, release 1.1 (620d3e8, make signoff THREADS=7)
    :header-rows: 1
 
    * - Start state
@@ -1699,7 +1699,7 @@ floorplan sets is on the 5 nm grid.
 
 .. BEGIN FIGURES keepout (written by scripts/integration_figures.py)
 
-.. list-table:: Process-monitor keep-out, pnr10
+.. list-table:: Process-monitor keep-out, release 1.1 (620d3e8, make signoff THREADS=7)
    :header-rows: 1
 
    * - Item
@@ -1733,7 +1733,7 @@ The floorplan settings that the build was made with:
 
 .. BEGIN FIGURES floorplan_settings (written by scripts/integration_figures.py)
 
-.. list-table:: Floorplan settings of the build (floorplan.key, flow/config.mk), pnr10
+.. list-table:: Floorplan settings of the build (floorplan.key, flow/config.mk), release 1.1 (620d3e8, make signoff THREADS=7)
    :header-rows: 1
 
    * - Setting
@@ -1766,7 +1766,7 @@ ring and our fill. The LEF, netlist and SDC come from the slow session.
 
 .. BEGIN FIGURES views (written by scripts/integration_figures.py)
 
-.. list-table:: Hand-off views (build folder views, and final.gds), pnr10
+.. list-table:: Hand-off views (build folder views, and final.gds), release 1.1 (620d3e8, make signoff THREADS=7)
    :header-rows: 1
 
    * - File
@@ -1870,7 +1870,7 @@ see:
 
 .. BEGIN FIGURES netlist_cells (written by scripts/integration_figures.py)
 
-.. list-table:: Named cells of the flow in the final netlist (final.def), pnr10
+.. list-table:: Named cells of the flow in the final netlist (final.def), release 1.1 (620d3e8, make signoff THREADS=7)
    :header-rows: 1
 
    * - Group
@@ -1921,20 +1921,20 @@ current of the pad cells.
 
 .. BEGIN FIGURES power (written by scripts/integration_figures.py)
 
-.. list-table:: Power on the workload (mW), pnr10
+.. list-table:: Power on the workload (mW), release 1.1 (620d3e8, make signoff THREADS=7)
    :header-rows: 1
 
    * - Part
      - Power
      - Share
    * - Total
-     - 92.92
+     - 92.93
      - 100.0%
    * - Standard cells, clock tree
      - 37.49
      - 40.3%
    * - Standard cells, sequential
-     - 31.00
+     - 31.01
      - 33.4%
    * - Standard cells, combinational
      - 6.73
@@ -1946,16 +1946,16 @@ current of the pad cells.
      - 10.42
      - 11.2%
    * - Internal
-     - 67.321
-     - 72.5%
+     - 67.324
+     - 72.4%
    * - Switching
-     - 25.580
+     - 25.585
      - 27.5%
    * - Leakage
      - 0.016
      - 0.0%
 
-Activity of test=workload (398.3 us), mode func, corner typ\_1p20V\_25C. Annotated pins: 100 % (at least 95), of 183217 pins. 136,500 instances in power/instances.tsv add up to 92.92 mW.
+Activity of test=workload (398.3 us), mode func, corner typ\_1p20V\_25C. Annotated pins: 100 % (at least 95), of 183265 pins. 136,522 instances in power/instances.tsv add up to 92.93 mW.
 
 Sign-off note: activity comes from a run without cell delays, so glitch power is left out
 
@@ -1963,7 +1963,7 @@ Sign-off note: activity comes from a run without cell delays, so glitch power is
 
 .. BEGIN FIGURES drop (written by scripts/integration_figures.py)
 
-.. list-table:: Static drop per rail, pnr10
+.. list-table:: Static drop per rail, release 1.1 (620d3e8, make signoff THREADS=7)
    :header-rows: 1
 
    * - Net
@@ -1983,7 +1983,7 @@ Sign-off note: activity comes from a run without cell delays, so glitch power is
    * - VDD
      - pass
      - 12.9
-     - 1.071%
+     - 1.072%
      - 1.6%
      - ``clkbuf_7_61_0_clk_core_p2c_regs`` at (1297.68, 1556.85)
      - 82.5
@@ -2000,7 +2000,7 @@ Sign-off times every mode at the three corners:
 
 .. BEGIN FIGURES slack (written by scripts/integration_figures.py)
 
-.. list-table:: Worst setup and hold slack by mode and corner (ns), pnr10
+.. list-table:: Worst setup and hold slack by mode and corner (ns), release 1.1 (620d3e8, make signoff THREADS=7)
    :header-rows: 1
 
    * - Mode
@@ -2009,70 +2009,70 @@ Sign-off times every mode at the three corners:
      - Hold
    * - func
      - slow\_1p08V\_125C
-     - -0.129
-     - +0.077
+     - +0.080
+     - +0.074
    * - func
      - typ\_1p20V\_25C
-     - +2.111
-     - +0.081
+     - +2.121
+     - +0.069
    * - func
      - fast\_1p32V\_m40C
-     - +2.730
-     - +0.050
+     - +2.736
+     - +0.046
    * - shift
      - slow\_1p08V\_125C
-     - +2.065
-     - +0.078
+     - +2.062
+     - +0.074
    * - shift
      - typ\_1p20V\_25C
-     - +4.538
-     - +0.081
+     - +4.536
+     - +0.069
    * - shift
      - fast\_1p32V\_m40C
-     - +5.965
-     - +0.050
+     - +5.964
+     - +0.046
    * - capture
      - slow\_1p08V\_125C
-     - +2.065
-     - +0.077
+     - +2.062
+     - +0.074
    * - capture
      - typ\_1p20V\_25C
-     - +4.538
-     - +0.081
+     - +4.536
+     - +0.069
    * - capture
      - fast\_1p32V\_m40C
-     - +5.965
-     - +0.050
+     - +5.964
+     - +0.046
    * - mbist
      - slow\_1p08V\_125C
-     - -0.129
-     - +0.077
+     - +0.080
+     - +0.074
    * - mbist
      - typ\_1p20V\_25C
-     - +2.111
-     - +0.081
+     - +2.121
+     - +0.069
    * - mbist
      - fast\_1p32V\_m40C
-     - +2.730
-     - +0.050
+     - +2.736
+     - +0.046
    * - jtag
      - slow\_1p08V\_125C
-     - -0.129
-     - +0.077
+     - +0.080
+     - +0.074
    * - jtag
      - typ\_1p20V\_25C
-     - +2.111
-     - +0.081
+     - +2.121
+     - +0.069
    * - jtag
      - fast\_1p32V\_m40C
-     - +2.730
-     - +0.050
+     - +2.736
+     - +0.046
 
 .. END FIGURES slack
 
 .. BEGIN FIGURES drc_lvs (written by scripts/integration_figures.py)
 
-.. list-table:: DRC, LVS and antenna verdicts, pnr10
+.. list-table:: DRC, LVS and antenna verdicts, release 1.1 (620d3e8, make signoff THREADS=7)
    :header-rows: 1
 
    * - Check
@@ -2080,10 +2080,10 @@ Sign-off times every mode at the three corners:
      - Result
    * - DRC
      - pass
-     - 0 markers; ran 863 KLayout rules, density; 5654.6 s
+     - 0 markers; ran 863 KLayout rules, density; 2441.8 s
    * - LVS
      - pass
-     - compared 136500 instances, 54738 nets and 56 ports
+     - compared 136522 instances, 54763 nets and 56 ports
    * - Antenna
      - pass
      - 0 nets break an antenna rule
@@ -2107,7 +2107,7 @@ Open at hand-off
 
 .. BEGIN FIGURES signoff_open (written by scripts/integration_figures.py)
 
-.. list-table:: Sign-off checks not passed, pnr10
+.. list-table:: Sign-off checks not passed, release 1.1 (620d3e8, make signoff THREADS=7)
    :header-rows: 1
 
    * - Check
@@ -2116,24 +2116,6 @@ Open at hand-off
    * - routing
      - open
      - top\_layer: 52 nets above Metal5: clk\_core on TopMetal2 at 105.000 2093.000 um, out\_clk on TopMetal2 at 2583.000 1499.000 um, out\_data[0] on TopMetal2 at 2583.000 1139.000 um, out\_data[1] on TopMetal2 at 2583.000 1229.000 um, out\_data[2] on TopMetal2 at 2583.000 1319.000 um and 47 more
-   * - parasitics
-     - fail
-     - slow\_1p08V\_125C: 1 of 54101 loaded nets have no or partial parasitics (unrouted or open?): \_039572\_
-   * - parasitics
-     - fail
-     - typ\_1p20V\_25C: 1 of 54101 loaded nets have no or partial parasitics (unrouted or open?): \_039572\_
-   * - parasitics
-     - fail
-     - fast\_1p32V\_m40C: 1 of 54101 loaded nets have no or partial parasitics (unrouted or open?): \_039572\_
-   * - slack
-     - fail
-     - setup/func/slow\_1p08V\_125C: -0.12857 ns (at least 0), u\_core.u\_fold\_a11.hit3\_s5$\_DFF\_PN0\_/Q to u\_core.u\_fold\_a11.write1\_data\_q[30]$\_SDFF\_PP1\_/D; 23 of 14874 endpoints miss, by 1.698 ns in all
-   * - slack
-     - fail
-     - setup/mbist/slow\_1p08V\_125C: -0.12857 ns (at least 0), u\_core.u\_fold\_a11.hit3\_s5$\_DFF\_PN0\_/Q to u\_core.u\_fold\_a11.write1\_data\_q[30]$\_SDFF\_PP1\_/D; 23 of 14873 endpoints miss, by 1.698 ns in all
-   * - slack
-     - fail
-     - setup/jtag/slow\_1p08V\_125C: -0.12857 ns (at least 0), u\_core.u\_fold\_a11.hit3\_s5$\_DFF\_PN0\_/Q to u\_core.u\_fold\_a11.write1\_data\_q[30]$\_SDFF\_PP1\_/D; 23 of 14874 endpoints miss, by 1.698 ns in all
 
 Not applicable: frozen, rebuilt, levels, faults, record. Not run: none.
 

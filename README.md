@@ -25,19 +25,19 @@ build folder, never stopped (`runs/signoff.rst`, with the changes in
 SIGNOFF FAIL: 26 passed; failed: parasitics, slack; open: routing; not applicable: frozen, rebuilt, levels, faults, record. pnr9, the last run before, passed sign-off on the flow
 platform's older copy of the views and reads -0.163 ns of setup on the kit's.
 
-| Target | Limit | Measured in pnr10 | Source |
+| Target | Limit | Measured in release 1.1 | Source |
 |---|---|---|---|
-| Core clock, setup | 8.333 ns, slow corner, 5% OCV, 250 ps uncertainty | -0.129 ns in `func`, `mbist` and `jtag`, 23 endpoints in `u_fold_a11` (pnr9 on the same views -0.163 ns) | sign-off |
-| Hold, every mode and corner | 0 ns | +0.050 ns (pnr9 on the same views +0.018 ns) | sign-off |
+| Core clock, setup | 8.333 ns, slow corner, 5% OCV, 250 ps uncertainty | +0.080 ns in `func`, `mbist` and `jtag` (pnr9 on the same views -0.163 ns) | sign-off |
+| Hold, every mode and corner | 0 ns | +0.046 ns at fast (pnr9 on the same views +0.018 ns) | sign-off |
 | Capture mode, 25 MHz | 40 ns | setup passes at every corner, hold in the row above | sign-off |
 | Clock slew and port-register skew | 150 ps at typical, Liberty limits | passes | sign-off |
-| Power, workload | for the IR limit | 92.92 mW (clock tree 37.5 mW) | sign-off |
+| Power, workload | for the IR limit | 92.93 mW | sign-off |
 | Static IR drop | 1.6% at the workload's power | 1.07% (12.9 mV) on VDD, 0.84% (10.1 mV) on VSS | sign-off |
-| DRC, LVS | no marker, ports and nets match | 0 DRC markers, 863 KLayout rules with density (5,655 s); LVS passed | sign-off |
+| DRC, LVS | no marker, ports and nets match | 0 DRC markers, 863 KLayout rules with density (2,442 s); LVS passed | sign-off |
 | Antennas | ratio 200 | passes | sign-off |
-| Parasitics | every loaded net extracted | `_039572_` partial at every corner | sign-off |
+| Parasitics | every loaded net extracted | every net at every corner | sign-off |
 | Standard-cell and SRAM slew and capacitance | Liberty limits | no pin over | sign-off |
-| Hold delay cells | none set | 1,527, of which 465 on `clk_core` to `clk_half` (pnr9 1,990 and 809) | `make hold-cells` |
+| Hold delay cells | none set | 1,523, of which 465 on `clk_core` to `clk_half` (pnr9 1,990 and 809) | `make hold-cells` |
 | Standard cells | about 32,000 | 38,309 at LANES = 8 (20% over, see below) | synthesis |
 | Utilization at floorplan | 52% | 52.0% | `floorplan.rpt` |
 | Core and die at RTL freeze | die area at most 7,094,700 um2 | core 1,928.64 x 1,874.88 um, die 2,688.96 x 2,638.44 um | `floorplan.rpt` |
@@ -45,7 +45,7 @@ platform's older copy of the views and reads -0.163 ns of setup on the kit's.
 | Fold units on their pin side | 95% of each unit's cells | 100% in every unit | `make check-floorplan` |
 | Global-route overflow | 0 | 0 | route stage |
 | Router markers | 0 | 0 after the ECO round, no net open | ECO stage |
-| Strict antenna deck | ratio 220 at most | not run on pnr10 (pnr9: 0 markers) | `make antenna-strict` |
+| Strict antenna deck | ratio 220 at most | not run on release 1.1 (pnr9: 0 markers) | `make antenna-strict` |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | `make check-routed` |
 | Samples lost at full rate | 0 | 0 | bench `test=workload` |
 | Dump at 8 lanes | 6,200 cycles | 5,974 cycles | bench `test=workload` |
@@ -74,9 +74,12 @@ copy of the sources and is not yet laid out (`doc/interface.rst`).
 
 ## Releases
 
-Release 1.0 is commit 0871255 (pnr5's flow), whose release run gave SIGNOFF
-FAIL (`runs/release-1.0.rst`). There is no later release: pnr10 was built as
-the candidate for release 1.1 and misses setup on the kit's views.
+Release 1.1 is commit 620d3e8 (`runs/release-1.1.rst`): its `make signoff`
+run gave SIGNOFF OPEN with only the routing `tool:` row open, and its release
+run SIGNOFF FAIL on that row alone, which a release run counts as failed.
+Everything else is closed on the kit's views. Release 1.0 was commit 0871255,
+whose release run gave SIGNOFF FAIL (`runs/release-1.0.rst`). Revision B
+(`eco/`) is not released: its layout ECO is not yet routed clean.
 
 ## What is closed and what is open
 
