@@ -83,21 +83,17 @@ whose release run gave SIGNOFF FAIL (`runs/release-1.0.rst`). Revision B
 
 ## What is closed and what is open
 
-The design is not signed off, since only SIGNOFF PASS is. Open in pnr10:
+The design is not signed off, since only SIGNOFF PASS is. Closed in release
+1.1 (`runs/release-1.1.rst`): setup and hold in every mode at every corner on
+the kit's views, parasitics of every net (the split-net stage routes a split
+net again), electrical, DRC, LVS, drop and every own check. Open:
 
-- setup at slow, -0.129 ns over 23 endpoints, all `u_fold_a11` write data
-  from `hit3_s5`. The ECO's repair reached +0.041 ns on its estimates, and the
-  routed net of `_118767_` (`sg13g2_nor4_2`, 0.06 pF, 0.88 ns of slew) lost
-  the rest. Two ECO rounds at a 0.2 ns margin, tried by hand from pnr10's
-  first route, read -0.014 ns, still short at lane 0's `carry_q`, and they
-  are now the flow's default (`runs/pnr10.rst`);
-- the parasitics of one net, `_039572_`: its extracted resistor network
-  leaves the pin `_112544_/A_N` on a piece of its own, at every corner, while
-  LVS passes. The same net was open in pnr6. The cause was not traced further;
 - the `top_layer` item of routing, a tool row: it counts the bond pads'
   TopMetal2 port pins as nets above Metal5. It stands with signoff 1.6d in
-  pnr10, and `make check-routed` checks in its place that every signal and
-  clock wire lies on Metal1 to Metal5.
+  release 1.1, and `make check-routed` checks in its place that every signal
+  and clock wire lies on Metal1 to Metal5;
+- revision B's layout ECO (`flow/revb_eco.tcl`): on release 1.1's database
+  its route ended with 5 router markers, so it has no GDS or sign-off yet.
 
 What changed since pnr9 (`runs/pnr10.rst`, design review changes p and q):
 
