@@ -1,0 +1,35 @@
+# REVISION B LAYOUT
+# Revision B is a functional ECO on revision A's final database. Its build folder holds the patched copy's
+# synthesis (the netlist that sign-off's equivalence check compares with, and the one that eco/revb_cones.py
+# derives the change from), the ECO stage, and from there the same finish, GDS and view stages as revision A.
+# make revb-layout runs them in a make of its own, with BUILD set to REVB_BUILD and the patched RTL.
+REVB_BUILD ?= build/revb/georgina
+REVB_START ?= $(BUILD)/final.odb
+REVB_RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REVB_SRC)/design.json)
+REVB_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+    $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
+REVB_SIGNOFF_OUT ?= build/signoff/georgina-revb
+
+# The plan: the cones of eco/revb.eco's targets in the patched synthesis.
+$(BUILD)/revb_plan.tcl: $(BUILD)/synth.v eco/revb.eco eco/revb_cones.py
+	$(PYTHON) eco/revb_cones.py eco/revb.eco $< $@ $(REVB_LEFS)
+
+$(BUILD)/revb_eco.key: $(BUILD)/revb_plan.tcl FORCE
+	$(call key,$< $(REVB_START) flow/common.tcl flow/eco_common.tcl flow/revb_eco.tcl,$(ROUTE_LAYERS))
+$(BUILD)/revb_eco.odb: $(BUILD)/revb_eco.key
+	REVB_START=$(REVB_START) REVB_PLAN=$(BUILD)/revb_plan.tcl $(OPENROAD) -log $(BUILD)/revb_eco.log flow/revb_eco.tcl
+
+# The chains are revision A's, since the ECO adds no register.
+revb-layout: revb-source $(REVB_START)
+	mkdir -p $(REVB_BUILD)
+	cp $(BUILD)/scan_chains.txt $(BUILD)/scan_modes.txt $(REVB_BUILD)/
+	$(MAKE) gds views check-routed BUILD=$(REVB_BUILD) RTL_FILES="$(REVB_RTL_FILES)" FINISH_INPUT=revb_eco \
+	    REVB_START=$(abspath $(REVB_START))
+	$(MAKE) scan-shift BUILD=$(REVB_BUILD) SCAN_NETLIST=$(REVB_BUILD)/final.v
+	$(MAKE) fourstate BUILD=$(REVB_BUILD) FOURSTATE_NETLIST=$(REVB_BUILD)/final.v
+
+revb-signoff: revb-layout
+	signoff run signoff/georgina-revb.toml -D build=$(REVB_BUILD) -D src=$(REVB_SRC) -D start=$(REVB_START) \
+	    --out $(REVB_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+.PHONY: revb-layout revb-signoff

@@ -1,0 +1,334 @@
+source flow/common.tcl
+source flow/eco_common.tcl
+
+# REVISION B: FUNCTIONAL ECO ON THE RELEASED LAYOUT
+# Starts from revision A's final database (REVB_START) and applies the plan that eco/revb_cones.py derives from
+# the patched copy's synthesis (REVB_PLAN): each cone's cells are added under revb_* names, their inputs taken
+# from the nets that the cut points (registers, pads, macros) drive in the layout, and each target pin is moved
+# to its new cone, or to an OR of its old net and the cone. Cells that then drive nothing are removed. The new
+# cells are placed beside the pins that they join, with every other cell locked, and only the nets that the
+# change touches are routed again. Fill comes back in the finish stage, which reads this stage's output.
+read_db $::env(REVB_START)
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
+source $::env(REVB_PLAN)
+set report [open $stage_dir/revb_eco.rpt w]
+
+proc odb_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst [odb_name $name]]
+    if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst $name]
+    }
+    if {$inst eq "NULL"} {
+        error "revb_eco: no instance $name in the start database"
+    }
+    return $inst
+}
+
+proc find_iterm {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "revb_eco: [$inst getName] has no pin $pin"
+    }
+    return $iterm
+}
+
+# Fill goes, so that the new cells find room; the finish stage fills the rows again.
+set fillers 0
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+        incr fillers
+    }
+}
+puts $report "fill_cells_removed $fillers"
+set before [snapshot]
+global_route -start_incremental
+
+# CUT POINTS
+# Each is an output pin of an instance that the layout has under the same name.
+set nets [dict create]
+foreach cut $revb_cuts {
+    lassign $cut net inst_name pin
+    set iterm [find_iterm [find_inst $inst_name] $pin]
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        error "revb_eco: cut point $inst_name/$pin is no connected output"
+    }
+    dict set nets $net [$iterm getNet]
+}
+if {[llength $revb_constants]} {
+    error "revb_eco: the plan has constants, which this stage does not tie: $revb_constants"
+}
+
+# NEW CELLS
+set new_insts [list]
+foreach cell $revb_cells {
+    lassign $cell name master_name connections
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "revb_eco: no master $master_name"
+    }
+    set inst [odb::dbInst_create $block $master revb_[string map {. _ [ _ ] _ $ _} $name]]
+    lappend new_insts $inst
+    foreach {pin net} $connections {
+        if {![dict exists $nets $net]} {
+            dict set nets $net [odb::dbNet_create $block revb_[string map {. _ [ _ ] _ $ _} $net]]
+        }
+        [find_iterm $inst $pin] connect [dict get $nets $net]
+    }
+}
+
+# TARGETS
+set old_nets [list]
+set or_count 0
+foreach target $revb_targets {
+    lassign $target kind inst_name pin root
+    set iterm [find_iterm [find_inst $inst_name] $pin]
+    set old [$iterm getNet]
+    if {![dict exists $nets $root]} {
+        error "revb_eco: the cone of $inst_name/$pin ($root) was not built"
+    }
+    set new [dict get $nets $root]
+    if {$kind eq "or"} {
+        set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_or2_1] revb_or_$or_count]
+        lappend new_insts $gate
+        set out [odb::dbNet_create $block revb_or_${or_count}_net]
+        incr or_count
+        [find_iterm $gate A] connect $old
+        [find_iterm $gate B] connect $new
+        [find_iterm $gate X] connect $out
+        $iterm disconnect
+        $iterm connect $out
+    } else {
+        $iterm disconnect
+        $iterm connect $new
+        lappend old_nets $old
+    }
+    puts $report "target $kind $inst_name/$pin: [$old getName] -> [[$iterm getNet] getName]"
+}
+
+# DEAD LOGIC
+# A replaced cone's cells that now drive nothing go, back to the cut points.
+set removed [list]
+while {[llength $old_nets]} {
+    set net [lindex $old_nets 0]
+    set old_nets [lrange $old_nets 1 end]
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]]} {
+        continue
+    }
+    set loads 0
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads > 0 || $driver eq "NULL"} {
+        continue
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(sg13g2_s?df|sg13g2_dl[hl]|sg13g2_s?lgcp|sg13g2_IOPad|RM_IHPSG13)} $master]} {
+        continue
+    }
+    set inputs [list]
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [$iterm getNet]
+        }
+    }
+    lappend removed "[$driver getName] $master"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    lappend old_nets {*}$inputs
+}
+foreach line $removed {
+    puts $report "removed $line"
+}
+
+# PLACEMENT
+# Each new cell starts at the mean place of the pins that it drives: the target pins for the cells that drive
+# them, and the new cells already placed for the cells behind them, so the cones are placed from the targets
+# back towards their cut points.
+proc tcl::mathfunc::avg {args} {
+    return [expr {[tcl::mathop::+ {*}$args] / double([llength $args])}]
+}
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+}
+set placed [dict create]
+for {set pass 0} {$pass < 50 && [dict size $placed] < [llength $new_insts]} {incr pass} {
+    foreach inst $new_insts {
+        if {[dict exists $placed [$inst getName]]} {
+            continue
+        }
+        set xs [list]
+        set ys [list]
+        set waiting 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                if {$other_inst eq $inst} {
+                    continue
+                }
+                if {[lsearch -exact $new_insts $other_inst] < 0} {
+                    lassign [pin_center $other] x y
+                } elseif {[dict exists $placed [$other_inst getName]]} {
+                    lassign [dict get $placed [$other_inst getName]] x y
+                } else {
+                    set waiting 1
+                    continue
+                }
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {!$waiting && [llength $xs]} {
+            dict set placed [$inst getName] [list [expr {round([tcl::mathfunc::avg {*}$xs])}] \
+                [expr {round([tcl::mathfunc::avg {*}$ys])}]]
+        }
+    }
+}
+foreach inst $new_insts {
+    if {![dict exists $placed [$inst getName]]} {
+        error "revb_eco: [$inst getName] drives no pin"
+    }
+    lassign [dict get $placed [$inst getName]] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+set locked [list]
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $new_insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+foreach inst $new_insts {
+    lassign [dict get $placed [$inst getName]] x y
+    lassign [$inst getLocation] px py
+    puts $report [format "added %s %s at (%.2f, %.2f) um, %.2f um from its start" [$inst getName] [[$inst getMaster] getName] \
+        [microns $px] [microns $py] [microns [expr {abs($px - $x) + abs($py - $y)}]]]
+}
+
+# ROUTING
+# The nets that the change touched lose their wires, and the router draws only them, with the nets whose Metal2
+# wires or vias pass within 0.5 um of a new cell (clear_over_changed, as in the ECO rounds of flow/eco.tcl).
+# As in flow/eco.tcl: the router takes a kept wire as it is, so a kept wire over a new or moved cell's pins blocks them: the first
+# trial's route stalled at 157 markers, most of them Metal2 shorts (eco2). Every net with a Metal2 wire or a via
+# within 0.5 um of such a cell is routed again too.
+proc clear_over_changed {insts} {
+    set bin [dbu 20]
+    set margin [dbu 0.5]
+    set boxes [dict create]
+    foreach inst $insts {
+        set b [$inst getBBox]
+        set box [list [expr {[$b xMin] - $margin}] [expr {[$b yMin] - $margin}] [expr {[$b xMax] + $margin}] \
+            [expr {[$b yMax] + $margin}]]
+        for {set i [expr {[lindex $box 0] / $bin}]} {$i <= [lindex $box 2] / $bin} {incr i} {
+            for {set j [expr {[lindex $box 1] / $bin}]} {$j <= [lindex $box 3] / $bin} {incr j} {
+                dict lappend boxes $i,$j $box
+            }
+        }
+    }
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set cleared 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        $itr begin [$net getWire]
+        set hit 0
+        while {!$hit && [$itr getNextPath $path]} {
+            while {!$hit && [$itr getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {![$shape isVia] && [[$shape getTechLayer] getName] ne "Metal2"} {
+                    continue
+                }
+                set x1 [$shape xMin]
+                set y1 [$shape yMin]
+                set x2 [$shape xMax]
+                set y2 [$shape yMax]
+                for {set i [expr {$x1 / $bin}]} {!$hit && $i <= $x2 / $bin} {incr i} {
+                    for {set j [expr {$y1 / $bin}]} {!$hit && $j <= $y2 / $bin} {incr j} {
+                        if {![dict exists $boxes $i,$j]} {
+                            continue
+                        }
+                        foreach box [dict get $boxes $i,$j] {
+                            lassign $box bx1 by1 bx2 by2
+                            if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} {
+                                set hit 1
+                                break
+                            }
+                        }
+                    }
+                }
+            }
+        }
+        if {$hit} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    return $cleared
+}
+
+set changed [changed_insts $before]
+set cleared [clear_changed $before]
+set over [clear_over_changed $changed]
+global_route -end_incremental
+write_guides $stage_dir/revb_eco.guide
+puts $report "cells_added [llength $new_insts] cells_removed [llength $removed] changed_instances [llength $changed] nets_cleared $cleared nets_over_new_cells $over"
+puts $report "kept_nets [keep_routed_nets]"
+flush $report
+# The router cannot move a kept wire, so where a route ends with markers every net within 2, 4 and then 6 um of
+# them is routed again, as in the ECO rounds; the antenna repair's routes take the same passes.
+proc route_nets {drc guides report} {
+    detailed_route -output_drc $drc -droute_end_iter 24 -verbose 1
+    for {set pass 1} {$pass <= 3 && [count_markers $drc] > 0} {incr pass} {
+        set destroyed [clear_near_markers $drc [expr {2.0 * $pass}]]
+        puts $report "route pass $pass: [count_markers $drc] markers, $destroyed nets within [expr {2 * $pass}] um routed again"
+        flush $report
+        if {!$destroyed} {
+            break
+        }
+        guide_open_nets $guides
+        detailed_route -output_drc $drc -droute_end_iter 24 -verbose 1
+    }
+    restore_guides $guides
+}
+set drc $stage_dir/revb_eco_drc.rpt
+set guides $stage_dir/revb_eco.guide
+route_nets $drc $guides $report
+repair_routed_antennas $guides [list route_nets $drc $guides $report] $report
+restore_guides $guides
+set left [open_nets]
+puts $report "open_nets [llength $left]"
+puts $report "antenna_violations [check_antennas]"
+puts $report "router_violations [count_markers $drc]"
+close $report
+if {[llength $left]} {
+    error "revb_eco: [llength $left] nets have no wire: [lmap net [lrange $left 0 4] {$net getName}]"
+}
+if {[count_markers $drc] > 0} {
+    error "revb_eco: the route ends with [count_markers $drc] markers ($drc)"
+}
+save_stage revb_eco
