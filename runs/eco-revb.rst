@@ -16,5 +16,8 @@ cone, and placed each new cell beside its loads with every other cell locked
 (``revb_eco.rpt``). Its route ended with 5 router markers between x = 957 and
 986 um and y = 1,393 and 1,434 um (two Metal2 spacing, three Metal3 shorts of
 ``net24235`` with ``u_dl_nco_b.accel_shadow_q[16]``), where the new cells sit
-in an already full stretch of rows, so the stage stopped. The next trial
-clears the nets within a few microns of those markers in the same stage.
+in an already full stretch of rows, so the stage stopped. Its three route passes
+routed again every net within 2, 4 and 6 um of the markers (43, 82 and 104
+nets) and left the same 5 markers, before and after each of two antenna
+rounds. Clearing nearby nets does not cure them; the new cells' placement in
+that crowded stretch is the next thing to read.
