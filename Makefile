@@ -123,7 +123,7 @@ ci: model-check function revb-function
 	flow/split_nets_selftest.sh $(BUILD)/split_nets_selftest
 	$(MAKE) place check-floorplan check-floorplan-selftest early stitch check-scan check-scan-selftest
 
-include flow/scan.mk flow/backend.mk flow/antenna.mk
+include flow/scan.mk flow/backend.mk flow/antenna.mk flow/revb.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -23,13 +23,13 @@ $(BUILD)/revb_eco.odb: $(BUILD)/revb_eco.key
 revb-layout: revb-source $(REVB_START)
 	mkdir -p $(REVB_BUILD)
 	cp $(BUILD)/scan_chains.txt $(BUILD)/scan_modes.txt $(REVB_BUILD)/
-	$(MAKE) gds views check-routed BUILD=$(REVB_BUILD) RTL_FILES="$(REVB_RTL_FILES)" FINISH_INPUT=revb_eco \
+	$(MAKE) -j1 gds views check-routed BUILD=$(REVB_BUILD) RTL_FILES="$(REVB_RTL_FILES)" FINISH_INPUT=revb_eco \
 	    REVB_START=$(abspath $(REVB_START))
-	$(MAKE) scan-shift BUILD=$(REVB_BUILD) SCAN_NETLIST=$(REVB_BUILD)/final.v
-	$(MAKE) fourstate BUILD=$(REVB_BUILD) FOURSTATE_NETLIST=$(REVB_BUILD)/final.v
+	$(MAKE) -j1 scan-shift BUILD=$(REVB_BUILD) SCAN_NETLIST=$(REVB_BUILD)/final.v
+	$(MAKE) -j1 fourstate BUILD=$(REVB_BUILD) FOURSTATE_NETLIST=$(REVB_BUILD)/final.v
 
 revb-signoff: revb-layout
 	signoff run signoff/georgina-revb.toml -D build=$(REVB_BUILD) -D src=$(REVB_SRC) -D start=$(REVB_START) \
 	    --out $(REVB_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
 
-.PHONY: revb-layout revb-signoff
+.PHONY: revb-layout revb-signoff signoff-a

@@ -152,60 +152,97 @@ foreach line $removed {
 }
 
 # PLACEMENT
-# Each new cell starts at the mean place of the pins that it drives: the target pins for the cells that drive
-# them, and the new cells already placed for the cells behind them, so the cones are placed from the targets
-# back towards their cut points.
-proc tcl::mathfunc::avg {args} {
-    return [expr {[tcl::mathop::+ {*}$args] / double([llength $args])}]
-}
+# Each new cell goes where the pins that it joins pull it: towards the driver of each of its inputs and towards
+# each load of its output, the existing pins staying where they are. Relaxed in turn from the targets' places,
+# this spreads a cone along the way from its cut points to its target. The first trial put every cell at the mean
+# place of its loads, which stacked a cone's 64 cells beside its one target, moved them up to 31 um in
+# legalization, and left 5 router markers that clearing nearby nets did not cure (runs/eco-revb.rst).
 proc pin_center {iterm} {
     set box [$iterm getBBox]
     return [list [$box xCenter] [$box yCenter]]
 }
-set placed [dict create]
-for {set pass 0} {$pass < 50 && [dict size $placed] < [llength $new_insts]} {incr pass} {
-    foreach inst $new_insts {
-        if {[dict exists $placed [$inst getName]]} {
+set is_new [dict create]
+foreach inst $new_insts {
+    dict set is_new [$inst getName] 1
+}
+# For each new cell, the pins that pull it: {fixed x y} for an existing pin, {new NAME} for a new cell.
+set pulls [dict create]
+foreach inst $new_insts {
+    set list [list]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
             continue
         }
-        set xs [list]
-        set ys [list]
-        set waiting 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        foreach other [$net getITerms] {
+            set other_inst [$other getInst]
+            if {$other_inst eq $inst} {
                 continue
             }
-            foreach other [$net getITerms] {
-                set other_inst [$other getInst]
-                if {$other_inst eq $inst} {
-                    continue
-                }
-                if {[lsearch -exact $new_insts $other_inst] < 0} {
-                    lassign [pin_center $other] x y
-                } elseif {[dict exists $placed [$other_inst getName]]} {
-                    lassign [dict get $placed [$other_inst getName]] x y
-                } else {
-                    set waiting 1
-                    continue
-                }
-                lappend xs $x
-                lappend ys $y
+            # An input is pulled by its driver, an output by its loads.
+            if {[$iterm isOutputSignal] == [$other isOutputSignal]} {
+                continue
+            }
+            if {[dict exists $is_new [$other_inst getName]]} {
+                lappend list [list new [$other_inst getName]]
+            } else {
+                lappend list [list fixed {*}[pin_center $other]]
             }
         }
-        if {!$waiting && [llength $xs]} {
-            dict set placed [$inst getName] [list [expr {round([tcl::mathfunc::avg {*}$xs])}] \
-                [expr {round([tcl::mathfunc::avg {*}$ys])}]]
+        if {![$iterm isOutputSignal]} {
+            foreach bterm [$net getBTerms] {
+                set box [$bterm getBBox]
+                lappend list [list fixed [$box xCenter] [$box yCenter]]
+            }
         }
+    }
+    if {![llength $list]} {
+        error "revb_eco: [$inst getName] joins no other pin"
+    }
+    dict set pulls [$inst getName] $list
+}
+# Start: every new cell at the mean place of the targets.
+set xs [list]
+set ys [list]
+foreach target $revb_targets {
+    lassign $target kind inst_name pin root
+    lassign [pin_center [find_iterm [find_inst $inst_name] $pin]] x y
+    lappend xs $x
+    lappend ys $y
+}
+set x0 [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+set y0 [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+set placed [dict create]
+foreach inst $new_insts {
+    dict set placed [$inst getName] [list $x0 $y0]
+}
+for {set pass 0} {$pass < 200} {incr pass} {
+    foreach inst $new_insts {
+        set sx 0.0
+        set sy 0.0
+        set n 0
+        foreach pull [dict get $pulls [$inst getName]] {
+            if {[lindex $pull 0] eq "fixed"} {
+                lassign $pull - x y
+            } else {
+                lassign [dict get $placed [lindex $pull 1]] x y
+            }
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+            incr n
+        }
+        dict set placed [$inst getName] [list [expr {round($sx / $n)}] [expr {round($sy / $n)}]]
     }
 }
 foreach inst $new_insts {
-    if {![dict exists $placed [$inst getName]]} {
-        error "revb_eco: [$inst getName] drives no pin"
-    }
     lassign [dict get $placed [$inst getName]] x y
-    $inst setLocation $x $y
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
+}
+foreach inst $new_insts {
+    lassign [$inst getLocation] x y
+    dict set placed [$inst getName] [list $x $y]
 }
 set locked [list]
 foreach inst [$block getInsts] {
@@ -329,6 +366,8 @@ if {[llength $left]} {
     error "revb_eco: [llength $left] nets have no wire: [lmap net [lrange $left 0 4] {$net getName}]"
 }
 if {[count_markers $drc] > 0} {
+    # The database is kept for reading the markers; the stage has failed.
+    write_db $stage_dir/revb_eco_failed.odb
     error "revb_eco: the route ends with [count_markers $drc] markers ($drc)"
 }
 save_stage revb_eco

@@ -5,9 +5,26 @@ patience = 4                      # a 7 mm2 die with ten SRAMs: DRC and extracti
 
 [vars]
 src = "build/revb/src"            # the patched copy that make revb-source writes
+build = "build/revb/georgina"     # the ECO's build folder (make revb-layout)
+start = "build/georgina/final.odb"  # revision A's final database, where the ECO starts
+
+# The patched copy's synthesis is what the equivalence check compares with, and what the ECO's change is
+# derived from (eco/revb_cones.py).
+[files]
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 # FROZEN
-# The layout ECO's [files] and [frozen] tables go here.
+# Revision A's layout stays as it is: its ports, pin shapes and order, outline, clock tree and the place of
+# every cell that it had. Fill cells are the exception: the ECO takes them all out so that its new cells find
+# room, and the finish stage fills the rows again, which leaves fill cells of other names and sizes where the
+# new cells went.
+[frozen]
+start = "$start"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["FILLER_*"]
+reason = "fill cells give way to the ECO's new cells and the rows are filled again around them"
 
 # CORNERS
 # The kit's three corners, each with the pad cells' Liberty at the same core supply. The standard cells are timed
