@@ -9,15 +9,18 @@ REVB_RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.loa
 REVB_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
     $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
 REVB_SIGNOFF_OUT ?= build/signoff/georgina-revb
+# A new cell whose input lies farther than this from its driver (Manhattan, between legalized places) is driven
+# through a buffer beside the driver, and gets an antenna diode on that input.
+REVB_REACH_UM ?= 150
 
 # The plan: the cones of eco/revb.eco's targets in the patched synthesis.
 $(BUILD)/revb_plan.tcl: $(BUILD)/synth.v eco/revb.eco eco/revb_cones.py
 	$(PYTHON) eco/revb_cones.py eco/revb.eco $< $@ $(REVB_LEFS)
 
 $(BUILD)/revb_eco.key: $(BUILD)/revb_plan.tcl FORCE
-	$(call key,$< $(REVB_START) flow/common.tcl flow/eco_common.tcl flow/revb_eco.tcl,$(ROUTE_LAYERS))
+	$(call key,$< $(REVB_START) flow/common.tcl flow/eco_common.tcl flow/revb_eco.tcl,$(ROUTE_LAYERS) $(REVB_REACH_UM))
 $(BUILD)/revb_eco.odb: $(BUILD)/revb_eco.key
-	REVB_START=$(REVB_START) REVB_PLAN=$(BUILD)/revb_plan.tcl $(OPENROAD) -log $(BUILD)/revb_eco.log flow/revb_eco.tcl
+	REVB_START=$(REVB_START) REVB_REACH_UM=$(REVB_REACH_UM) REVB_PLAN=$(BUILD)/revb_plan.tcl $(OPENROAD) -log $(BUILD)/revb_eco.log flow/revb_eco.tcl
 
 # The chains are revision A's, since the ECO adds no register.
 revb-layout: revb-source $(REVB_START)

@@ -244,17 +244,127 @@ foreach inst $new_insts {
     lassign [$inst getLocation] x y
     dict set placed [$inst getName] [list $x $y]
 }
-set locked [list]
-foreach inst [$block getInsts] {
-    if {[lsearch -exact $new_insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# Legalization moves only the new cells: every other cell is locked meanwhile.
+proc legalize_only {insts} {
+    set free [dict create]
+    foreach inst $insts {
+        dict set free [$inst getName] 1
+    }
+    set locked [list]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $free [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+legalize_only $new_insts
+
+# LONG NETS
+# The cones reach from registers across the die to their targets: in the second trial, without buffers, the
+# error flag's path from u_fold_b23's overflow flag ran through 936 um of wire behind single-strength gates and
+# missed setup by 0.86 ns at the slow corner (extracted, flow SDC). Where a new cell's input lies farther than
+# REVB_REACH_UM from its net's driver, a buffer beside the driver takes over that net's far new loads, so that
+# the driver's own loads keep their short net and the long wire has a strong driver.
+set reach [dbu $::env(REVB_REACH_UM)]
+set buffers [list]
+set seen [dict create]
+foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND}
+            || [dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set driver NULL
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq "NULL"} {
+            error "revb_eco: [$net getName] has no driver"
+        }
+        lassign [pin_center $driver] dx dy
+        set far [list]
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] || ![dict exists $is_new [[$other getInst] getName]]} {
+                continue
+            }
+            lassign [[$other getInst] getLocation] x y
+            if {abs($dx - $x) + abs($dy - $y) > $reach} {
+                lappend far $other
+            }
+        }
+        if {![llength $far]} {
+            continue
+        }
+        set name revb_buf_[llength $buffers]
+        set master [[ord::get_db] findMaster sg13g2_buf_4]
+        set buffer [odb::dbInst_create $block $master $name]
+        set out [odb::dbNet_create $block ${name}_net]
+        [find_iterm $buffer A] connect $net
+        [find_iterm $buffer X] connect $out
+        foreach load $far {
+            $load disconnect
+            $load connect $out
+        }
+        $buffer setLocation [expr {$dx - [$master getWidth] / 2}] [expr {$dy - [$master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        dict set is_new $name 1
+        dict set seen [$out getName] 1
+        dict set placed $name [$buffer getLocation]
+        lappend buffers $buffer
+        puts $report [format "buffer %s on %s at %s/%s, %d far loads" $name [$net getName] [[$driver getInst] getName] \
+            [[$driver getMTerm] getName] [llength $far]]
+    }
 }
+if {[llength $buffers]} {
+    legalize_only $buffers
+}
+set new_insts [concat $new_insts $buffers]
+
+# ANTENNA DIODES
+# A new cell whose input's driver lies farther than REVB_REACH_UM (Manhattan, between the legalized places)
+# gets an antenna diode beside it on that input before the route. The first trial's route was clean, but its
+# antenna round (3 nets over the rule, 4 diodes placed after routing) left markers that the clearing passes did
+# not cure (runs/eco-revb.rst). A diode placed now is routed with the rest in the one route.
+set diodes [list]
+foreach inst $new_insts {
+    lassign [$inst getLocation] x y
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set far 0
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                lassign [pin_center $other] dx dy
+                set far [expr {abs($dx - $x) + abs($dy - $y) > $reach}]
+            }
+        }
+        if {$far} {
+            set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] revb_diode_[llength $diodes]]
+            [find_iterm $diode A] connect $net
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            lappend diodes $diode
+            dict set placed [$diode getName] [list $x $y]
+            puts $report [format "diode %s on %s at %s/%s, its driver %.0f um away" [$diode getName] [$net getName] \
+                [$inst getName] [[$iterm getMTerm] getName] [microns [expr {abs($dx - $x) + abs($dy - $y)}]]]
+        }
+    }
+}
+if {[llength $diodes]} {
+    legalize_only $diodes
+}
+set new_insts [concat $new_insts $diodes]
 check_placement
 global_connect
 foreach inst $new_insts {
@@ -337,9 +447,11 @@ puts $report "cells_added [llength $new_insts] cells_removed [llength $removed] 
 puts $report "kept_nets [keep_routed_nets]"
 flush $report
 # The router cannot move a kept wire, so where a route ends with markers every net within 2, 4 and then 6 um of
-# them is routed again, as in the ECO rounds; the antenna repair's routes take the same passes.
+# them is routed again, as in the ECO rounds; the antenna repair's routes take the same passes. Each route stops
+# after 12 iterations, as in the mend and split stages: in the first trial's antenna route, 2 markers stood from the
+# 3rd to the 16th iteration and the 17th left 11, among wires that the change had not touched.
 proc route_nets {drc guides report} {
-    detailed_route -output_drc $drc -droute_end_iter 24 -verbose 1
+    detailed_route -output_drc $drc -droute_end_iter 12 -verbose 1
     for {set pass 1} {$pass <= 3 && [count_markers $drc] > 0} {incr pass} {
         set destroyed [clear_near_markers $drc [expr {2.0 * $pass}]]
         puts $report "route pass $pass: [count_markers $drc] markers, $destroyed nets within [expr {2 * $pass}] um routed again"
@@ -348,7 +460,7 @@ proc route_nets {drc guides report} {
             break
         }
         guide_open_nets $guides
-        detailed_route -output_drc $drc -droute_end_iter 24 -verbose 1
+        detailed_route -output_drc $drc -droute_end_iter 12 -verbose 1
     }
     restore_guides $guides
 }

@@ -17,14 +17,16 @@ gds = "$build/final.gds"
 
 # FROZEN
 # Revision A's layout stays as it is: its ports, pin shapes and order, outline, clock tree and the place of
-# every cell that it had. Fill cells are the exception: the ECO takes them all out so that its new cells find
-# room, and the finish stage fills the rows again, which leaves fill cells of other names and sizes where the
-# new cells went.
+# every cell that it had, but for two kinds of cell. Fill cells give way: the ECO takes them all out so that its
+# new cells find room, and the finish stage fills the rows again, which leaves fill cells of other names and
+# sizes where the new cells went. And seven cells of revision A's IDCODE logic, the old data cones of
+# dr_shift_q[28] and [29], drive nothing once revision B's cones replace them, so the ECO removes them
+# (flow/revb_eco.tcl, DEAD LOGIC); their names are those of release 1.1's synthesis.
 [frozen]
 start = "$start"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells give way to the ECO's new cells and the rows are filled again around them"
+except = ["FILLER_*", "_148361_", "_148363_", "_148364_", "_148365_", "_148368_", "_148376_", "_148378_"]
+reason = "fill cells give way to the ECO's new cells and the rows are filled again around them; the seven named cells are revision A's IDCODE version logic, which drives nothing once revision B's cones for dr_shift_q[28] and [29] replace it"
 
 # CORNERS
 # The kit's three corners, each with the pad cells' Liberty at the same core supply. The standard cells are timed
