@@ -35,4 +35,13 @@ revb-signoff: revb-layout
 	signoff run signoff/georgina-revb.toml -D build=$(REVB_BUILD) -D src=$(REVB_SRC) -D start=$(REVB_START) \
 	    --out $(REVB_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
 
-.PHONY: revb-layout revb-signoff signoff-a
+# The registers that sign-off's equiv check leaves undecided on revision B keep revision A's proved logic: the
+# own check in place of that item (signoff/pending). It reads revision A's sign-off report, so it runs after both
+# sign-offs; its self-test first changes one cell in memory and must see the check fail.
+REVB_CONE_ARGS = eco/revb_equiv_cones.txt $(BUILD)/final.v $(REVB_BUILD)/final.v $(BUILD)/synth.v $(REVB_BUILD)/synth.v \
+    $(SIGNOFF_OUT)/report.json
+revb-cone-check:
+	$(PYTHON) scripts/revb_cone_check.py --selftest $(REVB_CONE_ARGS)
+	$(PYTHON) scripts/revb_cone_check.py $(REVB_CONE_ARGS)
+
+.PHONY: revb-layout revb-signoff signoff-a revb-cone-check

@@ -17,16 +17,44 @@ gds = "$build/final.gds"
 
 # FROZEN
 # Revision A's layout stays as it is: its ports, pin shapes and order, outline, clock tree and the place of
-# every cell that it had, but for two kinds of cell. Fill cells give way: the ECO takes them all out so that its
-# new cells find room, and the finish stage fills the rows again, which leaves fill cells of other names and
-# sizes where the new cells went. And seven cells of revision A's IDCODE logic, the old data cones of
-# dr_shift_q[28] and [29], drive nothing once revision B's cones replace them, so the ECO removes them
-# (flow/revb_eco.tcl, DEAD LOGIC); their names are those of release 1.1's synthesis.
+# every cell that it had. Seven cells of revision A's IDCODE logic, the old data cones of dr_shift_q[28] and
+# [29], drive nothing once revision B's cones replace them, so the ECO removes them (flow/revb_eco.tcl, DEAD
+# LOGIC); their names are those of release 1.1's synthesis. Fill cells give way to the new cells and the finish
+# stage fills the rows again; the check does not count fill.
 [frozen]
 start = "$start"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*", "_148361_", "_148363_", "_148364_", "_148365_", "_148368_", "_148376_", "_148378_"]
-reason = "fill cells give way to the ECO's new cells and the rows are filled again around them; the seven named cells are revision A's IDCODE version logic, which drives nothing once revision B's cones for dr_shift_q[28] and [29] replace it"
+except = ["_148361_", "_148363_", "_148364_", "_148365_", "_148368_", "_148376_", "_148378_"]
+reason = "the seven named cells are revision A's IDCODE version logic, which drives nothing once revision B's cones for dr_shift_q[28] and [29] replace it"
+
+# ECO GOALS
+# What the change needs, as flow/revb_eco.tcl builds it from the patched copy's synthesis (eco/revb_cones.py):
+# - added: the 64 cells of the three cones (dr_shift_q[28], dr_shift_q[29], dump_overflow), the OR into the error
+#   flag's data input, and one sg13g2_buf_4 for each net whose new loads lie more than 150 um from its driver
+#   (29 on release 1.1's database). Antenna diodes are not counted here; the stage places one on each such load.
+# - removed: the 7 cells of revision A's IDCODE cones that drive nothing once they are replaced.
+# - resized and moved: none. Every start cell is locked while the new cells are legalized.
+# - rerouted: at most the nets that the stage routes again, those whose pins changed and those with a Metal2
+#   wire or via within 0.5 um of a new cell (146 and 220 on release 1.1's database, revb_eco.rpt).
+[[goal]]
+figure = "cells_added"
+max = 94
+
+[[goal]]
+figure = "cells_removed"
+max = 7
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 366
 
 # CORNERS
 # The kit's three corners, each with the pad cells' Liberty at the same core supply. The standard cells are timed
