@@ -12,15 +12,18 @@ REVB_SIGNOFF_OUT ?= build/signoff/georgina-revb
 # A new cell whose input lies farther than this from its driver (Manhattan, between legalized places) is driven
 # through a buffer beside the driver, and gets an antenna diode on that input.
 REVB_REACH_UM ?= 150
+# The Liberty fanout limit of the kit's cells: an existing driver that the new loads would take over it hands
+# them to a buffer.
+REVB_MAX_FANOUT ?= 8
 
 # The plan: the cones of eco/revb.eco's targets in the patched synthesis.
 $(BUILD)/revb_plan.tcl: $(BUILD)/synth.v eco/revb.eco eco/revb_cones.py
 	$(PYTHON) eco/revb_cones.py eco/revb.eco $< $@ $(REVB_LEFS)
 
 $(BUILD)/revb_eco.key: $(BUILD)/revb_plan.tcl FORCE
-	$(call key,$< $(REVB_START) flow/common.tcl flow/eco_common.tcl flow/revb_eco.tcl,$(ROUTE_LAYERS) $(REVB_REACH_UM))
+	$(call key,$< $(REVB_START) flow/common.tcl flow/eco_common.tcl flow/revb_eco.tcl,$(ROUTE_LAYERS) $(REVB_REACH_UM) $(REVB_MAX_FANOUT))
 $(BUILD)/revb_eco.odb: $(BUILD)/revb_eco.key
-	REVB_START=$(REVB_START) REVB_REACH_UM=$(REVB_REACH_UM) REVB_PLAN=$(BUILD)/revb_plan.tcl $(OPENROAD) -log $(BUILD)/revb_eco.log flow/revb_eco.tcl
+	REVB_START=$(REVB_START) REVB_REACH_UM=$(REVB_REACH_UM) REVB_MAX_FANOUT=$(REVB_MAX_FANOUT) REVB_PLAN=$(BUILD)/revb_plan.tcl $(OPENROAD) -log $(BUILD)/revb_eco.log flow/revb_eco.tcl
 
 # The chains are revision A's, since the ECO adds no register.
 revb-layout: revb-source $(REVB_START)

@@ -264,13 +264,22 @@ proc legalize_only {insts} {
 }
 legalize_only $new_insts
 
-# LONG NETS
+# LONG NETS AND FANOUT
 # The cones reach from registers across the die to their targets: in the second trial, without buffers, the
 # error flag's path from u_fold_b23's overflow flag ran through 936 um of wire behind single-strength gates and
-# missed setup by 0.86 ns at the slow corner (extracted, flow SDC). Where a new cell's input lies farther than
-# REVB_REACH_UM from its net's driver, a buffer beside the driver takes over that net's far new loads, so that
-# the driver's own loads keep their short net and the long wire has a strong driver.
+# missed setup by 0.86 ns at the slow corner (extracted, flow SDC). And the cut points are registers whose outputs
+# already have loads: in the third trial the new loads took 8 register outputs over the Liberty fanout limit of
+# 8 (u_core.u_post_corr.component_q[0] from 5 to 12 loads), which sign-off's electrical check failed.
+# So a buffer (sg13g2_buf_4) beside a net's driver takes over that net's new loads where any of them lies farther
+# than REVB_REACH_UM from the driver, or where an existing driver would otherwise have more than
+# REVB_MAX_FANOUT loads. Where the existing loads and the buffer still exceed the limit, the existing loads nearest
+# to the driver move onto the buffer too, until the driver is within the limit. Antenna diodes are not loads here,
+# as in sign-off's count.
 set reach [dbu $::env(REVB_REACH_UM)]
+set max_fanout $::env(REVB_MAX_FANOUT)
+proc is_load {iterm} {
+    return [expr {![$iterm isOutputSignal] && [[$iterm getInst] getMaster] ne [[ord::get_db] findMaster sg13g2_antennanp]}]
+}
 set buffers [list]
 set seen [dict create]
 foreach inst $new_insts {
@@ -290,19 +299,48 @@ foreach inst $new_insts {
         if {$driver eq "NULL"} {
             error "revb_eco: [$net getName] has no driver"
         }
+        set driver_is_new [dict exists $is_new [[$driver getInst] getName]]
         lassign [pin_center $driver] dx dy
-        set far [list]
+        set new_loads [list]
+        set old_loads [list]
+        set far 0
         foreach other [$net getITerms] {
-            if {[$other isOutputSignal] || ![dict exists $is_new [[$other getInst] getName]]} {
+            if {![is_load $other]} {
                 continue
             }
-            lassign [[$other getInst] getLocation] x y
-            if {abs($dx - $x) + abs($dy - $y) > $reach} {
-                lappend far $other
+            if {[dict exists $is_new [[$other getInst] getName]]} {
+                lassign [[$other getInst] getLocation] x y
+                set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+                lappend new_loads [list $other $distance]
+                if {$distance > $reach} {
+                    set far 1
+                }
+            } else {
+                lassign [pin_center $other] x y
+                lappend old_loads [list $other [expr {abs($dx - $x) + abs($dy - $y)}]]
             }
         }
-        if {![llength $far]} {
+        set crowded [expr {!$driver_is_new && [llength $old_loads] + [llength $new_loads] > $max_fanout}]
+        if {!$far && !$crowded} {
             continue
+        }
+        # A new driver keeps its near loads; an existing one hands all new loads to the buffer.
+        set moved [list]
+        foreach load $new_loads {
+            if {!$driver_is_new || [lindex $load 1] > $reach} {
+                lappend moved [lindex $load 0]
+            }
+        }
+        set taken 0
+        if {!$driver_is_new} {
+            set excess [expr {[llength $old_loads] + 1 - $max_fanout}]
+            foreach load [lsort -real -index 1 $old_loads] {
+                if {$taken >= $excess} {
+                    break
+                }
+                lappend moved [lindex $load 0]
+                incr taken
+            }
         }
         set name revb_buf_[llength $buffers]
         set master [[ord::get_db] findMaster sg13g2_buf_4]
@@ -310,7 +348,7 @@ foreach inst $new_insts {
         set out [odb::dbNet_create $block ${name}_net]
         [find_iterm $buffer A] connect $net
         [find_iterm $buffer X] connect $out
-        foreach load $far {
+        foreach load $moved {
             $load disconnect
             $load connect $out
         }
@@ -320,8 +358,9 @@ foreach inst $new_insts {
         dict set seen [$out getName] 1
         dict set placed $name [$buffer getLocation]
         lappend buffers $buffer
-        puts $report [format "buffer %s on %s at %s/%s, %d far loads" $name [$net getName] [[$driver getInst] getName] \
-            [[$driver getMTerm] getName] [llength $far]]
+        puts $report [format "buffer %s on %s at %s/%s: %d new and %d existing loads moved, %s" $name [$net getName] \
+            [[$driver getInst] getName] [[$driver getMTerm] getName] [expr {[llength $moved] - $taken}] $taken \
+            [expr {$far ? ($crowded ? "far and over the fanout limit" : "far") : "over the fanout limit"}]]
     }
 }
 if {[llength $buffers]} {

@@ -31,14 +31,15 @@ reason = "the seven named cells are revision A's IDCODE version logic, which dri
 # What the change needs, as flow/revb_eco.tcl builds it from the patched copy's synthesis (eco/revb_cones.py):
 # - added: the 64 cells of the three cones (dr_shift_q[28], dr_shift_q[29], dump_overflow), the OR into the error
 #   flag's data input, and one sg13g2_buf_4 for each net whose new loads lie more than 150 um from its driver
-#   (29 on release 1.1's database). Antenna diodes are not counted here; the stage places one on each such load.
+#   (29 on release 1.1's database) or would take a register output over the fanout limit of 8 (8 registers):
+#   102 cells. Antenna diodes are not counted here; the stage places one on each far load.
 # - removed: the 7 cells of revision A's IDCODE cones that drive nothing once they are replaced.
 # - resized and moved: none. Every start cell is locked while the new cells are legalized.
 # - rerouted: at most the nets that the stage routes again, those whose pins changed and those with a Metal2
-#   wire or via within 0.5 um of a new cell (146 and 220 on release 1.1's database, revb_eco.rpt).
+#   wire or via within 0.5 um of a new cell (154 and 233 on release 1.1's database, revb_eco.rpt).
 [[goal]]
 figure = "cells_added"
-max = 94
+max = 102
 
 [[goal]]
 figure = "cells_removed"
@@ -54,7 +55,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 366
+max = 387
 
 # CORNERS
 # The kit's three corners, each with the pad cells' Liberty at the same core supply. The standard cells are timed
