@@ -25,14 +25,17 @@ $(BUILD)/revb_eco.key: $(BUILD)/revb_plan.tcl FORCE
 $(BUILD)/revb_eco.odb: $(BUILD)/revb_eco.key
 	REVB_START=$(REVB_START) REVB_REACH_UM=$(REVB_REACH_UM) REVB_MAX_FANOUT=$(REVB_MAX_FANOUT) REVB_PLAN=$(BUILD)/revb_plan.tcl $(OPENROAD) -log $(BUILD)/revb_eco.log flow/revb_eco.tcl
 
-# The chains are revision A's, since the ECO adds no register.
+# The chains are revision A's, since the ECO adds no register. The shift and four-state simulations run their
+# scripts directly on revision A's chain list: through make, the scan-shift target's prerequisites would build the
+# front end again in the ECO's build folder from revision A's RTL, and so overwrite the patched synthesis that
+# sign-off reads as files.synth (seen on the dev build, where gatesim then read IDCODE 0x1475_2001 from it).
 revb-layout: revb-source $(REVB_START)
 	mkdir -p $(REVB_BUILD)
 	cp $(BUILD)/scan_chains.txt $(BUILD)/scan_modes.txt $(REVB_BUILD)/
 	$(MAKE) -j1 gds views check-routed BUILD=$(REVB_BUILD) RTL_FILES="$(REVB_RTL_FILES)" FINISH_INPUT=revb_eco \
 	    REVB_START=$(abspath $(REVB_START))
-	$(MAKE) -j1 scan-shift BUILD=$(REVB_BUILD) SCAN_NETLIST=$(REVB_BUILD)/final.v
-	$(MAKE) -j1 fourstate BUILD=$(REVB_BUILD) FOURSTATE_NETLIST=$(REVB_BUILD)/final.v
+	scripts/scan_shift_sim $(REVB_BUILD)/final.v $(REVB_BUILD)/scan_chains.txt $(REVB_BUILD)/scan_shift
+	scripts/fourstate_sim $(REVB_BUILD)/final.v $(REVB_BUILD)/fourstate
 
 revb-signoff: revb-layout
 	signoff run signoff/georgina-revb.toml -D build=$(REVB_BUILD) -D src=$(REVB_SRC) -D start=$(REVB_START) \
