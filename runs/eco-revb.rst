@@ -184,7 +184,8 @@ The worst setup path at slow starts where revision A's does
 the rerouted nets changed it. The error flag's new path is not among the worst; in trial 4's flow timing
 it had +2.36 ns at slow and +0.47 ns of hold at fast.
 
-RELEASE-FIGURES
+Release 1.2 (d99b6e9) runs both designs in one clean ``make signoff``; its record is
+``runs/release-1.2.rst``.
 
 Not checked
 -----------
