@@ -107,24 +107,38 @@ synthesis. ``revb-layout`` now calls the simulation scripts directly
 Equivalence
 -----------
 
-On trial 5, sign-off's equiv check proves every output, clock, reset and macro
-input and 6,889 of 6,896 registers' next states against the patched synthesis.
-It leaves 7 undecided: ``u_core.u_result_tx.record_q[0]`` to ``[5]`` and
-``[7]``, the record's checksum byte, an XOR of 75 bytes. We checked that this
-logic is the same cell for cell and net for net in revision B's final netlist
-as in revision A's, and in the patched synthesis as in revision A's, back to
-registers (``scripts/revb_cone_check.py``); revision A's equiv check proves
-those cones, and passed in the same ``make signoff``. The check's self-test
-changes one cell of the first cone in memory and sees it fail.
+Sign-off's equiv check proves every output, clock, reset and macro input and
+6,889 of 6,896 registers' next states of revision B's final netlist against
+the patched synthesis. It leaves 7 undecided: ``u_core.u_result_tx.record_q[0]``
+to ``[5]`` and ``[7]``, the record's checksum byte, each an XOR of 75 bytes.
 
-The item stands in ``signoff/pending`` as a ``tool:`` row.
+``scripts/revb_cone_check.py`` (``make revb-cone-check``, last step of
+``make signoff``) compares those registers' cones cell for cell and net for
+net. In release 1.2 the final netlists of revisions A and B have the same
+cones, so the layout keeps revision A's checksum logic, which revision A's
+equiv check proves against revision A's synthesis. But the check fails on the
+second pair: the patched synthesis builds the XOR trees differently (for
+``record_q[0]``, 230 cells of revision A's synthesis and 228 of the patched
+one's do not match by name, master and pins). Our dev runs had passed it by
+mistake: ``build/revb/georgina/synth.v`` then held revision A's synthesis,
+which the ``make scan-shift`` call had written there (fixed in d99b6e9), and
+our first reading of the cones was taken from that file too. The check fails
+and stays in ``make signoff``, which therefore ends with an error.
+
+What is known for those 7 registers: the layout's logic is revision A's, proved
+equal to revision A's synthesis; sign-off's ``rtl`` check compared them with
+the patched RTL in 64 random runs of 20,000 cycles and found no difference,
+which its note marks as not a full proof. No proof against the patched
+synthesis exists. The item stands in ``signoff/pending`` without a ``tool:``
+prefix.
 
 Dev sign-off of trial 5
 -----------------------
 
 ``signoff run signoff/georgina-revb.toml`` on the dev build after d99b6e9's
 fix (out ``build/signoff/revb-dev2``, seven threads, 2,733 s of it in DRC):
-SIGNOFF FAIL, 28 passed; open: equiv and routing (both ``tool:`` rows);
+SIGNOFF FAIL, 28 passed; open: equiv and routing (rows of
+``signoff/pending``);
 failed: record only, since ``runs/signoff.csv`` had no row for
 ``georgina-revb`` before a run with ``--record``. Revision A's figures are from
 its dev sign-off on the same build (same ``final.odb`` as release 1.1).
@@ -184,8 +198,10 @@ The worst setup path at slow starts where revision A's does
 the rerouted nets changed it. The error flag's new path is not among the worst; in trial 4's flow timing
 it had +2.36 ns at slow and +0.47 ns of hold at fast.
 
-Release 1.2 (d99b6e9) runs both designs in one clean ``make signoff``; its record is
-``runs/release-1.2.rst``.
+Release 1.2 (d99b6e9) ran both designs in one clean ``make signoff`` with the
+same figures for revision B as this dev sign-off, which it wrote to
+``runs/signoff.csv`` (``--record``);
+its record is ``runs/release-1.2.rst``.
 
 Not checked
 -----------
@@ -195,6 +211,8 @@ Not checked
 - The ECO's buffers moved 2 existing loads (of ``drain_count_q[0]`` and
   ``row_q[1]``) behind a buffer; their paths are timed by sign-off, but no
   separate report lists them.
+- The 7 checksum registers have no proof against the patched synthesis
+  (Equivalence, above).
 - Cells that legalization moved far from their relaxed place (4 over 90 um,
   up to 174 um, where that place fell on a macro) were not placed again by
   hand.

@@ -16,3 +16,20 @@ georgina,setup_slack_ns,0.080345
 georgina,synth_cells,82936
 georgina,timed_endpoints,103003
 georgina,wire_length_um,3.38983e+06
+georgina-revb,bench_cycles,47794
+georgina-revb,bench_dump_cycles,5974
+georgina-revb,bench_mbist_cycles,6160
+georgina-revb,bench_samples_lost,0
+georgina-revb,cell_area_um2,980306
+georgina-revb,core_area_um2,3.61597e+06
+georgina-revb,die_area_um2,7.09466e+06
+georgina-revb,excepted_endpoints,19474
+georgina-revb,exceptions,29
+georgina-revb,hold_slack_ns,0.046384
+georgina-revb,max_delays_ns,8.333
+georgina-revb,period_ns,8.333
+georgina-revb,power_mw,92.9441
+georgina-revb,setup_slack_ns,0.069993
+georgina-revb,synth_cells,82145
+georgina-revb,timed_endpoints,103003
+georgina-revb,wire_length_um,3.405e+06

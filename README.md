@@ -18,14 +18,14 @@ integration and production test. Runs are recorded under `runs/`.
 ## Targets and results
 
 Sign-off times the standard cells with the kit's Liberty, the views that the
-flow reads (design review, change p). Figures come from pnr10, `make signoff
-THREADS=7 SIGNOFF_FLAGS=--record` in a fresh clone of dca3943 with an empty
-build folder, never stopped (`runs/signoff.rst`, with the changes in
-`runs/pnr10.rst`), and from the bench. Its sign-off run gave
-SIGNOFF FAIL: 26 passed; failed: parasitics, slack; open: routing; not applicable: frozen, rebuilt, levels, faults, record. pnr9, the last run before, passed sign-off on the flow
-platform's older copy of the views and reads -0.163 ns of setup on the kit's.
+flow reads (design review, change p). Revision A's figures come from release
+1.2, `make signoff THREADS=7 SIGNOFF_FLAGS=--record` in a fresh clone of
+d99b6e9 with an empty build folder, never stopped (`runs/release-1.2.rst`),
+and equal release 1.1's, whose final database it rebuilt bit for bit. pnr9
+passed sign-off on the flow platform's older copy of the views and reads
+-0.163 ns of setup on the kit's.
 
-| Target | Limit | Measured in release 1.1 | Source |
+| Target | Limit | Measured in release 1.2 (revision A) | Source |
 |---|---|---|---|
 | Core clock, setup | 8.333 ns, slow corner, 5% OCV, 250 ps uncertainty | +0.080 ns in `func`, `mbist` and `jtag` (pnr9 on the same views -0.163 ns) | sign-off |
 | Hold, every mode and corner | 0 ns | +0.046 ns at fast (pnr9 on the same views +0.018 ns) | sign-off |
@@ -45,7 +45,7 @@ platform's older copy of the views and reads -0.163 ns of setup on the kit's.
 | Fold units on their pin side | 95% of each unit's cells | 100% in every unit | `make check-floorplan` |
 | Global-route overflow | 0 | 0 | route stage |
 | Router markers | 0 | 0 after the ECO round, no net open | ECO stage |
-| Strict antenna deck | ratio 220 at most | not run on release 1.1 (pnr9: 0 markers) | `make antenna-strict` |
+| Strict antenna deck | ratio 220 at most | not run on release 1.1 or 1.2 (pnr9: 0 markers) | `make antenna-strict` |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | `make check-routed` |
 | Samples lost at full rate | 0 | 0 | bench `test=workload` |
 | Dump at 8 lanes | 6,200 cycles | 5,974 cycles | bench `test=workload` |
@@ -69,31 +69,54 @@ planned 32,000.
 
 The RTL is frozen at commit da3712e, with the outline above. Revision B, a
 functional change for the station software (a reported clamp also sets the
-error flag, and IDCODE reads 0x2475_2001), is kept as a patch in `eco/` on a
-copy of the sources and is not yet laid out (`doc/interface.rst`).
+error flag, and IDCODE reads 0x2475_2001, `doc/interface.rst`), is kept as a
+patch in `eco/` on a copy of the sources, and laid out as an ECO on revision
+A's final database (`flow/revb_eco.tcl`, `runs/eco-revb.rst`): 102 cells
+added (the three cones, an OR and 37 buffers), 7 removed, none moved or
+resized, 344 nets routed again.
+
+| Revision B | Limit or goal | Measured in release 1.2 | Source |
+|---|---|---|---|
+| Core clock, setup | as revision A | +0.070 ns at slow in `func`, `mbist` and `jtag` | sign-off |
+| Hold, every mode and corner | 0 ns | +0.046 ns at fast | sign-off |
+| Frozen: ports, pins, pin order, outline, clock tree, placement | unchanged but for 7 named cells | passes | sign-off |
+| Cells added, removed, resized, moved | 102, 7, 0, 0 | 102, 7, 0, 0 | sign-off |
+| Nets rerouted | at most 387 | 344 | sign-off |
+| Equivalence with the patched synthesis | every point proved | 7 checksum registers undecided (open row); `make revb-cone-check` fails | sign-off |
+| DRC, LVS, router markers | none, match | 0, pass, 0 | sign-off |
+| Power, drop | as revision A | 92.94 mW, 1.07% on VDD | sign-off |
 
 ## Releases
 
-Release 1.1 is commit 620d3e8 (`runs/release-1.1.rst`): its `make signoff`
-run gave SIGNOFF OPEN with only the routing `tool:` row open, and its release
-run SIGNOFF FAIL on that row alone, which a release run counts as failed.
-Everything else is closed on the kit's views. Release 1.0 was commit 0871255,
-whose release run gave SIGNOFF FAIL (`runs/release-1.0.rst`). Revision B
-(`eco/`) is not released: its layout ECO is not yet routed clean.
+Release 1.2 is commit d99b6e9 (`runs/release-1.2.rst`), with both
+revisions from one clean `make signoff`: revision A gave SIGNOFF OPEN with
+only the routing `top_layer` row open, as in release 1.1, and revision B
+SIGNOFF OPEN with the routing row and its equiv row open. The make run then
+ended with an error, since our `make revb-cone-check`, the last step, failed. Release 1.1 was commit 620d3e8 (`runs/release-1.1.rst`):
+SIGNOFF OPEN with only the routing `tool:` row open, and its release run
+SIGNOFF FAIL on that row alone, which a release run counts as failed. Release
+1.0 was commit 0871255, whose release run gave SIGNOFF FAIL
+(`runs/release-1.0.rst`).
 
 ## What is closed and what is open
 
-The design is not signed off, since only SIGNOFF PASS is. Closed in release
-1.1 (`runs/release-1.1.rst`): setup and hold in every mode at every corner on
-the kit's views, parasitics of every net (the split-net stage routes a split
-net again), electrical, DRC, LVS, drop and every own check. Open:
+The design is not signed off, since only SIGNOFF PASS is. Closed in releases
+1.1 and 1.2 (`runs/release-1.2.rst`), and for revision B too: setup and
+hold in every mode at every corner on the kit's views, parasitics of every net (the split-net stage routes a split
+net again), electrical, DRC, LVS, drop and every own check but
+`revb-cone-check`. Open:
 
 - the `top_layer` item of routing, a tool row: it counts the bond pads'
   TopMetal2 port pins as nets above Metal5. It stands with signoff 1.6d in
-  release 1.1, and `make check-routed` checks in its place that every signal
+  releases 1.1 and 1.2, for both revisions, and `make check-routed` checks in its place that every signal
   and clock wire lies on Metal1 to Metal5;
-- revision B's layout ECO (`flow/revb_eco.tcl`): on release 1.1's database
-  its route ended with 5 router markers, so it has no GDS or sign-off yet.
+- revision B's equivalence check leaves 7 registers undecided, the record's
+  checksum byte (`signoff/pending`): the layout keeps revision A's logic for
+  them, cell for cell, but the patched synthesis builds their XOR trees
+  differently, so no proof against it exists. `make revb-cone-check` fails on
+  that synthesis pair and stays in `make signoff`, which therefore ends with
+  an error; sign-off's `rtl` check found no difference from the patched RTL
+  in 64 random runs of 20,000 cycles, which is not a proof.
 
 What changed since pnr9 (`runs/pnr10.rst`, design review changes p and q):
 
@@ -144,13 +167,19 @@ endpoint, a constraint that names nothing, an illegal macro or an unconnected
 supply), the floorplan check and its self-test, `signoff run --early` on the
 placed database, and the scan stitching with its checks.
 
-`make signoff` builds everything else from the same checkout: clock tree,
+`make signoff` builds both revisions from the same checkout. For revision A: clock tree,
 routing, the ECO round, fill cells, the GDS with seal ring and fill, the
 hand-off views (`build/georgina/views`: LEF, Liberty and SPEF for each corner,
 netlist, SDC, scan chain order and test-mode settings), our own checks
 (`check-floorplan`, `check-scan`, `check-routed`, the shift simulation through
 every chain and the four-state simulation, both on the final netlist), and
-then `signoff run` in all five modes. pnr10 took 2 hours 40 minutes from an
+then `signoff run` in all five modes. Beside that sign-off, revision B's ECO
+runs on revision A's final database (`make revb-layout`: patched synthesis,
+ECO, fill, GDS, views in `build/revb/georgina`, the routed check and the two
+simulations with revision A's chains), then its own sign-off
+(`signoff/georgina-revb.toml`), and last `make revb-cone-check`, which fails
+in release 1.2 (see above). Release 1.2's run took 2 h 37 min at seven
+threads. pnr10 took 2 hours 40 minutes from an
 empty build to the end of the ECO at seven threads, beside a second run of the
 same size for most of it, 25 minutes more to the own checks, and its sign-off
 run took 97 minutes, 94 of them in the DRC decks. `make hold-cells` counts the
