@@ -122,6 +122,7 @@ revb-function: revb-source
 ci: model-check function revb-function
 	flow/split_nets_selftest.sh $(BUILD)/split_nets_selftest
 	$(MAKE) place check-floorplan check-floorplan-selftest early stitch check-scan check-scan-selftest
+	$(MAKE) cone-equiv-selftest
 
 include flow/scan.mk flow/backend.mk flow/antenna.mk flow/revb.mk
 

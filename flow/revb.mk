@@ -50,4 +50,18 @@ revb-cone-check:
 	$(PYTHON) scripts/revb_cone_check.py --selftest $(REVB_CONE_ARGS)
 	$(PYTHON) scripts/revb_cone_check.py $(REVB_CONE_ARGS)
 
-.PHONY: revb-layout revb-signoff signoff-a revb-cone-check
+# Own proof in place of that item: the same registers' next states in revision B's final netlist against the
+# patched copy's synthesis (files.synth), on decision diagrams. Its self-test inverts one cone and must see the
+# proof fail.
+CONE_EQUIV_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+REVB_EQUIV_ARGS = eco/revb_equiv_cones.txt $(REVB_BUILD)/synth.v $(REVB_BUILD)/final.v $(CONE_EQUIV_LIB)
+revb-cone-equiv:
+	$(PYTHON) scripts/cone_equiv.py --selftest $(REVB_EQUIV_ARGS) $(REVB_BUILD)/cone_equiv_selftest
+	$(PYTHON) scripts/cone_equiv.py $(REVB_EQUIV_ARGS) $(REVB_BUILD)/cone_equiv
+
+# The same proof in make ci, on revision A's synthesis against itself: it must pass, and fail with a cone inverted.
+cone-equiv-selftest: $(BUILD)/synth.v
+	$(PYTHON) scripts/cone_equiv.py --selftest eco/revb_equiv_cones.txt $< $< $(CONE_EQUIV_LIB) $(BUILD)/cone_equiv_selftest
+	$(PYTHON) scripts/cone_equiv.py eco/revb_equiv_cones.txt $< $< $(CONE_EQUIV_LIB) $(BUILD)/cone_equiv_same
+
+.PHONY: revb-layout revb-signoff signoff-a revb-cone-check revb-cone-equiv cone-equiv-selftest

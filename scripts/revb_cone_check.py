@@ -145,4 +145,5 @@ def main():
     print(f"revb_cone_check: PASS: {len(registers)} registers keep revision A's proved logic")
 
 
-main()
+if __name__ == "__main__":
+    main()
