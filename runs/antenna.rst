@@ -389,6 +389,32 @@ its sign-off run::
 The ECO's antenna round gave 8 nets diodes, with every other cell locked, and
 the capacitance round and the mend stage left no antenna net.
 
+Release 1.2, both revisions
+---------------------------
+
+``make antenna-strict`` on the two final GDS files of release 1.2's run
+(d99b6e9), each in a scratch build folder with ``ANTENNA_GDS`` naming the
+GDS, side by side at four threads each: 22 min 41 s for revision A and
+23 min 11 s for revision B. Both passed with the same 18 markers on 4 gates,
+the worst at a ratio of 209.0 against the 220 allowed; revision B's ECO, whose
+29 new diodes sit on the inputs of its far cells, added none.
+
+::
+
+    category               limit   allowed  markers   over      worst
+    Ant.b_Metal3             200       220        2      0      202.2
+    Ant.b_Metal4             200       220        4      0      209.0
+    Ant.b_Metal5             200       220        4      0      209.0
+    Ant.b_TopMetal1          200       220        4      0      209.0
+    Ant.b_TopMetal2          200       220        4      0      209.0
+    (every other category: 0 markers)
+    gates with markers: 4
+        1660.695   2043.658  Ant.b_Metal4         209.0  m1=1.3 m2=22.0 m3=149.9 m4=35.9 v1=0.4 v2=0.2 v3=0.2 v4=0.2
+        1666.815   2041.023  Ant.b_Metal3         202.2  m1=0.9 m2=37.5 m3=163.8 v1=0.4 v2=0.2 v3=0.2
+    ANTENNA STRICT PASSED: 18 markers, none over the allowed ratio
+
+The markers were not traced to their nets.
+
 Not checked
 -----------
 

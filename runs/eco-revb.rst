@@ -128,9 +128,39 @@ and stays in ``make signoff``, which therefore ends with an error.
 What is known for those 7 registers: the layout's logic is revision A's, proved
 equal to revision A's synthesis; sign-off's ``rtl`` check compared them with
 the patched RTL in 64 random runs of 20,000 cycles and found no difference,
-which its note marks as not a full proof. No proof against the patched
-synthesis exists. The item stands in ``signoff/pending`` without a ``tool:``
-prefix.
+which its note marks as not a full proof.
+
+Proof on decision diagrams
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each checksum bit's cone is a tree of 71 XOR and XNOR cells (59 XNOR and 12 XOR
+for ``record_q[0]`` in both syntheses) behind a small select. The patched
+synthesis groups the tree's inputs differently, so the two trees share no
+internal point that a proof could use, and sign-off's check leaves them
+undecided. A parity function has a decision diagram of linear
+size in any variable order, so ``scripts/cone_equiv.py`` (``make
+revb-cone-equiv``) proves the next states of all 8 checksum registers on
+decision diagrams: it walks each cone in both netlists back to register, macro
+and pad outputs, matches those cut points by instance and pin name, writes both
+cones over the shared points with the cells' Liberty functions, builds their
+miter in Yosys and has ABC collapse it (``collapse``) and show that no input
+sets it (``sat``).
+
+On release 1.2's netlists, revision B's final netlist against the patched
+synthesis (``files.synth``): equal, 8 registers, 561 cut points (one of them,
+``u_core.delay_phase[3]``, read only by the patched synthesis's cones, as a
+free input), 610 cells against 1,727 (the synthesis's ABC buffers), 0.1 s. The
+same run on revision A's final netlist against revision A's synthesis: equal,
+560 cut points. Runs that must fail did: the self-test (``--selftest``, one
+cone inverted) and revision A's synthesis against revision B's final netlist
+for the IDCODE bit ``dr_shift_q[28]`` and the error flag, whose functions
+changed. A cell without a Liberty function stops the run.
+
+The proof stands in for the 7 undecided points, and the equiv row in
+``signoff/pending`` now carries a ``tool:`` prefix: the functions are equal,
+and sign-off's check leaves them undecided. ``make revb-cone-check`` still
+fails on the synthesis pair and stays in ``make signoff`` as a listed miss.
+``make ci`` runs the proof's self-test on revision A's synthesis against itself.
 
 Dev sign-off of trial 5
 -----------------------
