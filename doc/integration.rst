@@ -3,7 +3,7 @@ Georgina-PNR integration and test
 
 .. BEGIN FIGURES substitutions (written by scripts/integration_figures.py)
 
-.. |run| replace:: release 1.2 (d99b6e9, make signoff THREADS=7)
+.. |run| replace:: release 1.3 (ecc1b08, make signoff THREADS=7)
 .. |build| replace:: ``build/georgina``
 .. |signoff| replace:: ``build/signoff/georgina-georgina``
 
@@ -42,13 +42,13 @@ left open are under `Open at hand-off`_.
 
 .. BEGIN FIGURES run (written by scripts/integration_figures.py)
 
-.. list-table:: Run, release 1.2 (d99b6e9, make signoff THREADS=7)
+.. list-table:: Run, release 1.3 (ecc1b08, make signoff THREADS=7)
    :header-rows: 1
 
    * - Item
      - Value
    * - Run
-     - release 1.2 (d99b6e9, make signoff THREADS=7)
+     - release 1.3 (ecc1b08, make signoff THREADS=7)
    * - Build folder
      - ``build/georgina``
    * - Sign-off folder
@@ -79,7 +79,7 @@ from the net on its pad pin, and the direction from the port.
 
 .. BEGIN FIGURES pads_west (written by scripts/integration_figures.py)
 
-.. list-table:: Pads on the west side, south to north, release 1.2 (d99b6e9, make signoff THREADS=7)
+.. list-table:: Pads on the west side, south to north, release 1.3 (ecc1b08, make signoff THREADS=7)
    :header-rows: 1
 
    * - No.
@@ -187,7 +187,7 @@ from the net on its pad pin, and the direction from the port.
 
 .. BEGIN FIGURES pads_east (written by scripts/integration_figures.py)
 
-.. list-table:: Pads on the east side, south to north, release 1.2 (d99b6e9, make signoff THREADS=7)
+.. list-table:: Pads on the east side, south to north, release 1.3 (ecc1b08, make signoff THREADS=7)
    :header-rows: 1
 
    * - No.
@@ -295,7 +295,7 @@ from the net on its pad pin, and the direction from the port.
 
 .. BEGIN FIGURES pads_north (written by scripts/integration_figures.py)
 
-.. list-table:: Pads on the north side, west to east, release 1.2 (d99b6e9, make signoff THREADS=7)
+.. list-table:: Pads on the north side, west to east, release 1.3 (ecc1b08, make signoff THREADS=7)
    :header-rows: 1
 
    * - No.
@@ -378,7 +378,7 @@ from the net on its pad pin, and the direction from the port.
 
 .. BEGIN FIGURES pads_south (written by scripts/integration_figures.py)
 
-.. list-table:: Pads on the south side, west to east, release 1.2 (d99b6e9, make signoff THREADS=7)
+.. list-table:: Pads on the south side, west to east, release 1.3 (ecc1b08, make signoff THREADS=7)
    :header-rows: 1
 
    * - No.
@@ -511,7 +511,7 @@ from the net on its pad pin, and the direction from the port.
 
 .. BEGIN FIGURES pad_cells (written by scripts/integration_figures.py)
 
-.. list-table:: Pad cells, release 1.2 (d99b6e9, make signoff THREADS=7)
+.. list-table:: Pad cells, release 1.3 (ecc1b08, make signoff THREADS=7)
    :header-rows: 1
 
    * - Cell
@@ -566,7 +566,7 @@ the kit corners that ``flow/corners.tcl`` reads.
 
 .. BEGIN FIGURES supplies (written by scripts/integration_figures.py)
 
-.. list-table:: Supply nets, pads and routed grid, release 1.2 (d99b6e9, make signoff THREADS=7)
+.. list-table:: Supply nets, pads and routed grid, release 1.3 (ecc1b08, make signoff THREADS=7)
    :header-rows: 1
 
    * - Net
@@ -609,7 +609,7 @@ the kit corners that ``flow/corners.tcl`` reads.
 
 .. BEGIN FIGURES grid (written by scripts/integration_figures.py)
 
-.. list-table:: Power grid settings (flow/pdn.tcl), release 1.2 (d99b6e9, make signoff THREADS=7)
+.. list-table:: Power grid settings (flow/pdn.tcl), release 1.3 (ecc1b08, make signoff THREADS=7)
    :header-rows: 1
 
    * - Grid
@@ -718,7 +718,7 @@ under ``clk_half`` only.
 
 .. BEGIN FIGURES clock_latency (written by scripts/integration_figures.py)
 
-.. list-table:: Clock latency at the register clock pins, func (ns), release 1.2 (d99b6e9, make signoff THREADS=7)
+.. list-table:: Clock latency at the register clock pins, func (ns), release 1.3 (ecc1b08, make signoff THREADS=7)
    :header-rows: 1
 
    * - Clock
@@ -804,7 +804,7 @@ flop mean of the same corner less the pin's latency.
 
 .. BEGIN FIGURES sram_clocks (written by scripts/integration_figures.py)
 
-.. list-table:: SRAM clock pins on clk_core, func (ns), release 1.2 (d99b6e9, make signoff THREADS=7)
+.. list-table:: SRAM clock pins on clk_core, func (ns), release 1.3 (ecc1b08, make signoff THREADS=7)
    :header-rows: 1
 
    * - Macro
@@ -943,7 +943,7 @@ mean and the clock slew at the typical corner:
 
 .. BEGIN FIGURES signoff_clocks (written by scripts/integration_figures.py)
 
-.. list-table:: Sign-off clock checks, func and capture, release 1.2 (d99b6e9, make signoff THREADS=7)
+.. list-table:: Sign-off clock checks, func and capture, release 1.3 (ecc1b08, make signoff THREADS=7)
    :header-rows: 1
 
    * - Item
@@ -1059,7 +1059,7 @@ The same sessions time each port group in ``func``:
 
 .. BEGIN FIGURES port_slack (written by scripts/integration_figures.py)
 
-.. list-table:: Port groups as timed, func (ns), release 1.2 (d99b6e9, make signoff THREADS=7)
+.. list-table:: Port groups as timed, func (ns), release 1.3 (ecc1b08, make signoff THREADS=7)
    :header-rows: 1
 
    * - Ports
@@ -1125,7 +1125,7 @@ slow corner and both early at the fast corner:
 
 .. BEGIN FIGURES output_trail (written by scripts/integration_figures.py)
 
-.. list-table:: Outputs after out_clk at the pins (ns), release 1.2 (d99b6e9, make signoff THREADS=7)
+.. list-table:: Outputs after out_clk at the pins (ns), release 1.3 (ecc1b08, make signoff THREADS=7)
    :header-rows: 1
 
    * - Output
@@ -1193,7 +1193,7 @@ both. The per-mode slacks under `Figures of the run`_ are sign-off's own.
 
 .. BEGIN FIGURES timing_sessions (written by scripts/integration_figures.py)
 
-.. list-table:: Timing sessions of this script against sign-off, func (ns), release 1.2 (d99b6e9, make signoff THREADS=7)
+.. list-table:: Timing sessions of this script against sign-off, func (ns), release 1.3 (ecc1b08, make signoff THREADS=7)
    :header-rows: 1
 
    * - Corner
@@ -1274,7 +1274,7 @@ The test settings are written by the stitch stage into ``scan_modes.txt``:
 
 .. BEGIN FIGURES test_settings (written by scripts/integration_figures.py)
 
-.. list-table:: Test-mode settings (scan_modes.txt), release 1.2 (d99b6e9, make signoff THREADS=7)
+.. list-table:: Test-mode settings (scan_modes.txt), release 1.3 (ecc1b08, make signoff THREADS=7)
    :header-rows: 1
 
    * - Pin or step
@@ -1333,7 +1333,7 @@ which is ``clk_core`` in test.
 
 .. BEGIN FIGURES chains (written by scripts/integration_figures.py)
 
-.. list-table:: Scan chains, chain k from scan_in[k] to scan_out[k], release 1.2 (d99b6e9, make signoff THREADS=7)
+.. list-table:: Scan chains, chain k from scan_in[k] to scan_out[k], release 1.3 (ecc1b08, make signoff THREADS=7)
    :header-rows: 1
 
    * - Chain
@@ -1432,7 +1432,7 @@ from each compiled simulation and accepts only ``final.v``.
 
 .. BEGIN FIGURES netlist_sims (written by scripts/integration_figures.py)
 
-.. list-table:: Simulations on the final netlist (build folders scan_shift and fourstate), release 1.2 (d99b6e9, make signoff THREADS=7)
+.. list-table:: Simulations on the final netlist (build folders scan_shift and fourstate), release 1.3 (ecc1b08, make signoff THREADS=7)
    :header-rows: 1
 
    * - Simulation
@@ -1574,7 +1574,7 @@ clear sweep.
 
 .. BEGIN FIGURES mbist (written by scripts/integration_figures.py)
 
-.. list-table:: MBIST over JTAG on the final netlist (gatesim/final, test=mbist), release 1.2 (d99b6e9, make signoff THREADS=7)
+.. list-table:: MBIST over JTAG on the final netlist (gatesim/final, test=mbist), release 1.3 (ecc1b08, make signoff THREADS=7)
    :header-rows: 1
 
    * - Start state
@@ -1616,7 +1616,7 @@ The bench checks, in this order:
 
 .. BEGIN FIGURES mbist_checks (written by scripts/integration_figures.py)
 
-.. list-table:: Checks of the MBIST-over-JTAG bench, in order, release 1.2 (d99b6e9, make signoff THREADS=7)
+.. list-table:: Checks of the MBIST-over-JTAG bench, in order, release 1.3 (ecc1b08, make signoff THREADS=7)
    :header-rows: 1
 
    * - No.
@@ -1660,7 +1660,7 @@ order of the status table):
 
 .. BEGIN FIGURES mbist_fault (written by scripts/integration_figures.py)
 
-.. list-table:: MBIST with an injected fault on the final netlist, release 1.2 (d99b6e9, make signoff THREADS=7)
+.. list-table:: MBIST with an injected fault on the final netlist, release 1.3 (ecc1b08, make signoff THREADS=7)
    :header-rows: 1
 
    * - Start state
@@ -1699,7 +1699,7 @@ floorplan sets is on the 5 nm grid.
 
 .. BEGIN FIGURES keepout (written by scripts/integration_figures.py)
 
-.. list-table:: Process-monitor keep-out, release 1.2 (d99b6e9, make signoff THREADS=7)
+.. list-table:: Process-monitor keep-out, release 1.3 (ecc1b08, make signoff THREADS=7)
    :header-rows: 1
 
    * - Item
@@ -1733,7 +1733,7 @@ The floorplan settings that the build was made with:
 
 .. BEGIN FIGURES floorplan_settings (written by scripts/integration_figures.py)
 
-.. list-table:: Floorplan settings of the build (floorplan.key, flow/config.mk), release 1.2 (d99b6e9, make signoff THREADS=7)
+.. list-table:: Floorplan settings of the build (floorplan.key, flow/config.mk), release 1.3 (ecc1b08, make signoff THREADS=7)
    :header-rows: 1
 
    * - Setting
@@ -1766,7 +1766,7 @@ ring and our fill. The LEF, netlist and SDC come from the slow session.
 
 .. BEGIN FIGURES views (written by scripts/integration_figures.py)
 
-.. list-table:: Hand-off views (build folder views, and final.gds), release 1.2 (d99b6e9, make signoff THREADS=7)
+.. list-table:: Hand-off views (build folder views, and final.gds), release 1.3 (ecc1b08, make signoff THREADS=7)
    :header-rows: 1
 
    * - File
@@ -1870,7 +1870,7 @@ see:
 
 .. BEGIN FIGURES netlist_cells (written by scripts/integration_figures.py)
 
-.. list-table:: Named cells of the flow in the final netlist (final.def), release 1.2 (d99b6e9, make signoff THREADS=7)
+.. list-table:: Named cells of the flow in the final netlist (final.def), release 1.3 (ecc1b08, make signoff THREADS=7)
    :header-rows: 1
 
    * - Group
@@ -1921,7 +1921,7 @@ current of the pad cells.
 
 .. BEGIN FIGURES power (written by scripts/integration_figures.py)
 
-.. list-table:: Power on the workload (mW), release 1.2 (d99b6e9, make signoff THREADS=7)
+.. list-table:: Power on the workload (mW), release 1.3 (ecc1b08, make signoff THREADS=7)
    :header-rows: 1
 
    * - Part
@@ -1963,7 +1963,7 @@ Sign-off note: activity comes from a run without cell delays, so glitch power is
 
 .. BEGIN FIGURES drop (written by scripts/integration_figures.py)
 
-.. list-table:: Static drop per rail, release 1.2 (d99b6e9, make signoff THREADS=7)
+.. list-table:: Static drop per rail, release 1.3 (ecc1b08, make signoff THREADS=7)
    :header-rows: 1
 
    * - Net
@@ -2000,7 +2000,7 @@ Sign-off times every mode at the three corners:
 
 .. BEGIN FIGURES slack (written by scripts/integration_figures.py)
 
-.. list-table:: Worst setup and hold slack by mode and corner (ns), release 1.2 (d99b6e9, make signoff THREADS=7)
+.. list-table:: Worst setup and hold slack by mode and corner (ns), release 1.3 (ecc1b08, make signoff THREADS=7)
    :header-rows: 1
 
    * - Mode
@@ -2072,7 +2072,7 @@ Sign-off times every mode at the three corners:
 
 .. BEGIN FIGURES drc_lvs (written by scripts/integration_figures.py)
 
-.. list-table:: DRC, LVS and antenna verdicts, release 1.2 (d99b6e9, make signoff THREADS=7)
+.. list-table:: DRC, LVS and antenna verdicts, release 1.3 (ecc1b08, make signoff THREADS=7)
    :header-rows: 1
 
    * - Check
@@ -2080,7 +2080,7 @@ Sign-off times every mode at the three corners:
      - Result
    * - DRC
      - pass
-     - 0 markers; ran 863 KLayout rules, density; 2959.6 s
+     - 0 markers; ran 863 KLayout rules, density; 2655.4 s
    * - LVS
      - pass
      - compared 136522 instances, 54763 nets and 56 ports
@@ -2128,7 +2128,7 @@ Revision B's views are written by the same scripts into
 each corner), and its GDS is ``build/revb/georgina/final.gds``. The LEF
 abstract is revision A's in outline and pins.
 
-.. list-table:: Revision B, release 1.2 (d99b6e9, make signoff THREADS=7)
+.. list-table:: Revision B, release 1.3 (ecc1b08, make signoff THREADS=7)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -2178,16 +2178,17 @@ abstract is revision A's in outline and pins.
 Revision B's own checks on its final netlist passed in the same run: routed
 (``check-routed``), the shift simulation through the six chains and the
 four-state simulation. Sign-off's equiv check leaves 7 registers of the
-record checksum undecided on revision B; the layout keeps revision A's logic
-for them, but no proof against the patched synthesis exists
-(``signoff/pending``).
+record checksum undecided on revision B (a tool row in ``signoff/pending``);
+the layout keeps revision A's logic for them, and ``make revb-cone-equiv``
+proves the next states of all 8 checksum registers in the final netlist equal
+to the patched synthesis on decision diagrams, in the same run.
 
 Open at hand-off
 ----------------
 
 .. BEGIN FIGURES signoff_open (written by scripts/integration_figures.py)
 
-.. list-table:: Sign-off checks not passed, release 1.2 (d99b6e9, make signoff THREADS=7)
+.. list-table:: Sign-off checks not passed, release 1.3 (ecc1b08, make signoff THREADS=7)
    :header-rows: 1
 
    * - Check

@@ -161,6 +161,9 @@ The proof stands in for the 7 undecided points, and the equiv row in
 and sign-off's check leaves them undecided. ``make revb-cone-check`` still
 fails on the synthesis pair and stays in ``make signoff`` as a listed miss.
 ``make ci`` runs the proof's self-test on revision A's synthesis against itself.
+Release 1.3 (ecc1b08, ``runs/release-1.3.rst``) ran the proof inside ``make
+signoff`` on the same netlists again: self-test and proof passed with the same
+figures.
 
 Dev sign-off of trial 5
 -----------------------

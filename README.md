@@ -19,13 +19,13 @@ integration and production test. Runs are recorded under `runs/`.
 
 Sign-off times the standard cells with the kit's Liberty, the views that the
 flow reads (design review, change p). Revision A's figures come from release
-1.2, `make signoff THREADS=7 SIGNOFF_FLAGS=--record` in a fresh clone of
-d99b6e9 with an empty build folder, never stopped (`runs/release-1.2.rst`),
-and equal release 1.1's, whose final database it rebuilt bit for bit. pnr9
+1.3, `make signoff THREADS=7 SIGNOFF_FLAGS=--record` in a fresh clone of
+ecc1b08 with an empty build folder, never stopped (`runs/release-1.3.rst`),
+and equal releases 1.1 and 1.2, whose final database it rebuilt bit for bit. pnr9
 passed sign-off on the flow platform's older copy of the views and reads
 -0.163 ns of setup on the kit's.
 
-| Target | Limit | Measured in release 1.2 (revision A) | Source |
+| Target | Limit | Measured in release 1.3 (revision A) | Source |
 |---|---|---|---|
 | Core clock, setup | 8.333 ns, slow corner, 5% OCV, 250 ps uncertainty | +0.080 ns in `func`, `mbist` and `jtag` (pnr9 on the same views -0.163 ns) | sign-off |
 | Hold, every mode and corner | 0 ns | +0.046 ns at fast (pnr9 on the same views +0.018 ns) | sign-off |
@@ -45,7 +45,7 @@ passed sign-off on the flow platform's older copy of the views and reads
 | Fold units on their pin side | 95% of each unit's cells | 100% in every unit | `make check-floorplan` |
 | Global-route overflow | 0 | 0 | route stage |
 | Router markers | 0 | 0 after the ECO round, no net open | ECO stage |
-| Strict antenna deck | ratio 220 at most | not run on release 1.1 or 1.2 (pnr9: 0 markers) | `make antenna-strict` |
+| Strict antenna deck | ratio 220 at most | 18 markers, worst 209.0, passes, on release 1.2's GDS of both revisions (`runs/antenna.rst`) | `make antenna-strict` |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | `make check-routed` |
 | Samples lost at full rate | 0 | 0 | bench `test=workload` |
 | Dump at 8 lanes | 6,200 cycles | 5,974 cycles | bench `test=workload` |
@@ -75,24 +75,28 @@ A's final database (`flow/revb_eco.tcl`, `runs/eco-revb.rst`): 102 cells
 added (the three cones, an OR and 37 buffers), 7 removed, none moved or
 resized, 344 nets routed again.
 
-| Revision B | Limit or goal | Measured in release 1.2 | Source |
+| Revision B | Limit or goal | Measured in release 1.3 | Source |
 |---|---|---|---|
 | Core clock, setup | as revision A | +0.070 ns at slow in `func`, `mbist` and `jtag` | sign-off |
 | Hold, every mode and corner | 0 ns | +0.046 ns at fast | sign-off |
 | Frozen: ports, pins, pin order, outline, clock tree, placement | unchanged but for 7 named cells | passes | sign-off |
 | Cells added, removed, resized, moved | 102, 7, 0, 0 | 102, 7, 0, 0 | sign-off |
 | Nets rerouted | at most 387 | 344 | sign-off |
-| Equivalence with the patched synthesis | every point proved | 7 checksum registers undecided (open row); `make revb-cone-check` fails | sign-off |
+| Equivalence with the patched synthesis | every point proved | sign-off leaves 7 checksum registers undecided (tool row); `make revb-cone-equiv` proves all 8 checksum registers equal on decision diagrams; `make revb-cone-check` fails (listed miss) | sign-off, own proof |
 | DRC, LVS, router markers | none, match | 0, pass, 0 | sign-off |
 | Power, drop | as revision A | 92.94 mW, 1.07% on VDD | sign-off |
 
 ## Releases
 
-Release 1.2 is commit d99b6e9 (`runs/release-1.2.rst`), with both
+Release 1.3 is commit ecc1b08 (`runs/release-1.3.rst`), with both
 revisions from one clean `make signoff`: revision A gave SIGNOFF OPEN with
-only the routing `top_layer` row open, as in release 1.1, and revision B
-SIGNOFF OPEN with the routing row and its equiv row open. The make run then
-ended with an error, since our `make revb-cone-check`, the last step, failed. Release 1.1 was commit 620d3e8 (`runs/release-1.1.rst`):
+only the routing `top_layer` row open, as in releases 1.1 and 1.2, and
+revision B SIGNOFF OPEN with two tool rows open, routing and equiv. Our proof
+of the checksum registers (`make revb-cone-equiv`) passed, and
+`make revb-cone-check`, the last step, failed as a listed miss, so the make
+run ended with an error. Release 1.2 was commit d99b6e9
+(`runs/release-1.2.rst`), with the same layouts and verdicts and no proof of
+the checksum registers. Release 1.1 was commit 620d3e8 (`runs/release-1.1.rst`):
 SIGNOFF OPEN with only the routing `tool:` row open, and its release run
 SIGNOFF FAIL on that row alone, which a release run counts as failed. Release
 1.0 was commit 0871255, whose release run gave SIGNOFF FAIL
@@ -101,22 +105,25 @@ SIGNOFF FAIL on that row alone, which a release run counts as failed. Release
 ## What is closed and what is open
 
 The design is not signed off, since only SIGNOFF PASS is. Closed in releases
-1.1 and 1.2 (`runs/release-1.2.rst`), and for revision B too: setup and
+1.1 to 1.3 (`runs/release-1.3.rst`), and for revision B too: setup and
 hold in every mode at every corner on the kit's views, parasitics of every net (the split-net stage routes a split
 net again), electrical, DRC, LVS, drop and every own check but
 `revb-cone-check`. Open:
 
 - the `top_layer` item of routing, a tool row: it counts the bond pads'
   TopMetal2 port pins as nets above Metal5. It stands with signoff 1.6d in
-  releases 1.1 and 1.2, for both revisions, and `make check-routed` checks in its place that every signal
+  releases 1.1 to 1.3, for both revisions, and `make check-routed` checks in its place that every signal
   and clock wire lies on Metal1 to Metal5;
 - revision B's equivalence check leaves 7 registers undecided, the record's
-  checksum byte (`signoff/pending`): the layout keeps revision A's logic for
-  them, cell for cell, but the patched synthesis builds their XOR trees
-  differently, so no proof against it exists. `make revb-cone-check` fails on
-  that synthesis pair and stays in `make signoff`, which therefore ends with
-  an error; sign-off's `rtl` check found no difference from the patched RTL
-  in 64 random runs of 20,000 cycles, which is not a proof.
+  checksum byte, a tool row (`signoff/pending`): the layout keeps revision A's
+  logic for them, cell for cell, and the patched synthesis groups their XOR
+  trees differently, which sign-off's check does not decide. In its place
+  `make revb-cone-equiv` (`scripts/cone_equiv.py`) proves the next states of
+  all 8 checksum registers in the final netlist equal to the patched
+  synthesis on decision diagrams (`runs/eco-revb.rst`, Equivalence);
+- `make revb-cone-check`, the earlier stand-in, asks for the same cells in
+  both syntheses and fails. It stays in `make signoff` as a listed miss, so
+  `make signoff` ends with an error.
 
 What changed since pnr9 (`runs/pnr10.rst`, design review changes p and q):
 
@@ -165,7 +172,8 @@ through `signoff`, the same model checks and `signoff`'s design and bench checks
 on revision B's patched copy (`make revb-function`), the flow through placement (which stops on an unconstrained
 endpoint, a constraint that names nothing, an illegal macro or an unconnected
 supply), the floorplan check and its self-test, `signoff run --early` on the
-placed database, and the scan stitching with its checks.
+placed database, the scan stitching with its checks, and the checksum proof's
+self-test on revision A's synthesis (`make cone-equiv-selftest`).
 
 `make signoff` builds both revisions from the same checkout. For revision A: clock tree,
 routing, the ECO round, fill cells, the GDS with seal ring and fill, the
@@ -177,9 +185,8 @@ then `signoff run` in all five modes. Beside that sign-off, revision B's ECO
 runs on revision A's final database (`make revb-layout`: patched synthesis,
 ECO, fill, GDS, views in `build/revb/georgina`, the routed check and the two
 simulations with revision A's chains), then its own sign-off
-(`signoff/georgina-revb.toml`), and last `make revb-cone-check`, which fails
-in release 1.2 (see above). Release 1.2's run took 2 h 37 min at seven
-threads. pnr10 took 2 hours 40 minutes from an
+(`signoff/georgina-revb.toml`), and last `make revb-cone-equiv` and
+`make revb-cone-check`, the second of which fails (see above). pnr10 took 2 hours 40 minutes from an
 empty build to the end of the ECO at seven threads, beside a second run of the
 same size for most of it, 25 minutes more to the own checks, and its sign-off
 run took 97 minutes, 94 of them in the DRC decks. `make hold-cells` counts the
@@ -198,7 +205,7 @@ be set on the command line.
 ## Tools
 
 - `signoff`, the project's sign-off command (only SIGNOFF PASS is signed off)
-- OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog
+- OpenROAD, Yosys with `read_slang` and its ABC (`yosys-abc`), Verilator 5, Icarus Verilog
 - KLayout and its Python module (`$PYTHON_EXE`)
 - Python 3 with NumPy, for the reference model
 - the IHP SG13G2 PDK in `$PDK_ROOT`, and the ORFS platform files in
