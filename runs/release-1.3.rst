@@ -6,7 +6,8 @@ revision B's record checksum registers in ``make signoff``
 (``scripts/cone_equiv.py``, ``make revb-cone-equiv``). One fresh clone of it
 with an empty build folder ran ``make signoff THREADS=7 SIGNOFF_FLAGS=--record``
 once, never stopped, in 2 h 42 min (9,740 s). The commits after it change no
-stage input; they hold this record, the README and the integration note.
+stage input; they hold this record, the README, the integration note and
+the list of releases in the routing row of ``signoff/pending``.
 
 Verdicts
 --------
