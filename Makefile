@@ -19,7 +19,7 @@ export TMPDIR = /tmp
 
 OPENROAD = openroad -exit -no_splash -threads $(THREADS)
 
-.PHONY: all synth floorplan scan pdn place grt image check-floorplan check-floorplan-selftest early model-check function revb-source revb-function ci clean FORCE
+.PHONY: all synth floorplan scan pdn place grt image check-floorplan check-floorplan-selftest early model-check function ci clean FORCE
 all: place
 
 # A stage runs again only when the content of its inputs or settings changes. Each key file holds the
@@ -98,33 +98,12 @@ model-check:
 function:
 	signoff run signoff/georgina.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
-# REVISION B
-# Revision B is revision A's RTL, model and bench with eco/revb.patch applied, in a copy that is
-# rebuilt from the committed files on every call. A patch that needs an offset or fuzz stops the build,
-# because it no longer matches the sources it was made on.
-REVB_SRC ?= build/revb/src
-
-revb-source:
-	rm -rf $(REVB_SRC) $(REVB_SRC).patch $(REVB_SRC).patch.log
-	mkdir -p $(REVB_SRC)
-	git archive HEAD rtl tb model tests design.json | tar -x -C $(REVB_SRC)
-	git show HEAD:eco/revb.patch > $(REVB_SRC).patch
-	patch -d $(REVB_SRC) -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch < $(REVB_SRC).patch > $(REVB_SRC).patch.log \
-		|| { cat $(REVB_SRC).patch.log; echo 'eco/revb.patch does not apply'; exit 1; }
-	@if grep -E 'offset|fuzz|FAILED|reject' $(REVB_SRC).patch.log; then echo 'eco/revb.patch does not apply cleanly'; exit 1; fi
-	git show HEAD:eco/relocate_design.py | $(PYTHON) - $(REVB_SRC)
-
-revb-function: revb-source
-	cd $(REVB_SRC) && $(PYTHON) model/test_model.py && $(PYTHON) model/gen_cases.py --check
-	signoff run signoff/georgina-revb.toml --only design,bench -j $(THREADS) -D src=$(REVB_SRC) --out build/signoff/revb-function
-
 # CONTINUOUS INTEGRATION
-ci: model-check function revb-function
+ci: model-check function
 	flow/split_nets_selftest.sh $(BUILD)/split_nets_selftest
 	$(MAKE) place check-floorplan check-floorplan-selftest early stitch check-scan check-scan-selftest
-	$(MAKE) cone-equiv-selftest
 
-include flow/scan.mk flow/backend.mk flow/antenna.mk flow/revb.mk
+include flow/scan.mk flow/backend.mk flow/antenna.mk
 
 clean:
 	rm -rf $(BUILD)

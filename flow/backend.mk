@@ -159,19 +159,10 @@ $(BUILD)/hold_cells_fast.rpt $(BUILD)/hold_cells_slow.rpt: $(BUILD)/final.odb sc
 hold-cells: $(BUILD)/hold_cells_fast.rpt
 
 # SIGN-OFF
-# The project's own checks run on revision A's final netlist first. Then revision A's sign-off runs beside
-# revision B's ECO on that final database (flow/revb.mk), which goes on to its own checks and sign-off: two jobs
-# side by side, each at THREADS. Both run to their end even if the other fails (-k). Last come the own checks
-# for revision B's undecided equiv points: the proof of their next states against the patched synthesis (make
-# revb-cone-equiv), which stands in for them, and the cone identity with revision A (make revb-cone-check), which
-# fails on the patched synthesis and stays in as a listed miss; -k runs both.
+# The project's own checks run on the final netlist first, then sign-off.
 signoff: $(BUILD)/final.gds views check-floorplan check-scan check-routed hold-cells
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v
 	$(MAKE) fourstate FOURSTATE_NETLIST=$(BUILD)/final.v
-	$(MAKE) -k -j2 signoff-a revb-signoff
-	$(MAKE) -k revb-cone-equiv revb-cone-check
-
-signoff-a:
 	signoff run signoff/georgina.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # INTEGRATION NOTE

@@ -492,6 +492,10 @@ class Georgina:
             accumulator = self.accumulator[channel]
             result = resolve(accumulator)
             flags = sum(accumulator.overflow[length] << bit for bit, length in enumerate(COMPONENTS))
+            # A clamp sets the error flag when its channel's dump begins. The slot model has no dump
+            # and sets it at the last slot, so a STATUS_CLEAR in the slots of the dump is not modelled.
+            if flags:
+                self.error_flag = True
             flags |= result["no_clock"] << 6
             ul = integration["ul"]
             dl = integration["dl"][channel]

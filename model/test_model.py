@@ -8,7 +8,7 @@ import numpy as np
 
 import georgina_model as model
 
-CHECKS = ("crt", "autocorrelation", "composite", "fine_delay", "delay_recovery", "peak_clamp")
+CHECKS = ("crt", "autocorrelation", "composite", "fine_delay", "delay_recovery", "peak_clamp", "clamp_flag")
 
 
 # CRT AGAINST BRUTE FORCE
@@ -184,6 +184,41 @@ def check_peak_clamp(inject):
         if result["residues"][length] != shift or result["peaks"][length] != expected:
             return (f"C{length}: residue {result['residues'][length]} peak {result['peaks'][length]}, "
                     f"expected {shift} and {expected}")
+    return None
+
+
+# ERROR FLAG FROM A CLAMP
+
+def clamp_run(value, preset):
+    """Records and error flag of one short integration of a constant input on a frozen NCO."""
+    words = []
+    for name, data in (("INT_LENGTH", 64), ("CONTROL", 1), ("COMMIT", 8)):
+        words += model.packet_words(model.REGISTERS[name], data)
+    stop = model.packet_words(model.REGISTERS["CONTROL"], 0) + model.packet_words(model.REGISTERS["COMMIT"], 8)
+    frames = dict(enumerate(words))
+    frames.update(enumerate(stop, start=2 * 20))
+
+    slots = []
+    for slot in range(120):
+        entry = []
+        for index in range(2):
+            word = frames.get(2 * slot + index)
+            entry += [0, value & 0xFFF] if word is None else [1, word]
+        slots.append(tuple(entry))
+
+    chip = model.Georgina(preset)
+    records = chip.run(slots)
+    return records, chip.error_flag
+
+
+def check_clamp_flag(inject):
+    # Near the top of the range two full-scale samples on one word still fit and the third clamps.
+    preset = 0 if inject else 0x7FFFF000
+    for value, clamps in ((2047, True), (-2048, False)):
+        records, error_flag = clamp_run(value, preset)
+        flags = [record["fields"]["flags"] & 0x1F for record in records]
+        if len(records) != 2 or (flags == [0x1F, 0x1F]) != clamps or error_flag != clamps:
+            return f"input {value}: flags {flags}, error flag {error_flag}, expected a clamp {clamps}"
     return None
 
 
