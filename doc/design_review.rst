@@ -377,3 +377,104 @@ worked cases through each in the same way before keeping it.
        release 1.1 no hold delay cell lies on a failing path, and the crossing
        takes 465 of 1,523 delay cells (``runs/release-1.1.rst``).
      - sign-off slack; delay cells by crossing (``make hold-cells``, release 1.1)
+
+Clock gating review
+-------------------
+
+The clock gating change (implementation plan, section Clock gating) was read
+against the requirements by a reviewer who had only the requirements and the
+changed plan. The reviewer worked the fold loop and its bypass with gated
+stages, the six-cycle bound from the FIFO read to the write, a reset of one
+domain in mid-traffic, MBIST entry and exit with a fault at the last address
+read, scan shift and capture through every gate, and the enable timing. The
+six-cycle bound and scan held as written. Eight faults were found in the
+plan's text, and each was fixed there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - r
+     - The plan opened the capture register, which takes B_DOUT at E4, on the
+       s4 select bits, which are loaded at E4 themselves. Read that way, the
+       gate opens at E5, and a sample with no fold in the slot before it adds
+       to the previous captured word, while the first dump read after a gap
+       returns a stale word and clears the wrong address.
+     - high
+     - Each gated group is listed by the edge at which it loads and the bit
+       that opens it. The capture register opens at E4 on the fold or dump bit
+       set at E3, the result register at E5 on the bit set at E4, and the
+       history registers at E6 and E7 behind the result's and history 1's
+       valid bits.
+     - ``test=hazard`` (d = 1 to 4), the extra bench's fold distances 1 to 5
+       with idle gaps, ``test=workload`` dumps
+   * - s
+     - "Controller busy" as the MBIST controller's enable would keep its state
+       register from ever leaving IDLE on a request, so a TAP request would
+       hang.
+     - high
+     - The controller's state register, its request synchronizer and its
+       done and hold flags stay free. Only its element, pointer, address and
+       exit and shift counters are gated, on a state other than IDLE, and the
+       status register on its shift. The clear sweep uses the
+       post-correlator's own counter, which is free.
+     - ``test=mbist`` and ``test=mbist_fault``, with two MBIST runs back to
+       back in the extra bench
+   * - t
+     - A configuration gate that opens on a write or COMMIT would stop
+       registers that clear themselves, such as the two-cycle stretch of
+       COMMIT bit 2, so the uplink would reload on every 60 MHz edge.
+     - medium
+     - Only the shadow and active copies are gated. Stretch, delay and bus
+       stage registers stay free.
+     - ``test=config``, ``test=loopback``
+   * - u
+     - The plan gave "the record load" as the enable of both the core record
+       register and the 60 MHz transmitter, and said every enable comes from
+       its own clock.
+     - medium
+     - The transmitter's gate opens on the core's record-valid level, which
+       the core holds until the transmitter's record-taken flag returns, or on
+       ``out_valid``. The level is a full-cycle crossing from ``clk_core`` to
+       ``clk_half``, timed like the record data, so the plan names it as the
+       one enable from another clock.
+     - ``test=workload`` records byte for byte, two records in each run
+   * - v
+     - The plan balanced each gate to its domain's register mean and also
+       budgeted the enable on a gate 0.3 ns ahead of balanced leaves.
+     - medium
+     - The gated registers, not the gates, are balanced to their domain's
+       mean, so each gate leads its registers by its branch delay, and the
+       enable budget is taken from the tree that the layout reports.
+     - sign-off clock-gating and hold checks, insertion by gate
+       (``make clock-report``)
+   * - w
+     - The requirements set the drop at 2% of 1.25 times the power of both
+       channels folding at full rate. With gates, full input opens the fold
+       gates in 5 of 12 cycles against a quarter on the workload, so the
+       workload's power no longer bounds that case.
+     - medium
+     - The drop limit stands at the specification's 1.6% at the workload's
+       power. Release 1.3 read 1.07% at 92.93 mW with every register clocked
+       in every cycle, which bounds any gated case, and the plan says so.
+     - sign-off ir; release 1.3's drop
+   * - x
+     - An enable stuck high on a gate that only saves power passes every
+       functional test, and the plan called those gates few while the collar,
+       MBIST counter and transmitter gates also keep their state exactly.
+     - medium
+     - The plan lists every gate whose stuck-high enable changes no output.
+       Sign-off's mutant check replaces such a mutant by proof, and the
+       workload power run shows a lost saving.
+     - sign-off mutants; sign-off power against the goal
+   * - y
+     - The plan said the post-correlator lanes are gated outside the dump,
+       while the power table counted them as free.
+     - low
+     - The table's row says that the lanes carry their own gates already.
+     - sign-off power by instance

@@ -538,7 +538,7 @@ toggling and is not counted.
      - 
      - 
      - 
-   * - Post-correlator control and lanes, free
+   * - Post-correlator control, and lanes with their own gates
      - 1,298
      - 4.13
      - 2.25
@@ -569,77 +569,98 @@ and are the clock tree's part of the target (section Clock tree below).
 
 Gates. Every gate is ``clk_gate`` (``sg13g2_slgcp_1``), placed in the unit it
 serves and named ``u_gate_<group>``. Its enable comes from registers of the same
-clock through at most two levels of logic.
+clock through at most two levels of logic, except where the table names
+another clock. A group loads at the edge given, where Ek is the edge of the
+section Fold pipeline.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 30 46
+   :widths: 22 32 46
 
    * - Gate
      - Registers
      - Enable, and where it comes from
    * - fold phase
      - phase counter
-     - the chip strobe at s2 (its own load enable)
-   * - fold read (s3)
-     - sample and address in flight at s4
-     - the fold or dump read enable at s2, the macro's B_MEN
-   * - fold capture (s4)
-     - sample, address and captured word at s5
-     - the s4 fold or dump select bits
-   * - fold write 1 to 3
-     - write history registers 1 to 3
-     - the s5 fold bit, then each history valid bit
+     - the chip strobe of the s2 broadcast (its own load enable)
+   * - fold read
+     - sample and address in flight, at E3
+     - the fold or dump read enable of s2, which is the macro's B_MEN
+   * - fold capture
+     - sample, address and captured word, at E4
+     - the fold and dump select bits set at E3
+   * - fold write 1
+     - result register, at E5
+     - the fold bit set at E4
+   * - fold write 2 and 3
+     - history registers 1 and 2, at E6 and E7
+     - the valid bit of the register before them
    * - collar
      - every MBIST collar register
      - BIST_EN, clear, shift, or any bit of the collar's command and compare
        pipeline
    * - clock correlator
      - sums and count
-     - fold or start at s2 (their own load enable)
-   * - record
+     - a fold or start at s2, held two cycles more while the carries settle
+   * - post-correlator slot, start, broadcast and peak
+     - start capture, dump broadcast, merge and peak registers
+     - a slot in IDLE, a dump word in any stage, the peak scan
+   * - record and record peak
      - the result record
-     - the record load
+     - the record open and peak commit
    * - result transmitter
      - record shift register and byte count (``clk_half``)
-     - the record load, or ``out_valid``
-   * - CRT
+     - the core's record-valid level, or ``out_valid``
+   * - CRT sequencer
      - CRT datapath and state
      - state not IDLE, or a phase or delay start
-   * - MBIST controller and status
-     - controller state, address and status register
-     - controller busy, or a status load
+   * - MBIST sequence and status
+     - element, pointer, address and counters, and the status register
+     - controller state not IDLE, and the status shift
    * - configuration
-     - configuration and shadow registers
-     - a register write or a COMMIT
+     - shadow and active copies in ``cfg_regs``, ``dl_nco`` and ``ul_nco``
+     - a register write, or a COMMIT (the uplink's on ``clk_half``)
+
+The MBIST controller's state register, its request synchronizer, the done and
+hold flags, every self-clearing stretch or delay register, the valid bits and
+the post-correlator lanes' own gates stay as they are. The clear sweep runs on
+the post-correlator's counter, which is free. The transmitter's enable is the
+one that comes from another clock. The core holds record-valid until the
+60 MHz record-taken flag returns, so the level is a full-cycle crossing from
+``clk_core`` to ``clk_half``, timed like the record data.
 
 Where a register has its own load enable, the gate takes that enable over and
 the register loads on every gated edge, so a stuck enable changes state and a
-test sees it. The fold read, capture and write gates are the only ones that
-save power alone. Their registers load in every cycle today and are read only
-where the valid bit of their stage is set, so an enable stuck high changes
-nothing and one stuck low breaks every fold.
+test sees it. The fold read, capture and write gates save power alone. Their
+registers load in every cycle without the gate and are read only where the
+valid bit of their stage is set, so an enable stuck high changes nothing and
+one stuck low breaks every fold. The collar, clock correlator, broadcast, CRT
+sequencer, MBIST sequence and transmitter gates keep their registers' state
+exactly as a free clock would, so an enable stuck high there changes nothing
+either. Sign-off's mutant check replaces such a mutant by proof, and the
+workload's power shows a lost saving.
 
 Fold loop and bypass. Each stage's gate opens on the valid bit of the stage
 before it, so a register loads exactly when a folded sample or a dump read
-passes. A bypass operand is read only behind its valid bit: history register 1
-holds the sum written one edge before, and registers 2 and 3 took their values
-at the edges where the valid bit before them was set. With samples d = 1 to 4
-cycles apart on one word, the operand is the one that the table in section
-Fold pipeline gives, with the gates open or closed in the cycles between. The
-six-cycle bound from the FIFO read to the write at E6 holds, because no gate
-adds a cycle.
+passes. A bypass operand is read only behind its valid bit. The result
+register holds the sum written one edge before, and the two history registers
+took their values at the edges where the valid bit before them was set. With
+samples d = 1 to 5 cycles apart on one word, the operand is the one that the
+table in section Fold pipeline gives, with the gates open or closed in the
+cycles between. The first dump read after a gap opens the capture gate at E4
+like a fold. The six-cycle bound from the FIFO read to the write at E6 holds,
+because no gate adds a cycle.
 
 Test. In shift, ``scan_en`` drives each gate's SCE and every gated register
 shifts. In capture, ``scan_en`` is low and each gate opens on its functional
 enable, which the shifted state sets, so the capture edge tests the enable
 logic through the gated registers. The latch inside the gate is not scanned.
+No gate adds a clock domain, so the lockup latches stay as planned.
 
 Resets. Gated registers keep their asynchronous resets, which act without a
-clock. Every enable is low after reset except the configuration gate, which
-opens only on a write. A reset of one domain mid-traffic clears its valid bits
-and closes its gates, and the data registers behind them hold stale values
-that no valid bit selects.
+clock. Every enable is low after reset. A reset of one domain mid-traffic
+clears its valid bits and closes its gates, and the data registers behind them
+hold stale values that no valid bit selects.
 
 MBIST. The collar gate opens with BIST_EN. At exit the collar still compares
 the last read one edge after BIST_EN falls, since the read's command and
@@ -648,20 +669,27 @@ shift open it too, so the status of a fault at the last address read reaches
 the controller.
 
 Timing. An enable is launched from a register at a leaf and must reach the
-gate's latch before the gate's own clock edge, which comes earlier than the
-leaves by the gated branch's delay (about 0.3 ns at slow). With 0.25 ns of
-uncertainty and the gate's setup of about 0.1 ns, an enable has about 7.3 ns at
-slow, for a clock-to-output of 0.4 ns and two gates of logic. The fold read
-gate's enable is the s2 broadcast, which crosses the fold units' side of the
-die and already drives the macros' B_MEN, and it has the least slack of them.
-Sign-off times each gate as a clock-gating check.
+gate's latch before the gate's own clock edge, which leads the gated registers
+by the branch delay below the gate. The budget is the core period less 0.25 ns
+of uncertainty, the branch delay and the gate's setup, against the launch's
+clock-to-output and two gates of logic. The fold read gate's enable is the s2
+broadcast, which crosses the fold units' side of the die and already drives
+the macros' B_MEN, whose setup is tighter than the gate's. Sign-off times each
+gate as a clock-gating check.
 
-Clock tree. The tree builder hangs every gate on the register tree. Each gate
-is then balanced to its own domain's register mean, the core gates to the core
-register mean and the result transmitter's gate to the 60 MHz register mean,
-so the core launch still trails its 60 MHz capture by the skew set at the core
-tree's root. The leaf buffers are sized for their load (``sg13g2_buf_4``) and
-the tree builder adds no dummy loads.
+Drop. The requirements set the static drop at 2% of 1.25 times the power with
+both channels folding at full rate. With gates, full input opens the fold
+gates in 5 of 12 cycles against a quarter on the workload, so the workload's
+power no longer bounds that case. Release 1.3 read 1.07% at 92.93 mW with every
+register clocked in every cycle, which bounds any gated case, and sign-off
+holds the workload to 1.6%.
+
+Clock tree. The tree builder hangs every gate on the register tree. The gated
+registers, not the gates, are then balanced to their domain's register mean,
+the core gates' registers to the core register mean and the transmitter's to
+the 60 MHz register mean, so the core launch still trails its 60 MHz capture
+by the skew set at the core tree's root. The leaf buffers are sized for their
+load (``sg13g2_buf_4``) and the tree builder adds no dummy loads.
 
 Modes
 -----

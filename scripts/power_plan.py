@@ -31,7 +31,7 @@ UNITS = [
     ("Configuration registers", r"u_core\.(u_cfg_regs\.|int_length\[|int_gap\[)", "u_core.u_cfg_decoder.wr_valid", False,
      "register write or commit"),
     ("Downlink and uplink NCOs, free", r"u_core\.(u_dl_nco_[ab]|u_ul_nco|chip_[ab]_s1|bin_[ab]_s)", None, False, ""),
-    ("Post-correlator control and lanes, free", r"u_core\.(u_post_corr|mem_addr)", None, False, ""),
+    ("Post-correlator control, and lanes with their own gates", r"u_core\.(u_post_corr|mem_addr)", None, False, ""),
     ("Fold valid and bypass flags, free", r"u_core\.u_fold_[ab]\d+\.", None, False, ""),
 ]
 REGISTER_CELLS = re.compile(r"sg13g2_(s?dfrbp|dllr|dlhq|dfrbpq)")
