@@ -10,9 +10,9 @@ testbench needs is given here once. The ranging code itself is defined in
 CCSDS 414.1-B, Pseudo-Noise (PN) Ranging Systems, section 2.2 (the range code
 components and their combination), and is typed in below.
 
-Two revisions share this note. Revision B differs from revision A only in the
-IDCODE version and in one more source of the error flag, and both differences
-are stated where they apply.
+This note describes revision B, the design from release 2.0 on. Revision A,
+which releases 1.0 to 1.3 hold, differed only in its IDCODE version
+(0x1475_2001) and in not setting the error flag on a reported clamp.
 
 Ports
 -----
@@ -383,8 +383,8 @@ memory:
 
 where ``sat32`` clamps to the 32-bit signed range. A clamp sets the component's
 overflow flag, which is reported in the record and cleared at the next
-integration start. In revision B a reported clamp also sets the error flag (see
-Status pins). With zero-mean input the accumulators hold a full 2 s
+integration start. A reported clamp also sets the error flag (see Status
+pins). With zero-mean input the accumulators hold a full 2 s
 integration. A full-scale constant input can saturate a bin of the 7-chip
 component after about 1.2 s (17 samples per chip put two samples of every chip
 into bin 0).
@@ -616,12 +616,12 @@ late integration start or a lost slot (FIFO full), and is cleared only by
 STATUS_CLEAR or reset. An error in the same core cycle as a STATUS_CLEAR leaves
 the flag set.
 
-In revision B the flag is also set in the core cycle in which a channel's dump
+The flag is also set in the core cycle in which a channel's dump
 begins, when that channel's record reports a clamp (flags bits 0 to 4 not all
 zero). Channel A's dump begins as the dump starts, so ``sts_error`` rises with
 ``sts_dump``. Channel B's begins when the dump turns to channel B after channel
 A's last read. An integration that MBIST or a reset abandons has no dump and
-sets nothing. Revision A does not set the flag on a clamp.
+sets nothing.
 
 Resets
 ------
@@ -667,8 +667,7 @@ scan. The instruction register captures ``0001``.
      - Data register
    * - IDCODE
      - 0001
-     - 32 bits, 0x1475_2001 in revision A and 0x2475_2001 in revision B,
-       selected after reset
+     - 32 bits, 0x2475_2001, selected after reset
    * - MBIST_CTRL
      - 1000
      - 1 bit, the MBIST request level (update with 1 requests, 0 drops)
