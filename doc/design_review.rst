@@ -438,11 +438,12 @@ plan's text, and each was fixed there.
        register and the 60 MHz transmitter, and said every enable comes from
        its own clock.
      - medium
-     - The transmitter's gate opens on the core's record-valid level, which
-       the core holds until the transmitter's record-taken flag returns, or on
-       ``out_valid``. The level is a full-cycle crossing from ``clk_core`` to
-       ``clk_half``, timed like the record data, so the plan names it as the
-       one enable from another clock.
+     - The transmitter's gate opened on the core's record-valid level, which
+       the core holds until the record-taken flag returns, or on
+       ``out_valid``. The layout then dropped it (pnr11): with gated branches
+       behind ``clk_mux2``, the tree builder deepened the whole 60 MHz tree,
+       so the 60 MHz domain has no gate and every enable comes from its own
+       clock.
      - ``test=workload`` records byte for byte, two records in each run
    * - v
      - The plan balanced each gate to its domain's register mean and also

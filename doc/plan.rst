@@ -437,8 +437,8 @@ On the workload of release 1.3, the clock tree took 37.49 mW and the registers
 31.01 mW of 92.93 mW, so three quarters of the power went into clocking
 registers. Most of them hold still in most cycles. At full input a fold unit
 takes a sample in 5 of 12 core cycles, and the workload folds in a quarter of
-them, while the MBIST collars, the record register, the result transmitter and
-the CRT combiner are idle outside their short bursts. We gate these registers
+them, while the MBIST collars, the record register and the CRT combiner are
+idle outside their short bursts. We gate these registers
 and leave free those that clock in every cycle. The target is 79.0 mW on the
 workload, 15% below release 1.3.
 
@@ -503,13 +503,13 @@ toggling and is not counted.
      - record load
      - 0.000
      - 4.30
-   * - Result transmitter record
+   * - Result transmitter record, free (60 MHz)
      - 607
      - 1.58
      - 1.27
-     - load or out_valid
-     - 0.013
-     - 2.81
+     - 
+     - 
+     - 
    * - CRT combiner
      - 168
      - 0.77
@@ -560,7 +560,7 @@ toggling and is not counted.
      - 
      - 
 
-Total 92.94 mW, clock tree 37.41 mW, expected saving from the gates 27.84 mW.
+Total 92.94 mW, clock tree 37.41 mW, expected saving from the gates 25.03 mW.
 
 The leaf buffers are ``sg13g2_buf_16`` throughout. They take 20.2 mW of the
 tree's 37.4 mW, 14.8 mW of it internal power, for about eight registers each.
@@ -608,9 +608,6 @@ section Fold pipeline.
    * - record and record peak
      - the result record
      - the record open and peak commit
-   * - result transmitter
-     - record shift register and byte count (``clk_half``)
-     - the core's record-valid level, or ``out_valid``
    * - CRT sequencer
      - CRT datapath and state
      - state not IDLE, or a phase or delay start
@@ -619,15 +616,19 @@ section Fold pipeline.
      - controller state not IDLE, and the status shift
    * - configuration
      - shadow and active copies in ``cfg_regs``, ``dl_nco`` and ``ul_nco``
-     - a register write, or a COMMIT (the uplink's on ``clk_half``)
+     - a register write, or a COMMIT
 
 The MBIST controller's state register, its request synchronizer, the done and
 hold flags, every self-clearing stretch or delay register, the valid bits and
 the post-correlator lanes' own gates stay as they are. The clear sweep runs on
-the post-correlator's counter, which is free. The transmitter's enable is the
-one that comes from another clock. The core holds record-valid until the
-60 MHz record-taken flag returns, so the level is a full-cycle crossing from
-``clk_core`` to ``clk_half``, timed like the record data.
+the post-correlator's counter, which is free.
+
+The 60 MHz domain has no gate. With gated branches behind ``clk_mux2`` (the
+result transmitter's record and the uplink's acceleration), the tree builder
+deepened the whole 60 MHz tree to 6.9 ns at slow in pnr11, against 4.95 ns in
+release 1.3. The core register tree must trail the 60 MHz registers, so every
+core branch would have needed about 4 ns more delay. The transmitter's record
+(615 registers, about 3 mW on the workload) therefore stays free.
 
 Where a register has its own load enable, the gate takes that enable over and
 the register loads on every gated edge, so a stuck enable changes state and a
@@ -635,7 +636,7 @@ test sees it. The fold read, capture and write gates save power alone. Their
 registers load in every cycle without the gate and are read only where the
 valid bit of their stage is set, so an enable stuck high changes nothing and
 one stuck low breaks every fold. The collar, clock correlator, broadcast, CRT
-sequencer, MBIST sequence and transmitter gates keep their registers' state
+sequencer and MBIST sequence gates keep their registers' state
 exactly as a free clock would, so an enable stuck high there changes nothing
 either. Sign-off's mutant check replaces such a mutant by proof, and the
 workload's power shows a lost saving.
@@ -686,9 +687,8 @@ holds the workload to 1.6%.
 
 Clock tree. The tree builder hangs every gate on the register tree. The gated
 registers, not the gates, are then balanced to their domain's register mean,
-the core gates' registers to the core register mean and the transmitter's to
-the 60 MHz register mean, so the core launch still trails its 60 MHz capture
-by the skew set at the core tree's root. The leaf buffers are sized for their
+so the core launch still trails its 60 MHz capture by the skew set at the
+core tree's root. The leaf buffers are sized for their
 load (``sg13g2_buf_4``) and the tree builder adds no dummy loads.
 
 Modes

@@ -127,3 +127,35 @@ reason = "MBIST result, held in the core while done is set and captured by the T
 # POWER
 [power]
 mode = "func"
+
+# GOALS
+[[goal]]
+figure = "power_mw"               # workload power 15% below release 1.3's 92.93 mW (implementation plan, Clock gating)
+max = 79.0
+
+# EXTRA BENCHES
+# Stuck bits at both ends of the March address range: the 256-word macros go idle after word 255 in every
+# up element, and the direction of the last element is left open by the interface specification. A15's
+# fault sits at an address with bit 5 clear, so the reported fail address checks that bit of its collar.
+[[extra_bench]]
+top = "georgina_tb"
+files = ["tb/models/sram_2p_model.v", "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v", "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v", "tb/georgina_tb_pkg.sv", "tb/georgina_tb.sv"]
+plusargs = [
+  "+test=mbist_fault +fault_macro=u_fold_a7 +fault_kind=stuck +fault_addr=255 +fault_bit=30 +fault_value=1 +fail_macro0=0 +fail_address0=255",
+  "+test=mbist_fault +fault_macro=u_fold_a15 +fault_kind=stuck +fault_addr=0 +fault_bit=3 +fault_value=0 +fail_macro0=2 +fail_address0=0",
+  "+test=mbist_fault +fault_macro=u_fold_b23 +fault_kind=stuck +fault_addr=511 +fault_bit=31 +fault_value=0 +fail_macro0=9 +fail_address0=511",
+  "+test=mbist_fault +fault_macro=u_fold_a19 +fault_kind=stuck +fault_addr=0 +fault_bit=0 +fault_value=1 +fail_macro0=3 +fail_address0=0",
+  "+test=mbist_fault +fault_macro=u_fold_a15 +fault_kind=stuck +fault_addr=154 +fault_bit=12 +fault_value=1 +fail_macro0=2 +fail_address0=154",
+]
+
+# Fold distances of 1 to 5 core cycles, and rst_n in an integration and in each record
+[[extra_bench]]
+top = "georgina_traffic_tb"
+files = ["tb/models/sram_2p_model.v", "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v", "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v", "tb/georgina_tb_pkg.sv", "tests/extra/georgina_traffic_tb.sv"]
+plusargs = ["+test=gaps +seed=3", "+test=reset +seed=5"]
+
+# Test mode: out_clk follows clk_core and the uplink stays parked (implementation plan, sections Modes and Test)
+[[extra_bench]]
+top = "georgina_test_mode_tb"
+files = ["tb/models/sram_2p_model.v", "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v", "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v", "tests/extra/georgina_test_mode_tb.sv"]
+plusargs = ["+test=capture", "+test=entry"]
