@@ -12,7 +12,8 @@ SDC_FILES := $(wildcard flow/sdc/*.sdc)
 FLOW_SDC_FILES := $(FLOW_SDC) $(shell sed -n 's/^source \(flow\/sdc\/.*\.sdc\)$$/\1/p' $(FLOW_SDC))
 
 export TOP THREADS LANES ABC_PERIOD_PS ABC_SCRIPT ADDER_TREE DONT_USE_CELLS SRAM_MACROS RTL_FILES FLOW_SDC
-export CORE_UTILIZATION CORE_ASPECT PAD_TO_CORE MACRO_HALO MACRO_CORRIDOR FENCE_STRIP_ROWS FENCE_BLOCK_SHARE PLACE_DENSITY TIMING_DRIVEN ROUTE_LAYERS
+export CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT PAD_TO_CORE MACRO_HALO MACRO_CORRIDOR FENCE_STRIP_ROWS FENCE_BLOCK_SHARE PLACE_DENSITY TIMING_DRIVEN ROUTE_LAYERS
+export SPARE_COLUMNS SPARE_ROWS SPARE_CELLS
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 export STAGE_DIR = $(BUILD)
 export TMPDIR = /tmp
@@ -39,7 +40,7 @@ synth: $(BUILD)/synth.v
 
 # FLOORPLAN
 $(BUILD)/floorplan.key: $(BUILD)/synth.v FORCE
-	$(call key,$< flow/common.tcl flow/regions.tcl flow/floorplan.tcl $(FLOW_SDC_FILES),$(CORE_UTILIZATION) $(CORE_ASPECT) $(PAD_TO_CORE) $(MACRO_HALO) $(MACRO_CORRIDOR) $(FENCE_STRIP_ROWS) $(FENCE_BLOCK_SHARE) $(FLOW_SDC))
+	$(call key,$< flow/common.tcl flow/regions.tcl flow/floorplan.tcl $(FLOW_SDC_FILES),$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_WIDTH) $(CORE_HEIGHT) $(PAD_TO_CORE) $(MACRO_HALO) $(MACRO_CORRIDOR) $(FENCE_STRIP_ROWS) $(FENCE_BLOCK_SHARE) $(FLOW_SDC))
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.key
 	$(OPENROAD) -log $(BUILD)/floorplan.log flow/floorplan.tcl
 floorplan: $(BUILD)/floorplan.odb
@@ -60,7 +61,7 @@ pdn: $(BUILD)/pdn.odb
 
 # PLACEMENT
 $(BUILD)/place.key: $(BUILD)/pdn.odb FORCE
-	$(call key,$< flow/common.tcl flow/regions.tcl flow/trees.tcl flow/place.tcl $(FLOW_SDC_FILES),$(PLACE_DENSITY) $(TIMING_DRIVEN) $(FLOW_SDC))
+	$(call key,$< flow/common.tcl flow/regions.tcl flow/trees.tcl flow/spares.tcl flow/place.tcl $(FLOW_SDC_FILES),$(PLACE_DENSITY) $(TIMING_DRIVEN) $(SPARE_COLUMNS) $(SPARE_ROWS) $(SPARE_CELLS) $(FLOW_SDC))
 $(BUILD)/placed.odb: $(BUILD)/place.key
 	$(OPENROAD) -log $(BUILD)/place.log flow/place.tcl
 	@! grep -E 'WARNING STA-[0-9]+\].* not found' $(BUILD)/place.log || { echo 'constraints name objects that do not exist'; rm -f $@; exit 1; }

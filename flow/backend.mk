@@ -4,6 +4,9 @@ CTS_INPUT ?= stitched
 CTS_CLUSTER_SIZE = 8
 CTS_CLUSTER_DIAMETER = 60
 CTS_BUF_DISTANCE = 100
+CTS_LEAF_BUFFER = sg13g2_buf_4
+# A clock gate joins the register tree at a net whose driver lies within this reach (flow/cts.tcl).
+GATE_REACH_UM = 300
 SRAM_CLOCK_EARLY = 0.5
 # The core register tree comes this much after the 60 MHz registers at slow (flow/cts.tcl).
 CORE_HALF_SKEW = 0.5
@@ -36,15 +39,16 @@ STREAM_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_i
     $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
 SIGNOFF_OUT ?= build/signoff/$(TOP)-$(notdir $(BUILD))
 
-export CTS_INPUT CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SRAM_CLOCK_EARLY CORE_HALF_SKEW HOLD_MARGIN \
+export CTS_INPUT CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_LEAF_BUFFER GATE_REACH_UM SRAM_CLOCK_EARLY CORE_HALF_SKEW HOLD_MARGIN \
     HOLD_SETUP_GUARD ECO_SETUP_MARGIN
 export GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER ECO_ROUNDS FINISH_INPUT FILL_CELLS VIEW_SDC
 
-.PHONY: cts route eco finish gds picture views check-routed check-routed-selftest hold-cells signoff integration-figures
+.PHONY: cts route eco finish gds picture views check-routed check-routed-selftest hold-cells clock-report metal-eco \
+    metal-eco-selftest signoff integration-figures
 
 # CLOCK TREE
 $(BUILD)/cts.key: $(BUILD)/$(CTS_INPUT).odb FORCE
-	$(call key,$< flow/common.tcl flow/corners.tcl flow/regions.tcl flow/cts.tcl flow/hold_guard.tcl flow/hold_mode.tcl flow/corner_check.tcl $(SDC_FILES),$(CTS_INPUT) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(SRAM_CLOCK_EARLY) $(CORE_HALF_SKEW) $(HOLD_MARGIN) $(HOLD_SETUP_GUARD) $(FLOW_SDC) $(HOLD_RUNS))
+	$(call key,$< flow/common.tcl flow/corners.tcl flow/regions.tcl flow/cts.tcl flow/hold_guard.tcl flow/hold_mode.tcl flow/corner_check.tcl $(SDC_FILES),$(CTS_INPUT) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_LEAF_BUFFER) $(GATE_REACH_UM) $(SRAM_CLOCK_EARLY) $(CORE_HALF_SKEW) $(HOLD_MARGIN) $(HOLD_SETUP_GUARD) $(FLOW_SDC) $(HOLD_RUNS))
 $(BUILD)/cts.odb: $(BUILD)/cts.key
 	$(OPENROAD) -log $(BUILD)/cts.log flow/cts.tcl
 	$(foreach run,$(HOLD_RUNS),CHECK_STAGE=cts MODE_SDC=$(word 1,$(subst :, ,$(run))) VIEW_CORNER=$(word 2,$(subst :, ,$(run))) \
@@ -155,8 +159,32 @@ check-routed-selftest: $(BUILD)/final.odb
 $(BUILD)/hold_cells_fast.rpt $(BUILD)/hold_cells_slow.rpt: $(BUILD)/final.odb scripts/hold_cells.tcl
 	$(foreach corner,fast slow,HOLD_ODB=$(BUILD)/final.odb HOLD_SPEF=$(BUILD)/eco.spef HOLD_CORNER=$(corner) \
 	    $(OPENROAD) -log $(BUILD)/hold_cells_$(corner).log scripts/hold_cells.tcl > /dev/null && \
-	    grep -A20 '^hold_cells:' $(BUILD)/hold_cells_$(corner).log > $(BUILD)/hold_cells_$(corner).rpt &&) true
+	    sed -n '/^hold_cells:/,$$p' $(BUILD)/hold_cells_$(corner).log > $(BUILD)/hold_cells_$(corner).rpt &&) true
 hold-cells: $(BUILD)/hold_cells_fast.rpt
+
+# CLOCK ARRIVALS BY CLOCK AND GATE
+CLOCK_ODB ?= $(BUILD)/final.odb
+CLOCK_SPEF ?= $(BUILD)/eco.spef
+CLOCK_REPORT_DIR ?= $(BUILD)
+clock-report: $(CLOCK_ODB) scripts/clock_report.tcl
+	mkdir -p $(CLOCK_REPORT_DIR)
+	$(foreach corner,slow fast,CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$(corner) \
+	    $(OPENROAD) -log $(CLOCK_REPORT_DIR)/clock_report_$(corner).log scripts/clock_report.tcl > /dev/null && \
+	    sed -n '/^clock_report:/,$$p' $(CLOCK_REPORT_DIR)/clock_report_$(corner).log > $(CLOCK_REPORT_DIR)/clock_report_$(corner).rpt &&) true
+
+# METAL-ONLY ECO
+# The edits of ECO_FILE, on spare cells only, are routed into a database of their own; every cell keeps its
+# master and place. METAL_ECO_STOP=global stops after the global route.
+METAL_ECO_INPUT ?= $(BUILD)/final.odb
+METAL_ECO_OUT ?= $(BUILD)/metal_eco
+metal-eco: $(METAL_ECO_INPUT)
+	$(if $(ECO_FILE),,$(error ECO_FILE must name the edits))
+	mkdir -p $(METAL_ECO_OUT)
+	METAL_ECO_INPUT=$(METAL_ECO_INPUT) METAL_ECO_OUT=$(METAL_ECO_OUT) ECO_FILE=$(ECO_FILE) METAL_ECO_STOP=$(METAL_ECO_STOP) \
+	    $(OPENROAD) -log $(METAL_ECO_OUT)/metal_eco.log flow/metal_eco.tcl
+
+metal-eco-selftest: $(METAL_ECO_INPUT)
+	flow/metal_eco_selftest.sh $(METAL_ECO_INPUT) $(METAL_ECO_OUT)_selftest
 
 # SIGN-OFF
 # The project's own checks run on the final netlist first, then sign-off.

@@ -29,12 +29,23 @@ foreach inst [$block getInsts] {
         incr cell_count
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
 
+# The outline is frozen, so the core keeps its size as the netlist changes. The floorplan stops when the cells
+# no longer fill it to the planned utilization, rather than resize it under the placed pads and macros.
 set site_width 0.48
 set row_height 3.78
-set core_height [expr {ceil(sqrt($core_area * $::env(CORE_ASPECT)) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+foreach {name size pitch} [list CORE_WIDTH $core_width $site_width CORE_HEIGHT $core_height $row_height] {
+    if {abs($size / $pitch - round($size / $pitch)) > 1e-6} {
+        error "$name $size um is not a whole number of $pitch um steps"
+    }
+}
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($utilization - $::env(CORE_UTILIZATION)) > 0.01} {
+    error [format "cells and macros fill %.3f of the %.2f x %.2f um core, not within 0.01 of %s" \
+        $utilization $core_width $core_height $::env(CORE_UTILIZATION)]
+}
 
 # Pad ring depth: seal ring and bond pad (140), pad cell (180), then the gap to the core that holds the core ring.
 set io_offset 140.0
@@ -396,7 +407,7 @@ puts $report [format "cell_area_um2 %.0f" $cell_area]
 puts $report [format "macro_area_um2 %.0f" $macro_area]
 puts $report [format "core_um %.2f %.2f" $core_width $core_height]
 puts $report [format "die_um %.2f %.2f" $die_width $die_height]
-puts $report [format "utilization %.3f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "utilization %.3f" $utilization]
 puts $report [format "bands_um %.1f %.1f %.1f" $band1 $band2 [expr {$free - $band1 - $band2}]]
 puts $report [format "keepout_um %.2f" $keepout_side]
 dict for {name shift} $track_shift {

@@ -12,6 +12,7 @@ if {$::env(TIMING_DRIVEN)} {
     set driven [list -timing_driven]
 }
 fenced_global_placement -density $::env(PLACE_DENSITY) -routability_driven {*}$driven
+source flow/spares.tcl
 
 # SCAN ENABLE TREE
 source flow/trees.tcl

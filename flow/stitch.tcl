@@ -51,7 +51,8 @@ proc trace_clock {net} {
     return $found
 }
 
-set flops [insts_of sg13g2_sdf*]
+# Spare flops have their clock tied low and stay out of the chains.
+set flops [lmap flop [insts_of sg13g2_sdf*] {expr {[string match spare_* [$flop getName]] ? [continue] : $flop}}]
 foreach flop $flops {
     lassign [trace_clock [[$flop findITerm CLK] getNet]] clock inversions
     set edge [expr {$inversions % 2 ? "fall" : "rise"}]

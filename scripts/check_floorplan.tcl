@@ -37,6 +37,13 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {![info exists ::env(CORE_WIDTH)] || ![info exists ::env(CORE_HEIGHT)]} {
+    fail "CORE_WIDTH or CORE_HEIGHT is not set, so the outline cannot be checked"
+} elseif {abs($core_width - $::env(CORE_WIDTH)) > 1e-3 || abs($core_height - $::env(CORE_HEIGHT)) > 1e-3} {
+    fail [format "core %.2f x %.2f um, frozen at %s x %s um" $core_width $core_height $::env(CORE_WIDTH) $::env(CORE_HEIGHT)]
+} else {
+    pass [format "core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height [um [[$block getDieArea] dx]] [um [[$block getDieArea] dy]]]
+}
 if {abs($::env(CORE_UTILIZATION) - 0.52) > 0.005} {
     fail "floorplan utilization setting is $::env(CORE_UTILIZATION), planned 0.52"
 } else {
@@ -672,6 +679,117 @@ foreach index {0 1 2 3 4 5} {
 }
 if {$checked && $failures == $before} {
     pass [format "scan chain heads and tails within %.0f um of the closest flops to their pads" $end_margin]
+}
+
+# SPARE CELLS
+# Every cluster of the grid holds each kind of spare, named spare_<column>_<row>_<kind><index>, with its inputs
+# on tie cells and its outputs open, within one grid pitch of its grid point and clear of the macros' halos.
+# A spare flop that was stitched has its scan input on a chain, which fails here too.
+set before $failures
+foreach name {SPARE_COLUMNS SPARE_ROWS SPARE_CELLS MACRO_HALO} {
+    if {![info exists ::env($name)]} {
+        fail "$name is not set, so the spare cells cannot be counted"
+    }
+}
+if {$failures == $before} {
+    set columns $::env(SPARE_COLUMNS)
+    set rows $::env(SPARE_ROWS)
+    set pitch_x [expr {double([$core dx]) / $columns}]
+    set pitch_y [expr {double([$core dy]) / $rows}]
+    set halo [expr {round($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
+    set kinds [list]
+    foreach item $::env(SPARE_CELLS) {
+        lassign [split $item :] kind master count
+        lappend kinds $kind $master $count
+    }
+    set found [dict create]
+    set expected 0
+    set missing [list]
+    for {set column 0} {$column < $columns} {incr column} {
+        for {set row 0} {$row < $rows} {incr row} {
+            set xs [list]
+            set ys [list]
+            foreach {kind master count} $kinds {
+                for {set index 0} {$index < $count} {incr index} {
+                    incr expected
+                    set name spare_${column}_${row}_$kind$index
+                    set inst [$block findInst $name]
+                    if {$inst eq "NULL"} {
+                        lappend missing $name
+                        continue
+                    }
+                    if {[[$inst getMaster] getName] ne $master} {
+                        fail "spare $name is [[$inst getMaster] getName], not $master"
+                        continue
+                    }
+                    if {![$inst isPlaced]} {
+                        fail "spare $name is not placed"
+                        continue
+                    }
+                    set box [$inst getBBox]
+                    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+                    foreach macro $macros {
+                        set near [$macro getBBox]
+                        if {[$box xMin] < [$near xMax] + $halo && [$near xMin] - $halo < [$box xMax]
+                            && [$box yMin] < [$near yMax] + $halo && [$near yMin] - $halo < [$box yMax]} {
+                            fail "spare $name lies in the halo of [$macro getName]"
+                        }
+                    }
+                    foreach iterm [$inst getITerms] {
+                        set net [$iterm getNet]
+                        set pin [[$iterm getMTerm] getName]
+                        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                            if {$net eq "NULL"} {
+                                fail "spare $name supply pin $pin is open"
+                            }
+                        } elseif {[$iterm isInputSignal]} {
+                            set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+                            if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+                                fail "spare $name input $pin is not tied"
+                            }
+                        } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                            fail "spare $name output $pin drives [$net getName]"
+                        }
+                    }
+                    dict incr found $kind
+                }
+            }
+            if {![llength $xs]} {
+                continue
+            }
+            set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+            set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+            set grid_x [expr {[$core xMin] + ($column + 0.5) * $pitch_x}]
+            set grid_y [expr {[$core yMin] + ($row + 0.5) * $pitch_y}]
+            if {abs($x - $grid_x) > $pitch_x || abs($y - $grid_y) > $pitch_y} {
+                fail [format "spare cluster %d %d centre is %.0f, %.0f um from its grid point, over one pitch" $column $row \
+                    [um [expr {$x - $grid_x}]] [um [expr {$y - $grid_y}]]]
+            }
+        }
+    }
+    set extra 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_([0-9]+)_([0-9]+)_([a-z]+)([0-9]+)$} [$inst getName] -> column row kind index]} {
+            set known 0
+            foreach {name master count} $kinds {
+                incr known [expr {$name eq $kind && $index < $count}]
+            }
+            if {$column >= $columns || $row >= $rows || !$known} {
+                incr extra
+            }
+        }
+    }
+    if {[llength $missing]} {
+        fail "[llength $missing] of $expected spare cells missing, first [lrange $missing 0 4]"
+    }
+    if {$extra} {
+        fail "$extra spare cells outside the grid or the kinds of SPARE_CELLS"
+    }
+    if {$failures == $before} {
+        set counts [lmap {kind master count} $kinds {string cat $kind " " [dict get $found $kind]}]
+        pass "[expr {$columns * $rows}] spare clusters on a $columns x $rows grid, $expected cells tied and open ([join $counts {, }])"
+    }
 }
 
 # ROUTING LAYERS

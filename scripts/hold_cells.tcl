@@ -33,19 +33,57 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[llength $cells] == 0} {
     error "hold_cells: no delay cell in $::env(HOLD_ODB)"
 }
+
+# CLOCK GATE OF A CAPTURING REGISTER
+# The clock pin's net is followed up through single-input cells (tree buffers, inverters, balance delay cells)
+# to the first clock gate. A mux, a pad or any other cell ends the walk, and the register counts under none.
+set gate_of_net [dict create]
+proc clock_gate_of {net} {
+    global gate_of_net
+    if {$net eq "NULL"} {
+        return none
+    }
+    if {[dict exists $gate_of_net $net]} {
+        return [dict get $gate_of_net $net]
+    }
+    dict set gate_of_net $net none
+    set found none
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        set cell [$driver getInst]
+        set master [$cell getMaster]
+        set inputs [lmap iterm [$cell getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[string match sg13g2_*lgcp* [$master getName]]} {
+            set found [$cell getName]
+        } elseif {[llength $inputs] == 1 && ![$master isPad] && ![$master isBlock]} {
+            set found [clock_gate_of [[lindex $inputs 0] getNet]]
+        }
+    }
+    dict set gate_of_net $net $found
+    return $found
+}
+
 set counts [dict create]
+set gate_counts [dict create]
 set unconstrained 0
 foreach cell $cells {
     set pin [get_pins $cell/X]
+    # The worst hold path through the cell gives the crossing and the capturing register's clock gate.
+    set path [lindex [find_timing_paths -path_delay min -through $pin -unique_paths_to_endpoint] 0]
+    if {$path ne ""} {
+        set launch [get_property $path startpoint_clock]
+        set capture [get_property $path endpoint_clock]
+        set crossing "[expr {$launch eq "" ? "none" : [get_name $launch]}] -> [expr {$capture eq "" ? "none" : [get_name $capture]}]"
+        set clock_pin [get_property $path endpoint_clock_pin]
+        set gate [expr {$clock_pin eq "" ? "none" : [clock_gate_of [[sta::sta_to_db_pin $clock_pin] getNet]]}]
+        dict incr gate_counts [list $crossing $gate]
+    }
     if {$corner eq "fast"} {
-        set path [lindex [find_timing_paths -path_delay min -through $pin -unique_paths_to_endpoint] 0]
         if {$path eq ""} {
             incr unconstrained
             continue
         }
-        set launch [get_property $path startpoint_clock]
-        set capture [get_property $path endpoint_clock]
-        set key "[expr {$launch eq "" ? "none" : [get_name $launch]}] -> [expr {$capture eq "" ? "none" : [get_name $capture]}]"
+        set key $crossing
     } else {
         set slack [get_property $pin slack_max]
         if {$slack eq "INF" || $slack eq ""} {
@@ -61,3 +99,9 @@ foreach key [lsort [dict keys $counts]] {
     puts [format "  %-40s %6d" $key [dict get $counts $key]]
 }
 puts [format "  %-40s %6d" "no timed path" $unconstrained]
+puts "hold_cells_by_gate: crossing and clock gate of the capturing register, worst hold path through each cell"
+foreach key [lsort [dict keys $gate_counts]] {
+    lassign $key crossing gate
+    puts [format "  %-24s %-56s %6d" $crossing $gate [dict get $gate_counts $key]]
+}
+puts [format "  %-24s %-56s %6d" "no timed path" "" [expr {[llength $cells] - [tcl::mathop::+ 0 {*}[dict values $gate_counts]]}]]
