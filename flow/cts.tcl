@@ -12,10 +12,20 @@ estimate_parasitics -placement
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the tree too, so leaf clusters hold 8 sinks at most and the trunks are
 # buffered every CTS_BUF_DISTANCE um. Non-default rules are left off because repair stops on them (ODB-0445).
+# Left to itself the tree builder put sg13g2_buf_16 at every leaf and added dummy loads, and its 945 leaves took
+# 20.2 mW on the workload in release 1.3 for about eight registers each. Leaves take CTS_LEAF_BUFFER instead.
+# The tree builder's latency balancer stops with signal 11 on the out_clk pad, a sink with no output pin, once
+# clk_half has gated branches (LatencyBalancer::buildGraph). The pad leaves its net while the tree is built and
+# joins the net's root again, ahead of the 60 MHz tree.
+set out_clk_pin [[$block findInst pad_out_clk] findITerm c2p]
+set out_clk_net [$out_clk_pin getNet]
+$out_clk_pin disconnect
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -distance_between_buffers $::env(CTS_BUF_DISTANCE) -balance_levels -apply_ndr none -repair_clock_nets
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) \
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE) -balance_levels -apply_ndr none -repair_clock_nets \
+    -dont_use_dummy_load
+$out_clk_pin connect $out_clk_net
 
 # LONE SINKS ON TRUNKS
 # The tree builder hangs a few registers straight on a trunk net between leaf buffers, where the trunk's far
@@ -49,8 +59,8 @@ foreach inst $lone_sinks {
     set box [$inst getBBox]
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [$inst getName]/CLK] -buffer_name $name -net_name ${name}_net \
         -location [list [microns [$box xMin]] [microns [$box yMax]]]
-    estimate_parasitics -placement
 }
+estimate_parasitics -placement
 puts "lone trunk sinks given a leaf buffer: [llength $lone_sinks]"
 
 # CLOCK GATE OUTPUTS
@@ -80,8 +90,8 @@ foreach inst [insts_of sg13g2_slgcp_*] {
     incr gate_buffers
     insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -buffer_name $name -net_name ${name}_net \
         -location [list [microns [$origin xCenter]] [microns [$origin yCenter]]]
-    estimate_parasitics -placement
 }
+estimate_parasitics -placement
 puts "clock gates given an output buffer: $gate_buffers"
 
 # CONSTRAINTS WITH THE TREE
@@ -129,7 +139,9 @@ proc tree_sinks {net} {
 proc balance_chains {chains} {
     global block skew_cells
     for {set round 0} {$round < 14} {incr round} {
-        # Timing can't be read, nor a buffer inserted, between an insertion and the next parasitics estimate.
+        # Timing can't be read between an insertion and the next parasitics estimate, so each round decides
+        # every chain's need first, inserts, and estimates once. An estimate after each insertion took over an
+        # hour with 99 clock gates.
         set needs [dict create]
         dict for {name chain} $chains {
             lassign $chain loads sinks target
@@ -154,7 +166,6 @@ proc balance_chains {chains} {
             set buffer_name clock_balance_[llength $skew_cells]
             insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name $buffer_name -net_name ${buffer_name}_net \
                 -location [list [microns [$location xCenter]] [microns [$location yCenter]]]
-            estimate_parasitics -placement
             set buffer [[[[[$block findInst $load_inst] findITerm $load_pin] getNet] getFirstOutput] getInst]
             dict set chains $name [list [list [$buffer getName]/A] $sinks $target]
             lappend skew_cells [$buffer getName]
@@ -163,6 +174,7 @@ proc balance_chains {chains} {
         if {$inserted == 0} {
             break
         }
+        estimate_parasitics -placement
     }
     return $chains
 }
@@ -186,6 +198,16 @@ set skew_report [open $stage_dir/cts_skew.rpt w]
 # clk_core ones. The core tree's fast latency is about 0.4 times its slow one, so 0.5 ns at slow moves the
 # crossing by about 0.2 ns at fast. Its setup had over 1 ns to spare at slow in pnr9.
 set register_root [$block findInst clkbuf_regs_0_clk_core]
+
+# The tree builder puts the divider's gate at a leaf of the macro tree, so the 60 MHz registers came about 5.3 ns
+# after the clock pin at slow in pnr12, and the core registers, which must trail them, 5.8 ns; every clock gate
+# below then needed a chain of delay cells, whose delay shifts against the tree's between corners. The divider's
+# gate moves to the trunk net that feeds the register and macro trees, so the 60 MHz domain starts early.
+set divider_clock [[$block findInst u_core.u_clk_div2.u_gate.u_cell] findITerm CLK]
+set trunk_net [[$register_root findITerm A] getNet]
+$divider_clock disconnect
+$divider_clock connect $trunk_net
+estimate_parasitics -placement
 set register_sinks [tree_sinks [[$register_root findITerm X] getNet]]
 set half_sinks [tree_sinks [[[$block findInst u_core.u_clk_half_mux.u_cell] findITerm X] getNet]]
 set register_target [expr {[mean_arrival_ns $half_sinks] + $::env(CORE_HALF_SKEW)}]
@@ -195,15 +217,85 @@ report_chains $skew_report $chains
 
 set register_mean [mean_arrival_ns $register_sinks]
 set sram_target [expr {$register_mean - $::env(SRAM_CLOCK_EARLY)}]
+
+# CLOCK GATES ON THE REGISTER TREE
+# The tree builder hangs the clock gates on the shallow macro tree, about 2.7 ns at slow, while the register
+# tree reaches its leaves about 3 ns later behind its root chain. Chains of delay cells ahead of 97 gates then
+# left each gated branch with a trunk of its own, and their skew at fast took about 4,000 hold delay cells in
+# pnr12's tree stage, with -6.45 ns of setup left. Each gate moves instead to the register-tree net whose arrival
+# lies closest below its registers' target less the gate's own branch, within GATE_REACH_UM, so that gated and
+# free registers share their trunk and the chains below only trim.
+proc register_tree_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set output [$inst findITerm X]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$output getNet] ne "NULL"} {
+            lappend nets {*}[register_tree_nets [$output getNet]]
+        }
+    }
+    return $nets
+}
+
+set taps [list]
+foreach net [register_tree_nets [[$register_root findITerm X] getNet]] {
+    set driver [$net getFirstOutput]
+    set box [$driver getBBox]
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    lappend taps [list $net [arrival_ns [[$driver getInst] getName]/X] [$box xCenter] [$box yCenter] $loads]
+}
+set moved_gates 0
+foreach inst [insts_of sg13g2_slgcp_1] {
+    if {[$inst getName] eq "u_core.u_clk_div2.u_gate.u_cell"} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {[lsearch -exact $half_sinks [$inst getName]/CLK] >= 0} {
+        continue
+    }
+    set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]
+    set branch [expr {[mean_arrival_ns $sinks] - [arrival_ns [$inst getName]/CLK]}]
+    set wanted [expr {$register_mean - $branch - 0.05}]
+    set origin [$clock_pin getBBox]
+    set best -1
+    set best_arrival -1.0
+    for {set index 0} {$index < [llength $taps]} {incr index} {
+        lassign [lindex $taps $index] net arrival x y loads
+        set reach [microns [expr {abs($x - [$origin xCenter]) + abs($y - [$origin yCenter])}]]
+        if {$loads < $::env(CTS_CLUSTER_SIZE) && $reach <= $::env(GATE_REACH_UM) && $arrival <= $wanted \
+            && $arrival > $best_arrival} {
+            set best $index
+            set best_arrival $arrival
+        }
+    }
+    if {$best < 0} {
+        continue
+    }
+    lassign [lindex $taps $best] net arrival x y loads
+    $clock_pin disconnect
+    $clock_pin connect $net
+    lset taps $best [list $net $arrival $x $y [expr {$loads + 1}]]
+    incr moved_gates
+}
+estimate_parasitics -placement
+puts $skew_report "clock gates moved to the register tree: $moved_gates"
 puts $skew_report [format "mean register arrival %.3f ns, SRAM target %.3f ns" $register_mean $sram_target]
 set chains [dict create]
 dict set chains clk_half [list [list u_core.u_clk_div2.u_gate.u_cell/CLK] $half_sinks \
     [expr {$register_mean - $::env(CORE_HALF_SKEW)}]]
 
+# A gate on the 60 MHz tree aims at that domain's target, so its registers keep the crossing's skew.
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [$inst getName] ne "u_core.u_clk_div2.u_gate.u_cell"} {
         set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]
-        dict set chains [$inst getName] [list [list [$inst getName]/CLK] $sinks $register_mean]
+        set target $register_mean
+        if {[lsearch -exact $half_sinks [$inst getName]/CLK] >= 0} {
+            set target [expr {$register_mean - $::env(CORE_HALF_SKEW)}]
+        }
+        dict set chains [$inst getName] [list [list [$inst getName]/CLK] $sinks $target]
     }
 }
 
@@ -323,11 +415,12 @@ set_false_path -hold -from [get_clocks clk_half] -to [get_clocks {clk_core out_c
 # design repair runs again behind them.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffering
-# Hold delay goes only on nets with setup to spare at slow (flow/hold_guard.tcl).
-lassign [guarded_hold_repair [setup_guard_nets $::env(HOLD_SETUP_GUARD)] -hold_margin $::env(HOLD_MARGIN) \
-    -max_buffer_percent 20] guarded guarded_cells unguarded_cells
-puts "hold repair: $guarded nets guarded, $guarded_cells delay cells with the guard, $unguarded_cells after it"
-repair_design -slew_margin 10 -cap_margin 10
+# Hold is left to the one-corner sessions that follow. With both corners loaded, a clock behind a clock gate
+# takes the slow corner's delay at the fast one too, and this session saw hold misses of up to 4.3 ns that the
+# fast corner alone does not have: in pnr13 it put 3,737 delay cells on them and left -5.05 ns of setup.
+set guarded [llength [setup_guard_nets $::env(HOLD_SETUP_GUARD)]]
+set guarded_cells 0
+set unguarded_cells 0
 join_fences
 detailed_placement
 check_placement -verbose
