@@ -1462,8 +1462,9 @@ scan. Capture-IR loads ``0001``, and Test-Logic-Reset selects IDCODE.
      - Data register
    * - IDCODE
      - 0001
-     - 32 bits, 0x1475_2001 (version 0x1, part 0x4752, manufacturer field
-       0x000, bit 0 set), and 0x2475_2001 (version 0x2) in revision B
+     - 32 bits, 0x2475_2001 (version 0x2, part 0x4752, manufacturer field
+       0x000, bit 0 set). Revision A, in releases 1.0 to 1.3, read
+       0x1475_2001
    * - MBIST_CTRL
      - 1000
      - 1 bit, the MBIST request level, which Capture-DR loads
@@ -1480,8 +1481,8 @@ follows:
 
 1. Reset the TAP with ``trst_n`` low (``tms`` high) or five ``tck`` cycles with
    ``tms`` high. ``rst_n`` is high and ``clk_core`` runs.
-2. Optionally read IDCODE and compare with 0x1475_2001, or 0x2475_2001 on
-   revision B.
+2. Optionally read IDCODE and compare with 0x2475_2001 (0x1475_2001 on
+   release 1.3's revision A).
 3. Load MBIST_CTRL and shift a 1. Update-DR raises the request.
 4. With ``run`` clear, wait for ``sts_busy`` to fall and ``sts_ready`` to rise,
    or read MBIST_STATUS until bit 0 is set. Keep ``tck`` running, because done
@@ -2102,11 +2103,66 @@ Antenna: not checked, for want of ANTENNAGATEAREA in the LEF: the inputs of bond
 
 .. END FIGURES drc_lvs
 
-Revision B
-----------
+Spare cells
+-----------
 
-Revision B is release 1.1's layout with a functional ECO, built by the same
-``make signoff`` as revision A (``runs/eco-revb.rst``). Pads, pin shapes and
+Thirty clusters of spare cells stand on a grid of 6 columns by 5 rows over the
+standard-cell area, each cluster placed at the free spot nearest its grid
+point, outside the process-monitor keep-out, the fold-unit fences and the
+macros' halos. A metal-only change reconnects them (``make metal-eco``, with
+the edits in ``ECO_FILE``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a cluster
+     - In all
+   * - Inverter
+     - ``sg13g2_inv_2``
+     - 2
+     - 60
+   * - Buffer
+     - ``sg13g2_buf_2``
+     - 2
+     - 60
+   * - NAND2
+     - ``sg13g2_nand2_1``
+     - 3
+     - 90
+   * - NOR2
+     - ``sg13g2_nor2_1``
+     - 2
+     - 60
+   * - MUX2
+     - ``sg13g2_mux2_1``
+     - 1
+     - 30
+   * - AOI21
+     - ``sg13g2_a21oi_1``
+     - 1
+     - 30
+   * - OAI21
+     - ``sg13g2_o21ai_1``
+     - 1
+     - 30
+   * - Scan flop
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 60
+
+The 420 spares are named ``spare_<column>_<row>_<kind><index>``, and each input
+is tied low through its own ``sg13g2_tielo``. The flops' clock pins are tied
+low too and stay out of the scan chains. Gates and ties are dont_touch until
+the fill stage.
+
+Revision B in release 1.3
+-------------------------
+
+From release 2.0 on, revision B is the design and this note describes it. In
+release 1.3, revision B was release 1.1's layout with a functional ECO, built
+by the same ``make signoff`` as revision A (``runs/eco-revb.rst``). Pads, pin shapes and
 order, outline, clock tree and the place of every revision A cell are
 unchanged, which sign-off's frozen check confirms against revision A's final
 database. The differences at the pins, stated in the interface specification

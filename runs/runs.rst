@@ -298,6 +298,39 @@ reports, over a core of 1,920.96 x 1,867.32 um.
      - 2,140,874
      - a second round closes most of the first round's loss from estimate to
        route
+   * - pnr11
+     - clock tree, gated RTL with spares and the pinned outline
+     - 37,301
+     - -5.670
+     - -633.53
+     - -0.422
+     - not run
+     - not run
+     - not kept
+     - the tree builder stops on the out_clk pad once clk_half has gated
+       branches; the 60 MHz tree then runs to 6.89 ns at slow
+   * - pnr12
+     - clock tree, no gate on clk_half
+     - 37,301
+     - -6.452
+     - -618.92
+     - -0.147
+     - not run
+     - not run
+     - not kept
+     - 588 balance cells and 4,021 hold delay cells from gates on the macro
+       tree
+   * - pnr13
+     - clock tree, gates on the register tree where one fits
+     - 37,301
+     - -5.049
+     - -428.99
+     - -0.202
+     - not run
+     - not run
+     - not kept
+     - the two-corner session's hold misses behind clock gates are false;
+       fixes in bf805d9
 
 Cells are standard cells without pads, ties and buffers, as ``flow/synth.tcl``
 counts them. run1's figures are those of its second placement, with setup
@@ -310,7 +343,7 @@ is timed after its tree and hold sessions, one corner a session, and pnr4b
 after its tree, both corners in one session (``runs/pnr4.rst``, and
 ``runs/pnr5-signoff.rst`` for pnr5, ``runs/pnr6.rst`` for pnr6 and pnr6b, ``runs/pnr7.rst``
 for eco1, eco2 and pnr7, ``runs/pnr8.rst`` for eco8a, pnr8 and pnr8b, ``runs/pnr9.rst`` for eco9
-and pnr9, and ``runs/pnr10.rst`` for pnr10 and eco10). run8 and run9 are
+and pnr9, ``runs/pnr10.rst`` for pnr10 and eco10, and ``runs/pnr11.rst`` for pnr11 to pnr13, whose figures are the tree stage's with both corners in one session). run8 and run9 are
 placements at four threads, run7 and pnr3 ran at eight (``runs/run7.rst``,
 ``runs/pnr3.rst``).
 

@@ -5,7 +5,9 @@ CCSDS T4B or T2B uplink ranging code, folds two 50 Msps downlink channels into
 ten two-port SRAM accumulators at a 120 MHz core clock, correlates them after
 each integration and reports the round-trip delay on an 8-bit result port. The
 chip is one flat level, `georgina`, inside a 76-pad ring, with full scan, MBIST
-over JTAG and a park flag on the uplink outputs.
+over JTAG and a park flag on the uplink outputs. The sources are revision B
+(IDCODE 0x2475_2001, a reported clamp sets the error flag), with clock gates on
+the idle registers and spare cells for metal-only changes, for release 2.0.
 
 ![Routed georgina, pnr10](runs/pnr10-routed.png)
 
@@ -16,6 +18,10 @@ test modes, JTAG and MBIST sequence and the hand-off views for chip
 integration and production test. Runs are recorded under `runs/`.
 
 ## Targets and results
+
+The figures below are those of release 1.3, the last release, whose layouts
+are revision A and revision B as an ECO on it. The sources as they stand, for
+release 2.0, have not yet completed a layout (see Release 2.0 below).
 
 Sign-off times the standard cells with the kit's Liberty, the views that the
 flow reads (design review, change p). Revision A's figures come from release
@@ -67,13 +73,12 @@ run7's 36,828. The design is 20% over the planned size and nothing was padded
 or cut. The locked limits give `cells = 64000`, twice the requirements'
 planned 32,000.
 
-The RTL is frozen at commit da3712e, with the outline above. Revision B, a
-functional change for the station software (a reported clamp also sets the
-error flag, and IDCODE reads 0x2475_2001, `doc/interface.rst`), is kept as a
-patch in `eco/` on a copy of the sources, and laid out as an ECO on revision
-A's final database (`flow/revb_eco.tcl`, `runs/eco-revb.rst`): 102 cells
-added (the three cones, an OR and 37 buffers), 7 removed, none moved or
-resized, 344 nets routed again.
+Release 1.3's RTL was frozen at commit da3712e, with the outline above.
+Revision B, a functional change for the station software, was kept there as a
+patch on a copy of the sources and laid out as an ECO on revision A's final
+database (`runs/eco-revb.rst`): 102 cells added (the three cones, an OR and 37
+buffers), 7 removed, none moved or resized, 344 nets routed again. Release
+1.3's commit ecc1b08 keeps that ECO flow, its configuration and its checks.
 
 | Revision B | Limit or goal | Measured in release 1.3 | Source |
 |---|---|---|---|
@@ -82,125 +87,150 @@ resized, 344 nets routed again.
 | Frozen: ports, pins, pin order, outline, clock tree, placement | unchanged but for 7 named cells | passes | sign-off |
 | Cells added, removed, resized, moved | 102, 7, 0, 0 | 102, 7, 0, 0 | sign-off |
 | Nets rerouted | at most 387 | 344 | sign-off |
-| Equivalence with the patched synthesis | every point proved | sign-off leaves 7 checksum registers undecided (tool row); `make revb-cone-equiv` proves all 8 checksum registers equal on decision diagrams; `make revb-cone-check` fails (listed miss) | sign-off, own proof |
+| Equivalence with the patched synthesis | every point proved | sign-off left 7 checksum registers undecided (tool row); the own proof of release 1.3 showed all 8 checksum registers equal on decision diagrams; the cone identity check failed (listed miss) | sign-off, own proof |
 | DRC, LVS, router markers | none, match | 0, pass, 0 | sign-off |
 | Power, drop | as revision A | 92.94 mW, 1.07% on VDD | sign-off |
 
 ## Releases
 
-Release 1.3 is commit ecc1b08 (`runs/release-1.3.rst`), with both
-revisions from one clean `make signoff`: revision A gave SIGNOFF OPEN with
-only the routing `top_layer` row open, as in releases 1.1 and 1.2, and
-revision B SIGNOFF OPEN with two tool rows open, routing and equiv. Our proof
-of the checksum registers (`make revb-cone-equiv`) passed, and
-`make revb-cone-check`, the last step, failed as a listed miss, so the make
-run ended with an error. Release 1.2 was commit d99b6e9
-(`runs/release-1.2.rst`), with the same layouts and verdicts and no proof of
-the checksum registers. Release 1.1 was commit 620d3e8 (`runs/release-1.1.rst`):
-SIGNOFF OPEN with only the routing `tool:` row open, and its release run
-SIGNOFF FAIL on that row alone, which a release run counts as failed. Release
-1.0 was commit 0871255, whose release run gave SIGNOFF FAIL
-(`runs/release-1.0.rst`).
+Release 2.0 is not made yet. Release 1.3 is commit ecc1b08
+(`runs/release-1.3.rst`), with both revisions from one clean `make signoff`:
+revision A gave SIGNOFF OPEN with only the routing `top_layer` row open, as in
+releases 1.1 and 1.2, and revision B SIGNOFF OPEN with two tool rows open,
+routing and equiv. Its own proof of the checksum registers passed, and the cone
+identity check, the last step, failed as a listed miss, so the make run ended
+with an error. Release 1.2 was commit d99b6e9 (`runs/release-1.2.rst`), with
+the same layouts and verdicts and no proof of the checksum registers. Release
+1.1 was commit 620d3e8 (`runs/release-1.1.rst`): SIGNOFF OPEN with only the
+routing `tool:` row open, and its release run SIGNOFF FAIL on that row alone,
+which a release run counts as failed. Release 1.0 was commit 0871255, whose
+release run gave SIGNOFF FAIL (`runs/release-1.0.rst`).
+
+## Release 2.0
+
+Release 2.0 lays out revision B from its own RTL, with its clock power
+recovered and spare cells for metal-only changes. What has landed:
+
+- revision B in `rtl/`, `model/` and `tb/`, so `make ci` checks one design;
+- the power plan and the clock gates (`doc/plan.rst`, section Clock gating):
+  88 more `clk_gate` cells, 97 in all, on the fold pipeline's data stages and
+  phase counters, the MBIST collars and sequence, the clock correlators, the
+  post-correlator's start, broadcast, peak and record registers, the CRT
+  sequencer and the configuration shadows. `scripts/power_plan.py` expects
+  25.0 mW from them on release 1.3's workload, against 92.93 mW, and the
+  sign-off configuration holds `power_mw` to 79.0 mW as a goal. The 60 MHz
+  domain has no gate (`runs/pnr11.rst`);
+- the review of that plan change, eight cases with their fixes
+  (`doc/design_review.rst`, Clock gating review);
+- extra bench runs (`[[extra_bench]]` in `signoff/georgina.toml`, which count
+  for coverage and mutants but not at a release): MBIST stuck faults at both
+  ends of the March range and at A15's address 154, fold distances 1 to 5 with
+  idle gaps and resets in an integration and in each record
+  (`tests/extra/georgina_traffic_tb.sv`), and test mode
+  (`tests/extra/georgina_test_mode_tb.sv`). Lock, design, bench, coverage and
+  mutants pass on cd01589 (26 of 30 and 16 of 20, `make function`);
+- the outline pinned in `flow/config.mk` (core 1,928.64 x 1,874.88 um, die
+  2,688.96 x 2,638.44 um), with the floorplan stopping if utilization leaves
+  0.52 by more than 0.01 (0.526 on the gated RTL);
+- 30 clusters of 14 spare cells on a 6 x 5 grid (420 cells: inverters,
+  buffers, NAND2, NOR2, MUX2, AOI21, OAI21 and two free scan flops each, inputs
+  tied), checked by kind and place in `make check-floorplan`;
+- the metal-only ECO script on spares (`flow/metal_eco.tcl`, `make metal-eco`
+  with `ECO_FILE`, and `make metal-eco-selftest`);
+- hold delay cells by crossing and by clock gate (`make hold-cells`), and
+  insertion and skew by clock and gate (`make clock-report`);
+- the clock tree stage for clock gates (bf805d9, `runs/pnr11.rst`): leaves
+  sized for their load, the divider's gate on the trunk, gates on the
+  register tree where one fits, and hold repaired one corner at a time.
+
+Open for the release: a layout of the gated design that closes. pnr11 to
+pnr13 stopped at the tree stage with -5.05 to -6.45 ns of setup and 3,700 to
+4,000 hold delay cells, from clock gates on the shallow macro tree and false
+hold misses in the two-corner session (`runs/pnr11.rst`). pnr14, a clean
+`make signoff` of bf805d9, runs the fixes; no figure of the gated design's
+power, timing, delay cells, insertion or skew exists yet.
 
 ## What is closed and what is open
 
 The design is not signed off, since only SIGNOFF PASS is. Closed in releases
-1.1 to 1.3 (`runs/release-1.3.rst`), and for revision B too: setup and
-hold in every mode at every corner on the kit's views, parasitics of every net (the split-net stage routes a split
-net again), electrical, DRC, LVS, drop and every own check but
-`revb-cone-check`. Open:
+1.1 to 1.3 (`runs/release-1.3.rst`): setup and hold in every mode at every
+corner on the kit's views, parasitics of every net, electrical, DRC, LVS, drop
+and the own checks. Open:
 
+- release 2.0's layout (above);
 - the `top_layer` item of routing, a tool row: it counts the bond pads'
   TopMetal2 port pins as nets above Metal5. It stands with signoff 1.6d in
-  releases 1.1 to 1.3, for both revisions, and `make check-routed` checks in its place that every signal
-  and clock wire lies on Metal1 to Metal5;
-- revision B's equivalence check leaves 7 registers undecided, the record's
-  checksum byte, a tool row (`signoff/pending`): the layout keeps revision A's
-  logic for them, cell for cell, and the patched synthesis groups their XOR
-  trees differently, which sign-off's check does not decide. In its place
-  `make revb-cone-equiv` (`scripts/cone_equiv.py`) proves the next states of
-  all 8 checksum registers in the final netlist equal to the patched
-  synthesis on decision diagrams (`runs/eco-revb.rst`, Equivalence);
-- `make revb-cone-check`, the earlier stand-in, asks for the same cells in
-  both syntheses and fails. It stays in `make signoff` as a listed miss, so
-  `make signoff` ends with an error.
-
-What changed since pnr9 (`runs/pnr10.rst`, design review changes p and q):
-
-- sign-off reads the kit's standard-cell views;
-- hold repair first marks every net with under 0.8 ns of slow setup
-  untouchable, so that the delay goes on the branch that needs it. No hold
-  delay cell in pnr10 sits on a failing path, where two sat on pnr9's worst
-  four endpoints;
-- the core register tree is set 0.5 ns after the 60 MHz tree at slow, which
-  halved the fast hold need of the crossing (0.454 to 0.215 ns before repair)
-  and its delay cells;
-- the ECO round's route passes clear the nets within 2, 4 and 6 um of a
-  marker. pnr10's round routed in 2,182 s with no marker (pnr9: 4,352 s and
-  three passes over 4 markers), so the passes were not needed.
+  releases 1.1 to 1.3, and `make check-routed` checks in its place that every
+  signal and clock wire lies on Metal1 to Metal5;
+- the metal-only ECO script's test on a copy of release 1.3's database with
+  one spare pair added routed with 0 open nets but left 2 Metal2 spacing
+  markers on nets it did not edit, 25 to 40 um from the edit, so the script
+  ended with an error there. The copy's fillers had been placed again, which
+  may be the cause, and this was not followed up.
 
 Weaknesses that stay listed:
 
-- no run from an empty build has used the two-round ECO;
 - a second clean run of 59ecaa7 without the tree skew stopped in its first
   ECO round on an SRAM output pin that the capacitance split could not look
   up; 33461a0 mends the lookup, and no run has been through it;
-- the tree skew cost 0.09 ns of setup at the tree stage on the paths into the
-  lanes' gated trees, and the skewed and unskewed runs were not compared at
-  sign-off;
-- the strict antenna deck was not run on pnr10's GDS.
+- the memory model has no fault that only a port A read sees, so no run
+  reaches the collar's port A compare of the last March element;
+- the traffic bench locks `smp_clk` to `clk_core` and drives bursts of up to
+  one slot a core cycle, above the 50 MHz pin rate, and checks its records
+  against its own model of the specification rather than `model/`;
+- the clock correlators' gate stays open for two cycles after each fold, so
+  it is open in about 0.6 of the workload's cycles.
 
-Surviving mutants of the default draw, each without a test that catches it,
-since none changes an output pin:
+Surviving mutants of the default draw on cd01589, each without a test that
+catches it:
 
-- `post_corr` `broadcast_last_q` and `fold_unit` `overflow` without reset:
-  both are written before any output reads them;
 - `pc_lane` `flush_q` stuck at 1 in the lane clock enable: the lane then
   clocks every cycle, which costs power and changes no output;
+- `cfg_regs` `release_q` and `post_corr` `record_channel_q` without reset:
+  the first is loaded with 0 in the two core cycles that every reset holds,
+  and the second is loaded by the first record after reset, always channel A;
+- `fold_unit` `overflow` in A15 without reset: the flag is cleared at every
+  integration start, before any record reads it;
 - `mbist_ctrl` `state_q[1]` stuck at 1 in the FINISH decode of `mbist_fail`:
-  the flag is loaded one state early, while the TAP still masks it, and again
-  with the final value;
+  the flag is loaded one state early, while the TAP still masks it;
 - `post_corr` `due_q` set when `run` clears, which nothing reads while the
   chain flag is clear, and `open_a` without the free-record check, which the
-  record spacing of at least 120 core cycles never reaches.
+  record spacing never reaches;
+- the A19 collar's `read_a_access_q` stuck at 0, which no fault of the memory
+  model shows (above).
 
 ## Running
 
 The test command is `make ci`, which `.ci/run` calls after checking the tools.
-It runs the model's self-checks and case check, the bench, coverage and mutants
-through `signoff`, the same model checks and `signoff`'s design and bench checks
-on revision B's patched copy (`make revb-function`), the flow through placement (which stops on an unconstrained
-endpoint, a constraint that names nothing, an illegal macro or an unconnected
-supply), the floorplan check and its self-test, `signoff run --early` on the
-placed database, the scan stitching with its checks, and the checksum proof's
-self-test on revision A's synthesis (`make cone-equiv-selftest`).
+It runs the model's self-checks and case check, the lock, design, bench,
+coverage and mutants checks through `signoff` (with the extra bench runs), the
+flow through placement (which stops on an unconstrained endpoint, a constraint
+that names nothing, an illegal macro or an unconnected supply), the floorplan
+check with the spare cells and its self-test, `signoff run --early` on the
+placed database, and the scan stitching with its checks. The CI dry run of
+7b99b5c took 14 minutes.
 
-`make signoff` builds both revisions from the same checkout. For revision A: clock tree,
-routing, the ECO round, fill cells, the GDS with seal ring and fill, the
-hand-off views (`build/georgina/views`: LEF, Liberty and SPEF for each corner,
-netlist, SDC, scan chain order and test-mode settings), our own checks
-(`check-floorplan`, `check-scan`, `check-routed`, the shift simulation through
-every chain and the four-state simulation, both on the final netlist), and
-then `signoff run` in all five modes. Beside that sign-off, revision B's ECO
-runs on revision A's final database (`make revb-layout`: patched synthesis,
-ECO, fill, GDS, views in `build/revb/georgina`, the routed check and the two
-simulations with revision A's chains), then its own sign-off
-(`signoff/georgina-revb.toml`), and last `make revb-cone-equiv` and
-`make revb-cone-check`, the second of which fails (see above). pnr10 took 2 hours 40 minutes from an
-empty build to the end of the ECO at seven threads, beside a second run of the
-same size for most of it, 25 minutes more to the own checks, and its sign-off
+`make signoff` builds the design from an empty build: clock tree, routing,
+the ECO round, fill cells, the GDS with seal ring and fill, the hand-off views
+(`build/georgina/views`: LEF, Liberty and SPEF for each corner, netlist, SDC,
+scan chain order and test-mode settings), our own checks (`check-floorplan`,
+`check-scan`, `check-routed`, the shift simulation through every chain and the
+four-state simulation, both on the final netlist), and then `signoff run` in
+all five modes. pnr10 took 2 hours 40 minutes from an empty build to the end of
+the ECO at seven threads, 25 minutes more to the own checks, and its sign-off
 run took 97 minutes, 94 of them in the DRC decks. `make hold-cells` counts the
-delay cells by crossing. `make integration-figures` writes the figure tables
-of `doc/integration.rst` from one build and its sign-off folder.
+delay cells by crossing and gate, `make clock-report` gives insertion and skew
+by clock and gate, and `make integration-figures` writes the figure tables of
+`doc/integration.rst` from one build and its sign-off folder.
 
 `make antenna-strict` runs a stricter copy of the kit's antenna deck on the
 final GDS (`runs/antenna.rst`). It is not part of `make signoff` and takes
 about half an hour on one core.
 
 Other targets: `make synth floorplan scan pdn place grt image stitch cts route
-eco finish gds picture views`, the checks above with their `-selftest`
-targets, `make early` and `make function`. `LANES`, `BUILD` and `THREADS` can
-be set on the command line.
+eco finish gds picture views metal-eco`, the checks above with their
+`-selftest` targets, `make early` and `make function`. `LANES`, `BUILD` and
+`THREADS` can be set on the command line.
 
 ## Tools
 
