@@ -311,7 +311,7 @@ reports, over a core of 1,920.96 x 1,867.32 um.
        branches; the 60 MHz tree then runs to 6.89 ns at slow
    * - pnr12
      - clock tree, no gate on clk_half
-     - 37,301
+     - 37,978
      - -6.452
      - -618.92
      - -0.147
@@ -322,7 +322,7 @@ reports, over a core of 1,920.96 x 1,867.32 um.
        tree
    * - pnr13
      - clock tree, gates on the register tree where one fits
-     - 37,301
+     - 37,978
      - -5.049
      - -428.99
      - -0.202
