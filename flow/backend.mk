@@ -6,7 +6,7 @@ CTS_CLUSTER_DIAMETER = 60
 CTS_BUF_DISTANCE = 100
 CTS_LEAF_BUFFER = sg13g2_buf_4
 # A clock gate joins the register tree at a net whose driver lies within this reach (flow/cts.tcl).
-GATE_REACH_UM = 300
+GATE_REACH_UM = 900
 SRAM_CLOCK_EARLY = 0.5
 # The core register tree comes this much after the 60 MHz registers at slow (flow/cts.tcl).
 CORE_HALF_SKEW = 0.5

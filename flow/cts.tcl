@@ -224,7 +224,8 @@ set sram_target [expr {$register_mean - $::env(SRAM_CLOCK_EARLY)}]
 # left each gated branch with a trunk of its own, and their skew at fast took about 4,000 hold delay cells in
 # pnr12's tree stage, with -6.45 ns of setup left. Each gate moves instead to the register-tree net whose arrival
 # lies closest below its registers' target less the gate's own branch, within GATE_REACH_UM, so that gated and
-# free registers share their trunk and the chains below only trim.
+# free registers share their trunk and the chains below only trim. Within 300 um only 39 of 88 gates found such a
+# net, since the tree's upper levels lie away from the fold units; within 900 um 95 of 96 did (pnr14's tests).
 proc register_tree_nets {net} {
     set nets [list $net]
     foreach iterm [$net getITerms] {

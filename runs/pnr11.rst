@@ -137,3 +137,44 @@ pnr14 runs these from an empty build.
 
 Not checked: the 60 MHz mean in the test ended 0.2 ns above its target, so the
 core tree trails it by 0.3 ns instead of 0.5 ns.
+
+Tests of the tree stage after bf805d9
+-------------------------------------
+
+pnr14 (``runs/pnr14.rst``) runs bf805d9 from an empty build. Beside it we ran
+the tree stage up to the balance on pnr13's stitched database with other gate
+settings, and timed each result before timing repair, one corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Gates moved
+     - Balance cells
+     - Gated means against target (ns, slow)
+     - Hold at fast (WNS, TNS, ns)
+     - Setup at slow (WNS, TNS, ns)
+   * - reach 300 um, lead 0.05 ns (bf805d9)
+     - 39
+     - 256
+     - not read
+     - -1.15, -216.6
+     - not read
+   * - reach 900 um, lead 0.05 ns
+     - 95
+     - 57
+     - -0.07 to +0.70, median +0.29
+     - -1.48, -112.0
+     - -0.98, -119.0
+   * - reach 900 um, lead 0.35 ns
+     - 84
+     - 110
+     - -0.06 to +0.45, median +0.08
+     - -1.15, -210.5
+     - -1.44, -246.7
+
+The lead is how far below its target a gate's registers are placed before the
+chains trim them. Gated registers that come late help both setup and hold here,
+so the reach goes to 900 um with the lead of 0.05 ns. The worst setup endpoint
+in both is a fold unit's ``write1_data_q``, at the end of the fold loop. None
+of these settings has been through routing.
