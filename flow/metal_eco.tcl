@@ -87,14 +87,27 @@ proc find_net {name} {
     return $net
 }
 
+# The spares' tie nets stay dont_touch in the final database (flow/finish.tcl clears only the cells), and odb
+# refuses to connect or disconnect a pin of a dont_touch cell or net (ODB-0369 to ODB-0373). The flags are cleared
+# for the edit and set again after it.
 proc move_pin {iterm net edit} {
     global touched edits
     set old [$iterm getNet]
+    set held [list]
+    foreach object [list [$iterm getInst] $old $net] {
+        if {$object ne "NULL" && [$object isDoNotTouch]} {
+            $object setDoNotTouch 0
+            lappend held $object
+        }
+    }
     if {$old ne "NULL"} {
         dict set touched [$old getName] 1
         $iterm disconnect
     }
     $iterm connect $net
+    foreach object $held {
+        $object setDoNotTouch 1
+    }
     dict set touched [$net getName] 1
     lappend edits "$edit (was [expr {$old eq "NULL" ? "open" : [$old getName]}])"
 }

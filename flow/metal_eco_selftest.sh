@@ -10,8 +10,12 @@ run() {
 }
 
 # GOOD EDIT
-# The spare inverter moves to another tie and drives a new net: the edits pass their checks.
+# The spare inverter moves to another tie and drives a new net: the edits pass their checks. The ties are
+# dont_touch, as flow/spares.tcl leaves them.
 cat > "$folder/good.tcl" <<'TCL'
+foreach name {spare_0_0_tie_inv0_lo spare_0_0_tie_inv1_lo} {
+    [[ord::get_db_block] findNet $name] setDoNotTouch 1
+}
 connect spare_0_0_inv0 A spare_0_0_tie_inv1_lo
 drive spare_0_0_inv0 Y selftest_open
 TCL

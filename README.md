@@ -162,11 +162,13 @@ and the own checks. Open:
   TopMetal2 port pins as nets above Metal5. It stands with signoff 1.6d in
   releases 1.1 to 1.3, and `make check-routed` checks in its place that every
   signal and clock wire lies on Metal1 to Metal5;
-- the metal-only ECO script's test on a copy of release 1.3's database with
-  one spare pair added routed with 0 open nets but left 2 Metal2 spacing
-  markers on nets it did not edit, 25 to 40 um from the edit, so the script
-  ended with an error there. The copy's fillers had been placed again, which
-  may be the cause, and this was not followed up.
+- the metal-only ECO script has been tried only on a copy of release 1.3's
+  database with one spare pair placed in a filler gap by hand: two inverters
+  in series before a register input, 5 nets touched, no cell added, moved or
+  resized, 0 router markers and 0 open nets, and no other net's wires changed
+  (402 s of detailed routing at four threads). An earlier copy, with its spares
+  in two other rows, left 2 Metal2 markers on nets it did not edit, whose cause
+  was not found. No database with the flow's own spares has been routed yet;
 
 Weaknesses that stay listed:
 
