@@ -168,7 +168,7 @@ and the own checks. Open:
   resized, 0 router markers and 0 open nets, and no other net's wires changed
   (402 s of detailed routing at four threads). An earlier copy, with its spares
   in two other rows, left 2 Metal2 markers on nets it did not edit, whose cause
-  was not found. No database with the flow's own spares has been routed yet;
+  was not found. No database with the flow's own spares has been routed yet.
 
 Weaknesses that stay listed:
 
