@@ -331,6 +331,28 @@ reports, over a core of 1,920.96 x 1,867.32 um.
      - not kept
      - the two-corner session's hold misses behind clock gates are false;
        fixes in bf805d9
+   * - pnr14
+     - first ECO round, from an empty build at bf805d9
+     - 37,978
+     - -6.632
+     - -1,466.50
+     - -0.913
+     - not read
+     - not run
+     - not kept
+     - 3,379 hold delay cells from the gated branches' skew at fast; the ECO
+       round stops with GRT-0703 in its setup repair
+   * - pnr15
+     - clock tree, from an empty build at de7cb8e
+     - 37,978
+     - -1.338
+     - -67.27
+     - -0.460
+     - not run
+     - not run
+     - not kept
+     - gates within 900 um join the register tree (95 of 96); 2,030 hold
+       delay cells
 
 Cells are standard cells without pads, ties and buffers, as ``flow/synth.tcl``
 counts them. run1's figures are those of its second placement, with setup
@@ -343,7 +365,7 @@ is timed after its tree and hold sessions, one corner a session, and pnr4b
 after its tree, both corners in one session (``runs/pnr4.rst``, and
 ``runs/pnr5-signoff.rst`` for pnr5, ``runs/pnr6.rst`` for pnr6 and pnr6b, ``runs/pnr7.rst``
 for eco1, eco2 and pnr7, ``runs/pnr8.rst`` for eco8a, pnr8 and pnr8b, ``runs/pnr9.rst`` for eco9
-and pnr9, ``runs/pnr10.rst`` for pnr10 and eco10, and ``runs/pnr11.rst`` for pnr11 to pnr13, whose figures are the tree stage's with both corners in one session). run8 and run9 are
+and pnr9, ``runs/pnr10.rst`` for pnr10 and eco10, ``runs/pnr11.rst`` for pnr11 to pnr13, whose figures are the tree stage's with both corners in one session, and ``runs/pnr14.rst`` for pnr14 and pnr15). run8 and run9 are
 placements at four threads, run7 and pnr3 ran at eight (``runs/run7.rst``,
 ``runs/pnr3.rst``).
 
