@@ -147,8 +147,15 @@ Open for the release: a layout of the gated design that closes. pnr11 to
 pnr13 stopped at the tree stage with -5.05 to -6.45 ns of setup and 3,700 to
 4,000 hold delay cells, from clock gates on the shallow macro tree and false
 hold misses in the two-corner session (`runs/pnr11.rst`). pnr14, a clean
-`make signoff` of bf805d9, runs the fixes; no figure of the gated design's
-power, timing, delay cells, insertion or skew exists yet.
+`make signoff` of bf805d9, reached routing and stopped in its first ECO round:
+3,379 hold delay cells, setup -6.63 ns once routed (`runs/pnr14.rst`). With
+the gates on the register tree within 900 um (de7cb8e), pnr15 reached the tree
+with 2,030 hold delay cells and -1.34 ns of setup. The next steps are hold
+repair one corner at a time in the global route and ECO stages as well, less
+skew between gated and free branches at fast, and the fold loop's path into
+`write1_data_q`. No figure of the gated design's power, drop, DRC, LVS,
+insertion or skew from a routed database exists yet, so the power goal is
+unmeasured.
 
 ## What is closed and what is open
 
