@@ -514,7 +514,10 @@ proc split_over_capacitance {report {resize_first 0}} {
         set names [lmap load $far {set _ [[$load getInst] getName]/[[$load getMTerm] getName]}]
         set buffer cap_split_$::cap_splits
         incr ::cap_splits
-        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $names] -location \
+        # Each pin is looked up alone: passed as one list, a name with an escaped bus index gains a second
+        # backslash and matches nothing, and insert_buffer then gets no load (RSZ-3015, pnr14 and pnr15).
+        set pins [lmap pin_name $names {get_pins $pin_name}]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location \
             [list [microns [$anchor xCenter]] [microns [$anchor yCenter]]] -buffer_name $buffer -net_name ${buffer}_net
         puts $report "$name $cap pF: [llength $far] of [llength $loads] loads moved to $buffer"
         incr split
