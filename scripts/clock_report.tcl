@@ -4,8 +4,9 @@ foreach name {CLOCK_ODB CLOCK_SPEF CLOCK_CORNER} {
         error "clock_report: $name is not set"
     }
 }
+# CLOCK_SPEF=estimate reads placement estimates, for a database before routing.
 foreach name {CLOCK_ODB CLOCK_SPEF} {
-    if {![file exists $::env($name)]} {
+    if {$::env($name) ne "estimate" && ![file exists $::env($name)]} {
         error "clock_report: $::env($name) does not exist"
     }
 }
@@ -19,7 +20,12 @@ read_corner_libs $corner
 read_db $::env(CLOCK_ODB)
 set ::clock_tree_built 1
 read_sdc $sdc
-read_corner_spef $::env(CLOCK_SPEF) $corner
+if {$::env(CLOCK_SPEF) eq "estimate"} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+} else {
+    read_corner_spef $::env(CLOCK_SPEF) $corner
+}
 
 # GATE OF EACH CLOCK PIN
 # A register's clock net is followed up through single-input cells (tree buffers, inverters, balance delay

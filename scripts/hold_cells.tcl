@@ -74,8 +74,14 @@ foreach cell $cells {
         set launch [get_property $path startpoint_clock]
         set capture [get_property $path endpoint_clock]
         set crossing "[expr {$launch eq "" ? "none" : [get_name $launch]}] -> [expr {$capture eq "" ? "none" : [get_name $capture]}]"
-        set clock_pin [get_property $path endpoint_clock_pin]
-        set gate [expr {$clock_pin eq "" ? "none" : [clock_gate_of [[sta::sta_to_db_pin $clock_pin] getNet]]}]
+        # A path to an output port has no capturing clock pin, and asking for one stops the session with signal
+        # 11 (pnr14's and pnr16's databases): only a register check has one.
+        if {[$path is_check]} {
+            set clock_pin [get_property $path endpoint_clock_pin]
+            set gate [expr {$clock_pin eq "" ? "none" : [clock_gate_of [[sta::sta_to_db_pin $clock_pin] getNet]]}]
+        } else {
+            set gate "output port"
+        }
         dict incr gate_counts [list $crossing $gate]
     }
     if {$corner eq "fast"} {
