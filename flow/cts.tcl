@@ -283,7 +283,15 @@ foreach inst [insts_of sg13g2_slgcp_1] {
 }
 estimate_parasitics -placement
 puts $skew_report "clock gates moved to the register tree: $moved_gates"
-puts $skew_report [format "mean register arrival %.3f ns, SRAM target %.3f ns" $register_mean $sram_target]
+# The moved gates load the register tree's nets with their wires, and the free registers came 0.64 ns later at
+# slow than the mean read before the move (pnr16: 4.40 ns before, 5.04 ns at the stage's end), while the gated
+# branches were balanced to the earlier mean and clocked up to 0.6 ns before the free registers that feed them.
+# Every target below counts from the mean after the move.
+set premove_mean $register_mean
+set register_mean [mean_arrival_ns $register_sinks]
+set sram_target [expr {$register_mean - $::env(SRAM_CLOCK_EARLY)}]
+puts $skew_report [format "mean register arrival %.3f ns (%.3f ns before the gates moved), SRAM target %.3f ns" \
+    $register_mean $premove_mean $sram_target]
 set chains [dict create]
 dict set chains clk_half [list [list u_core.u_clk_div2.u_gate.u_cell/CLK] $half_sinks \
     [expr {$register_mean - $::env(CORE_HALF_SKEW)}]]

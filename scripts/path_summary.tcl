@@ -5,7 +5,8 @@
 #   PATHS_CORNER slow or fast (setup is read at slow, hold at fast)
 #   PATHS_SDC    constraints, flow/sdc/func.sdc unless given
 #   PATHS_COUNT  endpoints to list, 200 unless given
-# Each line: slack, launch latency, capture latency, skew, data arrival, start and end, all in ns. The lines
+# Each line: slack, launch latency, capture latency, skew (before the common-path credit, so it holds the
+# derates), data arrival, start and end, all in ns. The lines
 # are followed by the endpoints under zero counted by their unit.
 source flow/corners.tcl
 foreach name {PATHS_ODB PATHS_CORNER} {
@@ -34,21 +35,31 @@ if {[info exists ::env(PATHS_SPEF)] && $::env(PATHS_SPEF) ne ""} {
     estimate_parasitics -placement
 }
 set side [expr {$corner eq "fast" ? "min" : "max"}]
+proc clock_pin_arrival {pin_name side} {
+    set clock_pin [get_pins -quiet [regsub {/[^/]*$} $pin_name ""]/CLK]
+    if {$clock_pin eq ""} {
+        return -
+    }
+    return [format %.3f [get_property $clock_pin arrival_${side}_rise]]
+}
 set ends [lsort -command {apply {{a b} {expr {[$a slack] < [$b slack] ? -1 : 1}}}} \
     [find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack]]
 set ends [lrange $ends 0 [expr {$count - 1}]]
 puts "path_summary: $side at $corner, the worst [llength $ends] endpoints"
 puts [format "%8s %8s %8s %8s %8s  %s -> %s" slack launch capture skew arrival start end]
 set by_group [dict create]
-foreach end $ends {
-    set slack [expr {[$end slack] * 1e9}]
-    set launch [expr {[$end source_clk_latency] * 1e9}]
-    set capture [expr {[$end target_clk_delay] * 1e9}]
-    set arrival [expr {[$end data_arrival_time] * 1e9}]
-    set start [get_full_name [get_property $end startpoint]]
-    set pin [get_full_name [get_property $end endpoint]]
-    puts [format "%8.3f %8.3f %8.3f %8.3f %8.3f  %s -> %s" $slack $launch $capture [expr {$capture - $launch}] \
-        $arrival $start $pin]
+# Every path end is read before any pin's arrival: a pin query can start a new search, which leaves the path
+# ends dangling (signal 11).
+set rows [lmap end $ends {list [expr {[$end slack] * 1e9}] [expr {[$end data_arrival_time] * 1e9}] \
+    [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]}]
+foreach row $rows {
+    lassign $row slack arrival start pin
+    # Clock latencies at the two registers' clock pins: late at the launch and early at the capture for setup,
+    # the other way for hold. A port has none.
+    set launch [clock_pin_arrival $start [expr {$side eq "max" ? "max" : "min"}]]
+    set capture [clock_pin_arrival $pin [expr {$side eq "max" ? "min" : "max"}]]
+    set skew [expr {$launch eq "-" || $capture eq "-" ? "-" : [format %.3f [expr {$capture - $launch}]]}]
+    puts [format "%8.3f %8s %8s %8s %8.3f  %s -> %s" $slack $launch $capture $skew $arrival $start $pin]
     if {$slack < 0} {
         regsub {\.[^.]*$} [regsub {/[^/]*$} $pin ""] "" unit
         dict incr by_group $unit
