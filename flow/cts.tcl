@@ -283,15 +283,7 @@ foreach inst [insts_of sg13g2_slgcp_1] {
 }
 estimate_parasitics -placement
 puts $skew_report "clock gates moved to the register tree: $moved_gates"
-# The moved gates load the register tree's nets with their wires, and the free registers came 0.64 ns later at
-# slow than the mean read before the move (pnr16: 4.40 ns before, 5.04 ns at the stage's end), while the gated
-# branches were balanced to the earlier mean and clocked up to 0.6 ns before the free registers that feed them.
-# Every target below counts from the mean after the move.
-set premove_mean $register_mean
-set register_mean [mean_arrival_ns $register_sinks]
-set sram_target [expr {$register_mean - $::env(SRAM_CLOCK_EARLY)}]
-puts $skew_report [format "mean register arrival %.3f ns (%.3f ns before the gates moved), SRAM target %.3f ns" \
-    $register_mean $premove_mean $sram_target]
+puts $skew_report [format "mean register arrival %.3f ns, SRAM target %.3f ns" $register_mean $sram_target]
 set chains [dict create]
 dict set chains clk_half [list [list u_core.u_clk_div2.u_gate.u_cell/CLK] $half_sinks \
     [expr {$register_mean - $::env(CORE_HALF_SKEW)}]]
@@ -423,7 +415,10 @@ set_false_path -hold -from [get_clocks clk_half] -to [get_clocks {clk_core out_c
 # 64 fF, which long nets and hold delay cells exceed. Hold delay cells go in after setup repair, so the
 # design repair runs again behind them.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffering
+# Buffering is allowed: on pnr16's tree, sizing and pin swaps alone took the worst setup from -0.982 to -1.029 ns
+# (TNS -47.5 ns); with buffers the stage read -0.751 ns (TNS -5.75 ns), and -0.752 ns at slow after the hold
+# sessions, against -1.338 ns (trial ctsD, runs/pnr16.rst).
+repair_timing -setup -repair_tns 100 -max_passes 10
 # Hold is left to the one-corner sessions that follow. With both corners loaded, a clock behind a clock gate
 # takes the slow corner's delay at the fast one too, and this session saw hold misses of up to 4.3 ns that the
 # fast corner alone does not have: in pnr13 it put 3,737 delay cells on them and left -5.05 ns of setup.
