@@ -317,6 +317,23 @@ foreach inst [insts_of RM_IHPSG13_2P_*] {
 estimate_parasitics -placement
 set chains [balance_chains $chains]
 report_chains $skew_report $chains
+
+# TEST CLOCK OF THE 60 MHZ DOMAIN
+# In the test modes the clock mux passes clk_core to the 60 MHz registers through its A1 input, which the tree
+# builder hangs on a leaf of the macro tree. On pnr16's tree those registers then came 0.58 ns later at fast in
+# the test modes than in func, 0.12 ns after the core register mean where func has them 0.46 ns before it, and
+# the shift session put about 600 delay cells on the clk_core to clk_half data paths (rec_data to the result
+# transmitter's record_q), whose D pins keep their hold check while scan_en selects SCD. A1 moves to the trunk
+# net beside the divider's gate, and a chain ahead of it gives it the arrival of A0, the divided clock, so that
+# the 60 MHz registers keep their functional place in every mode.
+set test_clock_pin [[$block findInst u_core.u_clk_half_mux.u_cell] findITerm A1]
+$test_clock_pin disconnect
+$test_clock_pin connect $trunk_net
+estimate_parasitics -placement
+set mux_name u_core.u_clk_half_mux.u_cell
+set chains [dict create test_clock [list [list $mux_name/A1] [list $mux_name/A1] [arrival_ns $mux_name/A0]]]
+set chains [balance_chains $chains]
+report_chains $skew_report $chains
 # SAMPLE PORT REGISTERS
 # The falling-edge capture flops sit below an inverter that the tree builder takes for a sink at one of its
 # leaves, so they were clocked 1.1 ns after the rising-edge port registers (pnr3), where 0.6 ns around the
