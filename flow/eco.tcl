@@ -671,11 +671,15 @@ if {$round eq "capacitance"} {
     puts $report "new_buffers_sized [size_new_buffers $before]"
     # Setup is repaired to ECO_SETUP_MARGIN: in pnr9 the round ended at -0.060 ns on its estimates and its own
     # extraction read -0.163 ns, so the changed nets lose about 0.1 ns once routed.
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_passes 10
+    # Buffer removal is left out: its first move on pnr15's and pnr16's first route stopped the incremental global
+    # route with GRT-0703 (no segment reaching a pin of the merged net), and without it the round went on (trial
+    # pnr16-eco2, runs/pnr16.rst).
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_passes 10 -skip_buffer_removal
     set chained [remove_rebuffer_chains $before 4]
     puts $report "rebuffer_chain_cells_removed $chained"
     if {$chained > 0} {
-        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_passes 10 -skip_buffering
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_passes 10 -skip_buffering \
+            -skip_buffer_removal
     }
     puts $report "clock_push_registers [push_capture_clocks $round $::env(ECO_SETUP_MARGIN) $report]"
     # Hold delay goes only on nets with setup to spare at slow (flow/hold_guard.tcl).
