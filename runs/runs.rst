@@ -353,6 +353,28 @@ reports, over a core of 1,920.96 x 1,867.32 um.
      - not kept
      - gates within 900 um join the register tree (95 of 96); 2,030 hold
        delay cells
+   * - pnr16
+     - first ECO round, from an empty build at 53be6c0
+     - 37,978
+     - -2.933
+     - -255.63
+     - -0.181
+     - 0 router violations
+     - not run
+     - not kept
+     - the first finished route of the gated design; GRT-0703 again, in the
+       setup repair's buffer removal
+   * - pnr18
+     - route and on, 4fc810d on pnr16's stitched database
+     - 37,978
+     - -0.752
+     - -30.20
+     - -0.410
+     - not read
+     - not run
+     - not kept
+     - figures of its tree stage; setup repair with buffers and the clock
+       mux's test input on the trunk: 1,305 hold delay cells
 
 Cells are standard cells without pads, ties and buffers, as ``flow/synth.tcl``
 counts them. run1's figures are those of its second placement, with setup
@@ -365,7 +387,7 @@ is timed after its tree and hold sessions, one corner a session, and pnr4b
 after its tree, both corners in one session (``runs/pnr4.rst``, and
 ``runs/pnr5-signoff.rst`` for pnr5, ``runs/pnr6.rst`` for pnr6 and pnr6b, ``runs/pnr7.rst``
 for eco1, eco2 and pnr7, ``runs/pnr8.rst`` for eco8a, pnr8 and pnr8b, ``runs/pnr9.rst`` for eco9
-and pnr9, ``runs/pnr10.rst`` for pnr10 and eco10, ``runs/pnr11.rst`` for pnr11 to pnr13, whose figures are the tree stage's with both corners in one session, and ``runs/pnr14.rst`` for pnr14 and pnr15). run8 and run9 are
+and pnr9, ``runs/pnr10.rst`` for pnr10 and eco10, ``runs/pnr11.rst`` for pnr11 to pnr13, whose figures are the tree stage's with both corners in one session, ``runs/pnr14.rst`` for pnr14 and pnr15, and ``runs/pnr16.rst`` for pnr16 to pnr18 and the tree trials ctsA to ctsE). run8 and run9 are
 placements at four threads, run7 and pnr3 ran at eight (``runs/run7.rst``,
 ``runs/pnr3.rst``).
 

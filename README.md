@@ -146,16 +146,18 @@ recovered and spare cells for metal-only changes. What has landed:
 Open for the release: a layout of the gated design that closes. pnr11 to
 pnr13 stopped at the tree stage with -5.05 to -6.45 ns of setup and 3,700 to
 4,000 hold delay cells, from clock gates on the shallow macro tree and false
-hold misses in the two-corner session (`runs/pnr11.rst`). pnr14, a clean
-`make signoff` of bf805d9, reached routing and stopped in its first ECO round:
-3,379 hold delay cells, setup -6.63 ns once routed (`runs/pnr14.rst`). With
-the gates on the register tree within 900 um (de7cb8e), pnr15 reached the tree
-with 2,030 hold delay cells and -1.34 ns of setup. The next steps are hold
-repair one corner at a time in the global route and ECO stages as well, less
-skew between gated and free branches at fast, and the fold loop's path into
-`write1_data_q`. No figure of the gated design's power, drop, DRC, LVS,
-insertion or skew from a routed database exists yet, so the power goal is
-unmeasured.
+hold misses in the two-corner session (`runs/pnr11.rst`). pnr14 and pnr15
+reached routing with 3,379 and 2,030 hold delay cells (`runs/pnr14.rst`).
+pnr16, a clean `make signoff` of 53be6c0, finished the first route of the
+gated design (0 router violations, setup -2.93 ns and hold -0.18 ns on its
+extraction) and stopped in its first ECO round with GRT-0703, which buffer
+removal in the setup repair sets off; without it the round went on
+(`runs/pnr16.rst`). The tree stage now repairs setup with buffers and keeps
+the 60 MHz registers' test clock beside the divider's gate: on pnr16's
+database it read -0.75 ns of setup after the hold sessions with 1,305 hold
+delay cells, under release 1.3's 1,523. pnr18 runs these from the route on.
+No figure of the gated design's power, drop, DRC or LVS exists yet, so the
+power goal is unmeasured.
 
 ## What is closed and what is open
 
@@ -179,9 +181,6 @@ and the own checks. Open:
 
 Weaknesses that stay listed:
 
-- a second clean run of 59ecaa7 without the tree skew stopped in its first
-  ECO round on an SRAM output pin that the capacitance split could not look
-  up; 33461a0 mends the lookup, and no run has been through it;
 - the memory model has no fault that only a port A read sees, so no run
   reaches the collar's port A compare of the last March element;
 - the traffic bench locks `smp_clk` to `clk_core` and drives bursts of up to
@@ -229,7 +228,9 @@ all five modes. pnr10 took 2 hours 40 minutes from an empty build to the end of
 the ECO at seven threads, 25 minutes more to the own checks, and its sign-off
 run took 97 minutes, 94 of them in the DRC decks. `make hold-cells` counts the
 delay cells by crossing and gate, `make clock-report` gives insertion and skew
-by clock and gate, and `make integration-figures` writes the figure tables of
+by clock and gate (`CLOCK_SPEF=estimate` for a database before routing),
+`scripts/path_summary.tcl` lists the worst setup or hold endpoints of a
+database with their clock latencies, and `make integration-figures` writes the figure tables of
 `doc/integration.rst` from one build and its sign-off folder.
 
 `make antenna-strict` runs a stricter copy of the kit's antenna deck on the
