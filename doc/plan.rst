@@ -735,6 +735,14 @@ capture. The 60 MHz domain therefore runs at the test clock in both and never
 switches at a shift-to-capture edge. ``test_mode`` may change only while
 ``rst_n`` is asserted.
 
+In the layout the mux's test input takes ``clk_core`` from the trunk beside the
+divider's gate, behind delay cells that give it the divided clock's arrival,
+so that the 60 MHz registers keep the same place against the core registers in
+every mode. Hung on a leaf of the macro tree, they came 0.58 ns later at fast
+in the test modes than in ``func``, and the record path's D pins, whose hold
+check stands while ``scan_en`` selects the scan input, took about 600 hold
+delay cells in the shift session (pnr16 to pnr18 in the run records).
+
 Timing corners are slow_1p08V_125C with maximum RC, typ_1p20V_25C, and
 fast_1p32V_m40C with minimum RC. The kit's fast SRAM Liberty is characterized at
 -55 C (fast_1p32V_m55C) and stands in for -40 C. Setup uncertainty is 250 ps and
