@@ -177,6 +177,43 @@ stitch are pnr16's (same inputs, same keys), its tree stage is ctsE's (four
 threads), and ``make signoff THREADS=7 SIGNOFF_FLAGS=--record`` goes on from
 the route. It is not a release run, since its build did not start empty.
 
+pnr18's route, against pnr16's (``route.rpt``, ``eco_round1.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - pnr16
+     - pnr18
+   * - global route, detailed route (7 threads)
+     - 93 s, 4,574 s
+     - 123 s, 2,518 s
+   * - antenna rounds, router violations
+     - 3, 0
+     - 1, 0
+   * - slow setup at global route (two corners loaded)
+     - -1.831 ns, TNS -312.4 ns
+     - -1.468 ns, TNS -284.7 ns
+   * - slow setup routed, func
+     - -2.933 ns, TNS -255.6 ns
+     - -2.475 ns, TNS -225.4 ns
+   * - fast hold routed, worst of func, shift and capture
+     - -0.181 ns, TNS -5.85 ns
+     - -0.196 ns, TNS -12.20 ns
+   * - slew and capacitance violations routed
+     - 155
+     - 174
+
+pnr18's worst routed endpoints at slow, one line for each endpoint register
+(``scripts/path_summary.tcl``): ``commit_dl_a`` from ``u_cfg_decoder.word_a[0]``
+-2.475 ns, ``bist_shift`` to ``u_fold_b7``'s collar gate enable -2.307 ns,
+``commit_ul`` -2.106 ns, the fold loop into ``u_fold_b7``'s ``write1_data_q``
+-1.859 ns, ``commit_ctrl`` -1.407 ns, ``mem_addr[6]`` to ``u_fold_b15``'s SRAM
+``B_ADDR[6]`` -1.292 ns, and that SRAM's ``B_DOUT[15]`` to the collar's
+``read_word_q`` -1.088 ns. The configuration commit paths and the collar
+enables cross the die from the decoder and the MBIST controller. pnr18's ECO
+round was running when this record was written.
+
 Not run or not reached
 ----------------------
 
