@@ -88,6 +88,40 @@ left on its estimates (TNS -6.4 ns, ``u_fold_b15`` collar ``read_word_q[16]``),
 cleared nets, and it went on to the round's detailed route. 4fc810d takes the
 flag into ``flow/eco.tcl``.
 
+The round's route took 6,599 s at four threads and ended with 0 router
+violations, 0 antenna violations and 0 open nets. Its extraction (the second
+round's input) read worse setup than the round's estimates had promised:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route (round 1 input)
+     - round 1 on its estimates
+     - round 1 extracted (round 2 input)
+   * - slow setup, func
+     - -2.933 ns, TNS -255.6 ns
+     - -1.465 ns, TNS -6.4 ns
+     - -4.276 ns, TNS -164.9 ns
+   * - fast hold, worst mode
+     - -0.181 ns, TNS -5.85 ns
+     - +0.050 ns
+     - -0.046 ns, TNS -0.42 ns
+   * - slew and capacitance violations
+     - 155
+     - not read
+     - 89
+
+The worst extracted endpoints after the round: ``u_post_corr.next_start_q[30]``
+from ``slot_count_q[0]`` -4.276 ns (not among the route's worst 400), the fold
+loop into ``u_fold_b7``'s ``write1_data_q[24]`` -2.808 ns (-1.948 ns before),
+``saturated_s6`` -1.805 ns, ``u_fold_b15``'s ``B_DOUT[16]`` to
+``read_word_q[16]`` -1.767 ns, and ``commit_dl_a`` -1.305 ns (-2.590 ns
+before). The gap between the round's estimates and its extraction, 2.8 ns on
+the worst endpoint against 0.1 to 0.17 ns in release 1.3's rounds, is not yet
+explained; the round's changed nets are estimated from placement while the
+others keep their extraction, and 973 new buffers and 128 clock pushes went in.
+
 Tree stage trials
 -----------------
 

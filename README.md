@@ -151,8 +151,9 @@ reached routing with 3,379 and 2,030 hold delay cells (`runs/pnr14.rst`).
 pnr16, a clean `make signoff` of 53be6c0, finished the first route of the
 gated design (0 router violations, setup -2.93 ns and hold -0.18 ns on its
 extraction) and stopped in its first ECO round with GRT-0703, which buffer
-removal in the setup repair sets off; without it the round went on
-(`runs/pnr16.rst`). The tree stage now repairs setup with buffers and keeps
+removal in the setup repair sets off. Without it the round repaired and
+routed clean, but its extraction read -4.28 ns of setup (TNS -165 ns) where
+its estimates read -1.47 ns, a gap not yet explained (`runs/pnr16.rst`). The tree stage now repairs setup with buffers and keeps
 the 60 MHz registers' test clock beside the divider's gate: on pnr16's
 database it read -0.75 ns of setup after the hold sessions with 1,305 hold
 delay cells, under release 1.3's 1,523. pnr18 runs these from the route on.
