@@ -121,6 +121,12 @@ before). The gap between the round's estimates and its extraction, 2.8 ns on
 the worst endpoint against 0.1 to 0.17 ns in release 1.3's rounds, is not yet
 explained; the round's changed nets are estimated from placement while the
 others keep their extraction, and 973 new buffers and 128 clock pushes went in.
+The worst path read after the round holds ``rebuffer28432``, a
+``sg13g2_buf_1`` that the round's setup repair inserted, driving 0.16 pF
+(1.02 ns), behind ``_70868_`` (``sg13g2_nand3_1``) driving 0.13 pF with 1.88 ns
+of slew. The round sizes new buffers (``size_new_buffers``) only before its
+setup repair, so the repair's own buffers keep the size it chose on estimated
+wires; whether that is the whole gap was not checked.
 
 Tree stage trials
 -----------------
