@@ -251,8 +251,14 @@ pnr18's worst routed endpoints at slow, one line for each endpoint register
 -1.859 ns, ``commit_ctrl`` -1.407 ns, ``mem_addr[6]`` to ``u_fold_b15``'s SRAM
 ``B_ADDR[6]`` -1.292 ns, and that SRAM's ``B_DOUT[15]`` to the collar's
 ``read_word_q`` -1.088 ns. The configuration commit paths and the collar
-enables cross the die from the decoder and the MBIST controller. pnr18's ECO
-round was running when this record was written.
+enables cross the die from the decoder and the MBIST controller.
+
+pnr18's first ECO round, on its estimates (``eco_round1.log``): setup repair
+from -2.475 to -0.687 ns with 909 buffers, 667 rebuffer-chain cells removed
+and -0.601 ns after the second repair (TNS -14.7 ns, ``u_fold_a15``
+``write1_data_q``), 133 clock pushes, 371 hold delay cells, 1,155 changed cells
+and 2,723 cleared nets. Its route was in its marker passes (26 markers after
+three) when this record was written; its extraction was not reached.
 
 Not run or not reached
 ----------------------
