@@ -89,6 +89,11 @@ modes = ["func", "mbist", "jtag"]
 reason = "asynchronous chip reset, released through a reset synchronizer in each clock domain"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_core.u_rst_sync_core.stage2_q"]
+reason = "the core's synchronized reset holds the sample domain's reset synchronizer, so the FIFO is written only once its read side is out of reset"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift", "capture"]
@@ -125,8 +130,13 @@ from = ["u_core.mbist_status", "u_core.mbist_fail"]
 reason = "MBIST result, held in the core while done is set and captured by the TAP behind the synchronized done flag"
 
 # POWER
+# The window is the workload's second integration, from its first folded slot to its last. Both channels fold
+# every slot there with the uplink running, and the first integration's channel B record leaves near its start.
+# The times follow the workload case and must be taken again when that case changes.
 [power]
 mode = "func"
+from_ns = 75072
+to_ns = 346387
 
 # GOALS
 [[goal]]
