@@ -1256,8 +1256,10 @@ tester releases them with the clocks stopped.
        ``out_data`` and ``sts_*`` low, uplink park flag set
    * - ``smp_clk``
      - ``rst_n``
-     - second ``smp_clk`` rising edge after ``rst_n`` rises
-     - FIFO emptied, slot 0 is the first slot written after release
+     - second ``smp_clk`` rising edge after the core's release, so the
+       domain stays in reset while ``clk_core`` is stopped
+     - FIFO emptied, sample words dropped, slot 0 is the first slot written
+       after release
    * - ``tck``
      - ``trst_n``
      - at the TAP flops without a synchronizer, with ``tms`` high

@@ -627,7 +627,11 @@ Resets
 ------
 
 ``rst_n`` is asserted asynchronously and released synchronously in each of the
-core, 60 MHz and sample domains. ``trst_n`` resets only the TAP.
+core, 60 MHz and sample domains. The core is released at the second
+``clk_core`` rising edge after ``rst_n`` rises. The 60 MHz and sample domains
+are released after the core, at the second ``clk_half`` and the second
+``smp_clk`` rising edge after the core's release, so neither leaves reset
+while ``clk_core`` is stopped. ``trst_n`` resets only the TAP.
 
 .. list-table::
    :header-rows: 1
@@ -640,7 +644,7 @@ core, 60 MHz and sample domains. ``trst_n`` resets only the TAP.
        integration starts before it ends
    * - ``rst_n`` (sample)
      - FIFO emptied; words are not captured while in reset, and slot 0 is the
-       first slot written after release
+       first slot written after the sample domain's release
    * - ``rst_n`` (60 MHz)
      - ``out_valid`` low, status pins low, uplink park flag set
    * - ``trst_n``

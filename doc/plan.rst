@@ -419,9 +419,11 @@ released through one ``rst_sync`` per domain, in this order:
   the clear sweep runs.
 - 60 MHz. ``clk_half`` only runs once the core is released, so this domain
   releases two ``clk_half`` edges later. Its reset sets the uplink park flag.
-- Sample. The sample ``rst_sync`` also takes the core's synchronized reset
-  through ``sync_2ff``, so the FIFO is never written while its read side is in
-  reset and slot 0 is never lost.
+- Sample. The sample ``rst_sync`` takes the core's synchronized reset in place
+  of ``rst_n``, so the FIFO is never written while its read side is in reset
+  and slot 0 is never lost. It releases at the second ``smp_clk`` edge after
+  the core's release, 28 to 57 ns after ``rst_n`` rises with both clocks
+  running.
 
 A domain held in reset alone (its clock stopped, or its release not yet reached)
 accepts nothing at its ports, as the interface specification, section Resets,
