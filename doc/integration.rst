@@ -659,10 +659,14 @@ Outside the macros the grid has no straps on Metal2 to Metal5, only the via
 stacks from the Metal1 rails up to TopMetal1 with their Metal5 fill patches.
 The keep-out has no rows, so it holds no grid below TopMetal1.
 
-The requirement is a static drop under 2% per rail at 1.25 times the workload
-power. Static drop is linear in current, so we hold it to 2% / 1.25 = 1.6% at
-the workload power itself, fed at the pads. The power and the drop of the run
-are under `Figures of the run`_.
+The requirement is a static drop under 2% per rail at 1.25 times the power of
+both channels folding at full rate, with the uplink and output running. We
+take that as both channels folding every slot in back-to-back integrations (a
+record leaving while the next integration folds). Static drop is linear in
+current, so we hold it to 2% / 1.25 = 1.6% at that power itself, fed at the
+pads. The second integration of the ``test=workload`` bench run, which
+sign-off's power window selects, is that condition. The power and the drop of
+the run are under `Figures of the run`_.
 
 Clocks and resets
 -----------------

@@ -92,7 +92,8 @@ the name ends in ``_n``.
      - out
      - south
      - ``out_clk``
-     - core out of reset, memories cleared, no MBIST
+     - high from the end of the clear sweep after a reset or MBIST until the
+       next reset or MBIST entry
    * - ``sts_error``
      - out
      - south
@@ -217,7 +218,8 @@ at all.
 Registers
 ---------
 
-Every register is 32 bits and write-only. Reset values apply after ``rst_n``.
+Every register is 32 bits and write-only. Bits outside the fields listed are
+ignored. Reset values apply after ``rst_n``.
 Registers marked *shadow* are written into a shadow copy and take effect only
 through COMMIT.
 
@@ -326,8 +328,17 @@ decode, because the commit travels down the slot pipeline with its slot.
   UL_PHASE. The load happens even while ``ul_enable`` is clear.
 - A commit of bit 3 whose CONTROL has ``ul_enable`` set, while ``test_mode`` is
   low, clears the uplink park flag. This is the only way to clear it.
-- Bit 3 loads CONTROL, INT_LENGTH and INT_GAP. ``run`` acts at once, and the
-  lengths are taken at each integration start.
+- Bit 3 loads CONTROL, INT_LENGTH and INT_GAP. They apply from the slot after
+  the commit slot, so a start planned at the commit slot still happens, with
+  the old values. From there ``run`` acts at once, and the lengths are taken at
+  each integration start.
+
+Every uplink effect of a commit acts at the ``out_clk`` edge given above for
+the bit 2 load: the load itself, and bit 3's ``ul_enable``, park flag and
+``ul_t2b``. The park flag and ``ul_t2b`` act on the output registers and show
+at the pins at once. A load and ``ul_enable`` act on the NCO, whose state
+reaches the pins two cycles later. After an enabling commit the pins therefore
+show two cycles of the NCO state held before the commit.
 
 Downlink NCO
 ------------
@@ -444,11 +455,11 @@ with ``e(b) = 1`` for ``b < f`` and 0 otherwise, formed with 41 bits. Bins below
 the fine bin hold the end of the previous received chip, so every sample of
 the integration counts toward the chip that it belongs to.
 
-The post-correlator has eight lanes, each holding one 41-bit sum for one code
-shift. The dump makes ``ceil(L / 8)`` passes over each memory, reading words in
-address order, one per core cycle. The last pass writes zero to each word one
-cycle behind its read. Slots that arrive during the dump step the NCOs but are
-not folded.
+The post-correlator has ``LANES`` lanes (8 by default), each holding one 41-bit
+sum for one code shift. The dump makes ``ceil(L / LANES)`` passes over each
+memory, reading words in address order, one per core cycle. The last pass
+writes zero to each word one cycle behind its read. Slots that arrive during
+the dump step the NCOs but are not folded.
 
 Fine delay and residues
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -488,14 +499,47 @@ and of the channel's downlink NCO are captured together: ``UL = 16 * c_ul +
 F_ul[31:28]`` and ``DL = 16 * c + b``. The uplink value is the one held in the
 core cycle in which the start slot passes the NCO stage. Before the first
 uplink commit after reset it is 0, and while the uplink is disabled it holds
-its value from the commit (``16 * UL_START + UL_PHASE[31:28]``). The reported delay is
+its value from the commit (``16 * UL_START + UL_PHASE[31:28]``). An integration
+that starts at a bit-2 commit slot takes UL from before that load. One that
+starts in the slot after it may take UL from before or after the load,
+depending on the clock phase, and a later one takes it from after. The
+reported delay is
 
 ``tau = (UL - DL + delta) mod 16,151,520`` in 1/16 chip,
 
 the round-trip delay in uplink chips. Because both ends are captured at one
 instant, a drift between the core and sample clocks does not move the result.
-The capture instant is uncertain by one core cycle relative to the sample
-instant, which is 0.025 chip at 3 Mchip/s and within one bin.
+
+At the uplink chip rate, ``tau`` exceeds the delay from ``upl_code`` to the
+sample pins by the offset below, which a station calibrates. The delay runs
+from the ``out_clk`` rising edge at which a code phase appears on ``upl_code``
+to the ``smp_clk`` edge that captures a sample word of that phase. The offset
+is the path from that ``smp_clk`` edge to the capture of UL (the slot
+register, the FIFO write one ``smp_clk`` period later, the synchronizer, the
+FIFO read and the NCO stage) plus the two ``out_clk`` cycles from the uplink
+NCO to ``upl_code``. The A word of a slot is sampled half an ``smp_clk``
+period before its B word, so channel A's offset is 10 ns longer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Offset
+     - Range
+     - Mean
+   * - A
+     - 30 ns + 6 to 8 core cycles
+     - 80.0 to 96.7 ns
+     - 88.3 ns
+   * - B
+     - 20 ns + 6 to 8 core cycles
+     - 70.0 to 86.7 ns
+     - 78.3 ns
+
+The offset spreads evenly over its range, one ``out_clk`` period (16.7 ns, 0.8
+bin at 3 Mchip/s), with the phase of ``smp_clk`` against the core clock and
+``out_clk``, so the mean is the value to calibrate. Pad and clock tree delays
+are not included.
 
 Code components
 ---------------
@@ -684,14 +728,18 @@ scan. The instruction register captures ``0001``.
 
 MBIST_STATUS, least significant bit shifted out first: bit 0 done, bit 1 any
 failure, then for each macro in the order A7, A11, A15, A19, A23, B7, B11,
-B15, B19, B23 ten bits: a fail flag and then the 9-bit first failing address
-(bits ``2 + 10i`` to ``11 + 10i``, flag in the top bit).
+B15, B19, B23 ten bits: the 9-bit first failing address, least significant bit
+first, and then its fail flag (bits ``2 + 10i`` to ``11 + 10i``, flag in the top
+bit).
 
 The request is a level, so a new test needs an update with 0 and then with 1.
 Entering Test-Logic-Reset, by ``tms`` or by ``trst_n``, drops it. A core reset
 while the request is set starts MBIST again after the reset's clear sweep.
+A new request clears done and the status. Dropping the request,
+Test-Logic-Reset and ``trst_n`` leave them as they are until ``rst_n``.
 TDO is always driven and never high impedance, because its pad is a plain
-output.
+output. Outside Shift-IR and Shift-DR the value of TDO is free, except that
+``trst_n`` sets it low.
 
 MBIST
 ~~~~~

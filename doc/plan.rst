@@ -232,7 +232,9 @@ its slot and reaches each unit at that unit's own stage. A later COMMIT travels
 the same way, so a write and its COMMIT always arrive in slot order, whatever
 the core clock phase. COMMIT bits 0, 1 and 3 act at E2 of the commit slot.
 Bit 2 is registered at E2 and held for two core cycles, so exactly one
-``clk_half`` rising edge (E3 or E4) loads the uplink.
+``clk_half`` rising edge (E3 or E4) loads the uplink. Bit 3's ``ul_enable``,
+``ul_t2b`` and park release reach the 60 MHz domain at that same edge, the
+release through its own two-cycle stretch.
 
 Memories
 --------
@@ -438,11 +440,11 @@ Clock gating
 On the workload of release 1.3, the clock tree took 37.49 mW and the registers
 31.01 mW of 92.93 mW, so three quarters of the power went into clocking
 registers. Most of them hold still in most cycles. At full input a fold unit
-takes a sample in 5 of 12 core cycles, and the workload folds in a quarter of
-them, while the MBIST collars, the record register and the CRT combiner are
+takes a sample in 5 of 12 core cycles, and release 1.3's workload folded in a
+quarter of them, while the MBIST collars, the record register and the CRT combiner are
 idle outside their short bursts. We gate these registers
-and leave free those that clock in every cycle. The target is 79.0 mW on the
-workload, 15% below release 1.3.
+and leave free those that clock in every cycle. The target is 79.0 mW on
+release 1.3's workload, 15% below release 1.3.
 
 The table below counts the registers of each unit in release 1.3's final
 netlist (revision B), with their power and the power of the leaf clock buffers
@@ -680,12 +682,10 @@ broadcast, which crosses the fold units' side of the die and already drives
 the macros' B_MEN, whose setup is tighter than the gate's. Sign-off times each
 gate as a clock-gating check.
 
-Drop. The requirements set the static drop at 2% of 1.25 times the power with
-both channels folding at full rate. With gates, full input opens the fold
-gates in 5 of 12 cycles against a quarter on the workload, so the workload's
-power no longer bounds that case. Release 1.3 read 1.07% at 92.93 mW with every
-register clocked in every cycle, which bounds any gated case, and sign-off
-holds the workload to 1.6%.
+Drop. Gating lowers the clock power but not the power of the SRAM accesses,
+adders and fold datapath, whose activity rises with the share of slots folded.
+A drop read at a lighter load therefore does not bound it, and sign-off judges
+the drop at the condition of section Power grid.
 
 Clock tree. The tree builder hangs every gate on the register tree. The gated
 registers, not the gates, are then balanced to their domain's register mean,
@@ -1118,10 +1118,14 @@ Power grid
 - A core ring on TopMetal1 and TopMetal2, tied to the six VDD and six VSS pads.
   The ring and the top straps may pass over the keep-out.
 
-The requirement is a static drop under 2% per rail at 1.25 times the workload
-power. Static drop is linear in current, so we hold the drop at the workload's
-own power, fed at the pads, to 2% / 1.25 = 1.6%. The chip is one level, so the
-whole budget belongs to it.
+The requirement is a static drop under 2% per rail at 1.25 times the power of
+both channels folding at full rate, with the uplink and output running. We
+take that as both channels folding every slot in back-to-back integrations (a
+record leaving while the next integration folds). Static drop is linear in
+current, so we hold the drop at that power itself, fed at the pads, to
+2% / 1.25 = 1.6%. The second integration of the workload bench run
+(``test=workload``), which sign-off's power window selects, is that condition.
+The chip is one level, so the whole budget belongs to it.
 
 Timing budgets
 --------------
@@ -1212,7 +1216,8 @@ uncertainty, a chain that starts on a rising-edge flop has 29.75 ns from
 16 mA pad. ``scan_en`` fans out to every scan flop within a full period.
 
 Dump. The dump reads ``2 x sum(16 L ceil(L / LANES))`` words over the two
-channels:
+channels. Passes run back to back, so the dump takes little more than its
+reads, and its limit at each lane count is the reads plus 280 core cycles:
 
 .. list-table::
    :header-rows: 1
@@ -1225,24 +1230,44 @@ channels:
    * - 4
      - 6 + 5 + 4 + 3 + 2
      - 10,880
-     -
+     - 11,160
+   * - 5
+     - 5 + 4 + 3 + 3 + 2
+     - 9,056
+     - 9,336
+   * - 6
+     - 4 + 4 + 3 + 2 + 2
+     - 7,968
+     - 8,248
    * - 7
      - 4 + 3 + 3 + 2 + 1
      - 7,136
-     -
+     - 7,416
    * - 8
      - 3 + 3 + 2 + 2 + 1
      - 5,920
      - 6,200
+   * - 9
+     - 3 + 3 + 2 + 2 + 1
+     - 5,920
+     - 6,200
+   * - 10
+     - 3 + 2 + 2 + 2 + 1
+     - 5,312
+     - 5,592
+   * - 11
+     - 3 + 2 + 2 + 1 + 1
+     - 4,960
+     - 5,240
    * - 12
      - 2 + 2 + 2 + 1 + 1
      - 4,224
-     -
+     - 4,504
 
-Eight lanes is the smallest count that meets the limit of 6,200 core cycles.
-Passes run back to back, so the dump takes little more than its reads. The
-bench measures 5,974 to 5,980 core cycles from the ``sts_dump`` window
-(``test=workload`` and ``test=saturate`` on the RTL), within 6,200. Channel B's
+Eight lanes is the smallest count that keeps the dump within 6,200 core
+cycles. The bench measures 5,974 to 5,980 core cycles from the ``sts_dump``
+window at eight lanes (``test=workload`` and ``test=saturate`` on the RTL),
+within 6,200, and 10,934 to 10,940 at four lanes, within 11,160. Channel B's
 peak search and CRT finish a few tens of cycles later without holding the
 memories.
 
