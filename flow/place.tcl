@@ -62,15 +62,17 @@ foreach macro [insts_of RM_IHPSG13_2P_*] {
 puts "SRAM input buffers: $sram_buffers"
 
 # SETUP REPAIR
+# With the collar registers in their fences, the default search left u_fold_b7's write1_data_q[1] without a
+# site (DPL-0017, runs/pnr19.rst), so legalization searches up to 1,000 um across and 200 um up and down.
 join_fences
-detailed_placement
+detailed_placement -max_displacement {1000 200}
 estimate_parasitics -placement
 # Rebuffering strung dozens of buffers along adder carries here, so the repair sizes and swaps only.
 repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffering
 
 # LEGALIZATION
 join_fences
-detailed_placement
+detailed_placement -max_displacement {1000 200}
 optimize_mirroring
 check_placement -verbose
 global_connect

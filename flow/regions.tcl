@@ -48,15 +48,16 @@ proc may_join {inst name reach_box} {
     return 0
 }
 
-# The fold units whose registers, latches or macros a net reaches through combinational cells, scan pins aside.
-# memo names a dictionary (net -> units) in the caller.
+# The fold units whose registers, latches or macros a net reaches through combinational cells, scan pins aside,
+# as a dictionary: unit -> up to two of the cells reached in it (a macro counts as two, since a register that
+# reaches another unit's macro serves that unit). memo names a dictionary (net -> result) in the caller.
 proc fold_units_reached {net memo_name} {
     upvar 1 $memo_name memo
     if {[dict exists $memo $net]} {
         return [dict get $memo $net]
     }
     dict set memo $net {}
-    set units [list]
+    set units [dict create]
     if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] <= 200} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SCD SCE}} {
@@ -66,23 +67,31 @@ proc fold_units_reached {net memo_name} {
             set master [$cell getMaster]
             if {[$master isSequential] || [$master isBlock] || [$master isPad]} {
                 set unit [fold_unit_of [$cell getName]]
-                if {$unit ne "" && $unit ni $units} {
-                    lappend units $unit
+                if {$unit ne ""} {
+                    set found [list [$cell getName]]
+                    if {[$master isBlock]} {
+                        lappend found "[$cell getName] macro"
+                    }
+                    set units [merge_reached $units [dict create $unit $found]]
                 }
                 continue
             }
             foreach out [$cell getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                    foreach unit [fold_units_reached [$out getNet] memo] {
-                        if {$unit ni $units} {
-                            lappend units $unit
-                        }
-                    }
+                    set units [merge_reached $units [fold_units_reached [$out getNet] memo]]
                 }
             }
         }
     }
     dict set memo $net $units
+    return $units
+}
+
+proc merge_reached {units more} {
+    dict for {unit cells} $more {
+        set all [lsort -unique [concat [expr {[dict exists $units $unit] ? [dict get $units $unit] : {}}] $cells]]
+        dict set units $unit [lrange $all 0 1]
+    }
     return $units
 }
 
@@ -145,10 +154,15 @@ proc join_fences {args} {
     }
 
     # NAME
-    # A free cell named after a fenced unit joins it, unless its outputs reach, through logic, the registers or
-    # macro of another fold unit: synthesis merges equal registers of several units into one that keeps a
-    # single unit's name, and such a register serves them all. The scan stage remakes every register, so this
-    # is how the unit's registers return to their fence.
+    # A free cell named after a fenced unit joins it, unless its outputs reach, through logic, the macro or two
+    # registers or more of another fold unit: synthesis merges equal registers of several units into one that
+    # keeps a single unit's name, and such a register serves them all. The scan stage remakes every register,
+    # so this is how the unit's registers return to their fence. A single register reached is a hand-off, not
+    # a shared register: each collar's read data reaches the next unit's shift_in register through the MBIST
+    # status chain (six gates from u_fold_b15's read_word_q to u_fold_b11's shift_in), and with one register
+    # counting, 38 collar registers of seven units stayed free. In pnr20 u_fold_b15's 32 read_word_q registers lay
+    # past the far side of its macro, 190 um from the B_DOUT pins, and B_DOUT[17] reached its register through
+    # 0.295 pF at -2.053 ns (runs/pnr19.rst).
     set reach [dict create]
     foreach inst [dict keys $free_set] {
         set unit [fold_unit_of [$inst getName]]
@@ -158,8 +172,8 @@ proc join_fences {args} {
         set others 0
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                foreach other [fold_units_reached [$iterm getNet] reach] {
-                    incr others [expr {$other ne $unit}]
+                dict for {other cells} [fold_units_reached [$iterm getNet] reach] {
+                    incr others [expr {$other ne $unit && [llength $cells] > 1}]
                 }
             }
         }
