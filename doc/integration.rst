@@ -1922,9 +1922,11 @@ see:
 Figures of the run
 ------------------
 
-The power comes from the activity of the whole ``test=workload`` bench on the
-final database with typical parasitics. The drop analysis leaves out the
-current of the pad cells.
+The power comes from the activity of the ``test=workload`` bench on the final
+database with typical parasitics, within sign-off's power window. The tables
+below are release 1.3's, whose workload case folded about 70% of its slots
+and had no window, so they do not show the drop limit's condition. The drop
+analysis leaves out the current of the pad cells.
 
 .. BEGIN FIGURES power (written by scripts/integration_figures.py)
 
