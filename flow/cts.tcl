@@ -416,8 +416,10 @@ puts $skew_report "balance cells [llength $skew_cells]"
 close $skew_report
 global_connect
 set_dont_touch [get_cells $skew_cells]
+# Legalization searches as wide as in place.tcl: with the default search a collar register in its fence was
+# left without a site here (DPL-0017 on u_fold_a23's read_word_q[7], pnr25).
 join_fences
-detailed_placement
+detailed_placement -max_displacement {1000 200}
 estimate_parasitics -placement
 
 # HOLD ACROSS THE DIVIDED CLOCK
@@ -443,7 +445,7 @@ set guarded [llength [setup_guard_nets $::env(HOLD_SETUP_GUARD)]]
 set guarded_cells 0
 set unguarded_cells 0
 join_fences
-detailed_placement
+detailed_placement -max_displacement {1000 200}
 check_placement -verbose
 global_connect
 

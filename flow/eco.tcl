@@ -299,7 +299,7 @@ proc place_changed {before} {
             lappend locked $inst
         }
     }
-    detailed_placement
+    detailed_placement -max_displacement {1000 200}
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }

@@ -23,7 +23,7 @@ lassign [guarded_hold_repair [read_setup_guard $stage_dir/${stage}_setup_guard.t
     -max_buffer_percent 10] guarded guarded_cells unguarded_cells
 puts $report "guarded_nets $guarded cells_guarded $guarded_cells cells_unguarded $unguarded_cells"
 join_fences
-detailed_placement
+detailed_placement -max_displacement {1000 200}
 check_placement
 global_connect
 estimate_parasitics -placement

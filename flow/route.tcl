@@ -45,7 +45,7 @@ foreach macro [insts_of RM_IHPSG13_2P_*] {
     }
 }
 puts $report "sram_diodes $diodes"
-detailed_placement
+detailed_placement -max_displacement {1000 200}
 check_placement
 global_connect
 
