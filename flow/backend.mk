@@ -59,7 +59,7 @@ cts: $(BUILD)/cts.odb
 
 # ROUTING
 $(BUILD)/route.key: $(BUILD)/cts.odb FORCE
-	$(call key,$< flow/common.tcl flow/corners.tcl flow/regions.tcl flow/route.tcl $(SDC_FILES),$(ROUTE_LAYERS) $(GRT_ADJUST_METAL2) $(GRT_ADJUST_METAL3) $(GRT_ADJUST_UPPER) $(HOLD_MARGIN) $(FLOW_SDC))
+	$(call key,$< flow/common.tcl flow/corners.tcl flow/route.tcl $(SDC_FILES),$(ROUTE_LAYERS) $(GRT_ADJUST_METAL2) $(GRT_ADJUST_METAL3) $(GRT_ADJUST_UPPER) $(HOLD_MARGIN) $(FLOW_SDC))
 $(BUILD)/route.odb: $(BUILD)/route.key
 	$(OPENROAD) -log $(BUILD)/route.log flow/route.tcl
 route: $(BUILD)/route.odb

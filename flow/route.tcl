@@ -1,6 +1,5 @@
 source flow/common.tcl
 source flow/corners.tcl
-source flow/regions.tcl
 
 load_corners cts
 set block [ord::get_db_block]
@@ -8,18 +7,26 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
 set report [open $stage_dir/route.rpt w]
 
+# FENCES
+# The fences are dropped here: every cell that they hold is placed, and with the collar registers in them the
+# antenna repair's own legalization, whose search cannot be widened, stopped with DPL-0017 on a fence member
+# (u_fold_b7's write3_data_q[15] in pnr25) with the strips 55 to 59% full. Diodes and the ECO's cells are then
+# free to sit beside their pins. check-floorplan judges the fences on the placed database.
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region ne "NULL"} {
+        odb::dbRegion_destroy $region
+    }
+}
+
 # SRAM INPUT DIODES
 # check_antennas leaves out the metal inside a macro (ANTENNAMAXAREACAR in the SRAM LEFs, up to 82), so the
 # address inputs reached ratios of 263 in the strict antenna deck (pnr3). Every SRAM input with a driver gets a
 # diode on its net. A free diode cannot enter the macro's halo, which has no rows, nor the exclusive fence
 # beyond it, so started at its pin it went round them: in pnr18's route 1,074 of the 1,086 diodes lay over 60 um
 # from their pin and 618 over 150 um, and each input net ran out to its diode and back (sram_input_550_net,
-# whose buffer sits 44 um from its pin, carried 1,151 um of wire). Each diode now joins the fence of its macro's
-# fold unit and starts at its net's driver, the SRAM input buffer in the fence's strip: on pnr18's tree 824 came
-# within 60 um of their pin and 57 over 150 um, and legalization moved the diodes 13,592 um in all against
-# 182,372 um. (In pnr6 diodes in the fence overfilled its rows and legalization stopped with DPL-0017; the
-# fences are now sized with a margin for growth, flow/floorplan.tcl.)
-set fence_of [fence_groups]
+# whose buffer sits 44 um from its pin, carried 1,151 um of wire). Each diode now starts at its net's driver,
+# the SRAM input buffer in the strip beside the halo, which the dropped fence no longer closes.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 foreach macro [insts_of RM_IHPSG13_2P_*] {
@@ -38,10 +45,6 @@ foreach macro [insts_of RM_IHPSG13_2P_*] {
         set start [[$driver getInst] getLocation]
         $diode setLocation [lindex $start 0] [lindex $start 1]
         $diode setPlacementStatus PLACED
-        set unit [fold_unit_of [$macro getName]]
-        if {[dict exists $fence_of fold_$unit]} {
-            [dict get $fence_of fold_$unit] addInst $diode
-        }
     }
 }
 puts $report "sram_diodes $diodes"
