@@ -460,10 +460,12 @@ plan's text, and each was fixed there.
        gates in 5 of 12 cycles against a quarter on the workload, so the
        workload's power no longer bounds that case.
      - medium
-     - The drop limit stands at the specification's 1.6% at the workload's
-       power. Release 1.3 read 1.07% at 92.93 mW with every register clocked
-       in every cycle, which bounds any gated case, and the plan says so.
-     - sign-off ir; release 1.3's drop
+     - The drop limit stands at the specification's 1.6% at the power of
+       both channels folding every slot, with the uplink and output running.
+       The workload case's second integration is that condition, and
+       sign-off's power window selects it (implementation plan, Power grid).
+     - sign-off power and ir on the workload window (pnr24r: 0.77% at
+       72.80 mW, ``runs/pnr24.rst``)
    * - x
      - An enable stuck high on a gate that only saves power passes every
        functional test, and the plan called those gates few while the collar,

@@ -140,7 +140,7 @@ to_ns = 346387
 
 # GOALS
 [[goal]]
-figure = "power_mw"               # workload power 15% below release 1.3's 92.93 mW (implementation plan, Clock gating)
+figure = "power_mw"               # 15% below release 1.3's 92.93 mW, set on its lighter workload case and now held on the drop condition (implementation plan, Clock gating)
 max = 79.0
 
 # EXTRA BENCHES
