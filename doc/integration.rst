@@ -1334,7 +1334,8 @@ clock edge``, position 1 next to ``scan_in``. A lockup latch has ``lockup``
 in the edge column, the launching clock, and the position of the flop before
 it. The latches are ``sg13g2_dllrq_1`` (``scan_lockup_<chain>_<position>``)
 with GATE_N on the clock of the launching flop, one at each change of clock
-domain. In this file ``clk_half`` is the 60 MHz branch behind ``clk_mux2``,
+domain, except where a falling-edge flop launches into a rising-edge flop
+(``tdo_c2p`` at the head of chain 5), which is a half-cycle hop. In this file ``clk_half`` is the 60 MHz branch behind ``clk_mux2``,
 which is ``clk_core`` in test.
 
 .. BEGIN FIGURES chains (written by scripts/integration_figures.py)

@@ -761,7 +761,10 @@ Scan:
 - A lockup latch ``sg13g2_dllrq_1`` sits at every clock-domain change in a
   chain. The domains counted are ``clk_core``, the 60 MHz branch behind
   ``clk_mux2``, ``smp_clk`` and ``tck``. The latch's GATE_N takes the clock of
-  the domain that launches into it.
+  the domain that launches into it. A falling-edge flop that launches into a
+  rising-edge flop of another domain needs no latch, since the hop already has
+  half a period of hold, and a latch on its inverted clock would open at the
+  capturing edge (``tdo_c2p`` into the 60 MHz registers of chain 5).
 - The falling-edge flops (channel A capture in ``smp_capture`` and the TAP's
   ``tdo_c2p``) lead their chain. A falling-edge flop after a rising-edge flop
   of the same clock would take the same bit in the same cycle. Behind a lockup

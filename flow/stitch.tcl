@@ -557,7 +557,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set position 0
     foreach flop $ordered {
         lassign [dict get $domain_of [$flop getName]] clock edge
-        if {$launch ne "" && [lindex [dict get $domain_of [$launch getName]] 0] ne $clock} {
+        # A falling-edge launcher into a rising-edge flop already gives half a period of hold, and a latch on
+        # its inverted clock would open at the capturing edge, leaving the hop to the skew between the trees
+        # (tdo_c2p into the 60 MHz registers of chain 5, whose shift simulation of pnr25r failed there).
+        set half_cycle [expr {$launch ne "" && [lindex [dict get $domain_of [$launch getName]] 1] eq "fall" && $edge eq "rise"}]
+        if {$launch ne "" && [lindex [dict get $domain_of [$launch getName]] 0] ne $clock && !$half_cycle} {
             # The latch is transparent while its GATE_N is low, so it takes the launching flop's own clock
             # pin and holds the old bit through the phase in which the launching edge arrives.
             incr lockups

@@ -603,9 +603,14 @@ foreach index {0 1 2 3 4 5} {
         }
         set rising [expr {$rising || $edge eq "rise"}]
         if {$previous ne ""} {
-            set previous_clock [lindex [domain $previous] 0]
-            if {$previous_clock ne $clock && $latch eq ""} {
+            lassign [domain $previous] previous_clock previous_edge
+            set half_cycle [expr {$previous_edge eq "fall" && $edge eq "rise"}]
+            if {$previous_clock ne $clock && $latch eq "" && !$half_cycle} {
                 fail "chain $index changes from $previous_clock to $clock at [$cell getName] without a lockup latch"
+            }
+            # A latch on a falling-edge launcher's clock opens at the edge at which the next flop samples.
+            if {$previous_clock ne $clock && $latch ne "" && $half_cycle} {
+                fail "lockup latch [$latch getName] in chain $index opens at the edge at which [$cell getName] samples"
             }
             if {[string match *stage1_q* [$previous getName]]} {
                 if {[[$cell findITerm D] getNet] ne [[$previous findITerm Q] getNet] || $latch ne ""} {

@@ -18,8 +18,9 @@ source flow/sdc/resets.sdc
 
 # HOLD BETWEEN DOMAINS
 # Every flop takes its scan data pin in shift. A scan hop between domains passes a lockup latch that the
-# launching clock opens on its falling edge, half a test period after the launch, so it keeps about 16 ns of
-# hold margin over the 4 ns between the clk_core tree and the short smp_clk and tck trees. The D pins are not
+# launching clock opens on its falling edge, half a test period after the launch, or it starts at a falling-edge
+# flop and is sampled at the next rising edge, so it keeps about 16 ns of hold margin over the 4 ns between the
+# clk_core tree and the short smp_clk and tck trees. The D pins are not
 # read in shift, though the flops' Liberty checks them whatever SCE holds. Hold between domains is therefore
 # not checked here. Setup stays, at the full test period. The exceptions name registers, so that the scan
 # ports keep their hold checks.
