@@ -429,6 +429,40 @@ reports, over a core of 1,920.96 x 1,867.32 um.
      - not run
      - not kept
      - 1,796 hold delay cells against 1,305; not taken
+   * - pnr24
+     - first ECO round, 2ed6f2b (mended RTL) from its synthesis
+     - 38,100
+     - -2.018
+     - -137.00
+     - -0.187
+     - 0 router violations
+     - not run
+     - not kept
+     - route's extraction; check-floorplan failed on pnr24r (u_fold_b15's
+       collar read cells north of its macro), so stopped
+   * - pnr24r
+     - sign-off, pnr24's route without the ECO round
+     - 38,100
+     - -2.018
+     - not read
+     - -0.945
+     - 0 router violations
+     - 0
+     - not kept
+     - SIGNOFF FAIL (slack, clocks, electrical); power 72.80 mW and drop
+       0.77% at the drop condition; LVS passed
+   * - pnr25
+     - first ECO round, a115e63 and 21531a7 (collar registers in their
+       fences)
+     - 38,100
+     - -2.666
+     - -211.17
+     - -0.541
+     - 0 router violations
+     - not run
+     - not kept
+     - route's extraction; tree -0.549 ns with 1,821 hold delay cells;
+       stopped at the session's end
 
 Cells are standard cells without pads, ties and buffers, as ``flow/synth.tcl``
 counts them. run1's figures are those of its second placement, with setup
@@ -441,7 +475,7 @@ is timed after its tree and hold sessions, one corner a session, and pnr4b
 after its tree, both corners in one session (``runs/pnr4.rst``, and
 ``runs/pnr5-signoff.rst`` for pnr5, ``runs/pnr6.rst`` for pnr6 and pnr6b, ``runs/pnr7.rst``
 for eco1, eco2 and pnr7, ``runs/pnr8.rst`` for eco8a, pnr8 and pnr8b, ``runs/pnr9.rst`` for eco9
-and pnr9, ``runs/pnr10.rst`` for pnr10 and eco10, ``runs/pnr11.rst`` for pnr11 to pnr13, whose figures are the tree stage's with both corners in one session, ``runs/pnr14.rst`` for pnr14 and pnr15, ``runs/pnr16.rst`` for pnr16 to pnr18 and the tree trials ctsA to ctsE, and ``runs/pnr19.rst`` for pnr19 to pnr23). run8 and run9 are
+and pnr9, ``runs/pnr10.rst`` for pnr10 and eco10, ``runs/pnr11.rst`` for pnr11 to pnr13, whose figures are the tree stage's with both corners in one session, ``runs/pnr14.rst`` for pnr14 and pnr15, ``runs/pnr16.rst`` for pnr16 to pnr18 and the tree trials ctsA to ctsE, ``runs/pnr19.rst`` for pnr19 to pnr23, and ``runs/pnr24.rst`` for pnr24, pnr24r, pnr25 and pnr25r). run8 and run9 are
 placements at four threads, run7 and pnr3 ran at eight (``runs/run7.rst``,
 ``runs/pnr3.rst``).
 

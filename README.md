@@ -37,8 +37,8 @@ passed sign-off on the flow platform's older copy of the views and reads
 | Hold, every mode and corner | 0 ns | +0.046 ns at fast (pnr9 on the same views +0.018 ns) | sign-off |
 | Capture mode, 25 MHz | 40 ns | setup passes at every corner, hold in the row above | sign-off |
 | Clock slew and port-register skew | 150 ps at typical, Liberty limits | passes | sign-off |
-| Power, workload | for the IR limit | 92.93 mW | sign-off |
-| Static IR drop | 1.6% at the workload's power | 1.07% (12.9 mV) on VDD, 0.84% (10.1 mV) on VSS | sign-off |
+| Power, both channels folding every slot | for the IR limit | 92.93 mW on release 1.3's own workload, which folded about 70% of its slots | sign-off |
+| Static IR drop | 1.6% at the power of both channels folding every slot, with the uplink and output running | 1.07% (12.9 mV) on VDD, 0.84% (10.1 mV) on VSS at that lighter workload's power, so not at the required condition | sign-off |
 | DRC, LVS | no marker, ports and nets match | 0 DRC markers, 863 KLayout rules with density (2,442 s); LVS passed | sign-off |
 | Antennas | ratio 200 | passes | sign-off |
 | Parasitics | every loaded net extracted | every net at every corner | sign-off |
@@ -126,9 +126,12 @@ recovered and spare cells for metal-only changes. What has landed:
   for coverage and mutants but not at a release): MBIST stuck faults at both
   ends of the March range and at A15's address 154, fold distances 1 to 5 with
   idle gaps and resets in an integration and in each record
-  (`tests/extra/georgina_traffic_tb.sv`), and test mode
-  (`tests/extra/georgina_test_mode_tb.sv`). Lock, design, bench, coverage and
-  mutants pass on cd01589 (26 of 30 and 16 of 20, `make function`);
+  (`tests/extra/georgina_traffic_tb.sv`), test mode
+  (`tests/extra/georgina_test_mode_tb.sv`), and MBIST requests placed in each
+  core cycle around the first byte of each channel's record, with `clk_core`
+  started after `rst_n` rises (`tests/extra/georgina_handshake_tb.sv`). Lock,
+  design, bench, coverage and mutants pass on b255712 (26 of 30 and 16 of 20,
+  `signoff run --only lock,design,bench,coverage,mutants`);
 - the outline pinned in `flow/config.mk` (core 1,928.64 x 1,874.88 um, die
   2,688.96 x 2,638.44 um), with the floorplan stopping if utilization leaves
   0.52 by more than 0.01 (0.526 on the gated RTL);
@@ -173,7 +176,8 @@ found, so that change was reverted. pnr20's first ECO round repaired to
 with 23 slew and capacitance violations; the worst paths are now the post
 correlator's `next_start_q` and `u_fold_b7`'s fold loop (`runs/pnr19.rst`).
 Sign-off's power item on pnr18's route, before any ECO cell or fill, read
-58.96 mW on the workload (clock tree 18.21 mW and registers 15.30 mW, against
+58.96 mW on the workload case of that time, which folded about 70% of its
+slots (clock tree 18.21 mW and registers 15.30 mW, against
 37.49 and 31.01 mW in release 1.3; `runs/pnr16.rst`), under the 79.0 mW goal;
 no final database has been measured. No figure of the gated design's drop,
 DRC or LVS exists yet.
@@ -200,6 +204,14 @@ and the own checks. Open:
 
 Weaknesses that stay listed:
 
+- the TAP loads MBIST_CTRL on the rising `tck` edge that leaves Update-DR,
+  half a `tck` period after the falling edge in Update-DR at which IEEE
+  1149.1 updates a data register;
+- the workload case's gap between integrations (INT_GAP 2494) is the
+  smallest that the dump at eight lanes allows, 2 core cycles above a late
+  start, so at fewer than eight lanes its second start is late and the run
+  fails; the drop figure is therefore defined at eight lanes or more;
+- the handshake bench runs at eight lanes only;
 - the memory model has no fault that only a port A read sees, so no run
   reaches the collar's port A compare of the last March element;
 - the traffic bench locks `smp_clk` to `clk_core` and drives bursts of up to
@@ -208,16 +220,14 @@ Weaknesses that stay listed:
 - the clock correlators' gate stays open for two cycles after each fold, so
   it is open in about 0.6 of the workload's cycles.
 
-Surviving mutants of the default draw on cd01589, each without a test that
-catches it:
+Surviving mutants of the default draw on b255712 (26 of 30 and 16 of 20
+caught), each without a test that catches it:
 
 - `pc_lane` `flush_q` stuck at 1 in the lane clock enable: the lane then
   clocks every cycle, which costs power and changes no output;
 - `cfg_regs` `release_q` and `post_corr` `record_channel_q` without reset:
   the first is loaded with 0 in the two core cycles that every reset holds,
   and the second is loaded by the first record after reset, always channel A;
-- `fold_unit` `overflow` in A15 without reset: the flag is cleared at every
-  integration start, before any record reads it;
 - `mbist_ctrl` `state_q[1]` stuck at 1 in the FINISH decode of `mbist_fail`:
   the flag is loaded one state early, while the TAP still masks it;
 - `post_corr` `due_q` set when `run` clears, which nothing reads while the
