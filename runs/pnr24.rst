@@ -160,3 +160,99 @@ Sign-off 1.6d on pnr25r failed slack (setup -2.666 ns at slow), clocks and
 electrical, with the routing tool row open; placement, antennas, grid,
 parasitics, bench, power, drop, gate simulation, mutants and equivalence
 passed.
+
+pnr26 and pnr26r: the layout of the sources as they stand
+---------------------------------------------------------
+
+pnr26 is ``make signoff THREADS=7 ECO_ROUNDS=1`` of 331e856 from its stitch
+stage, on pnr25's placement (the placement stages' inputs are unchanged since
+1028346). Its tree equals pnr25's (-0.549 ns, TNS -20.2 ns at slow after the
+hold sessions, +0.050 ns of hold at fast, 1,821 hold delay cells), and its
+route had 0 router violations and 0 antenna violations after 1,338 s of
+detailed routing. Its extraction read:
+
+.. code-block:: text
+
+   round 1 input route
+   flow_slow max wns -4.314 tns -250.192
+   flow_slow min wns -0.629 tns -53.545
+   flow_fast min wns -0.322 tns -38.388
+   slew_and_capacitance_violations 129
+   detoured_nets 60 over_half_perimeter_um 42899 worst net22858 1295.4 um in guides 3636.0 um
+
+The worst setup paths run from ``u_fold_b7``'s collar ``expect_q`` to its fail
+flag and fail address (-4.314 to -3.698 ns, the launch clock behind the
+collar gate 0.65 ns late) and along the post correlator's 32-bit slot counter
+(``slot_count_q[2]`` to ``[31]``, -3.453 ns). pnr25's route of the same tree
+read -2.666 ns, so the collar path moved with the detailed route alone. The
+ECO round was in its detailed route when the session ended; it has no result.
+
+pnr26r is pnr26's route finished without the ECO round and signed off, as
+pnr24r, with the configuration of f1c648c. Own checks: ``check-floorplan`` and
+``check-scan`` passed (8 lockup latches), the shift simulation passed through
+six chains of 1,251 flops, the four-state simulation passed, and
+``check-routed`` failed on the SRAM clock lead (0.125 to 1.587 ns against 0.50
++- 0.25 ns), which the ECO round retunes. ``make hold-cells`` was not run, since
+it reads the ECO round's extraction.
+
+Sign-off 1.6d gave SIGNOFF FAIL with 24 items passed, failed slack, clocks and
+electrical, and the routing ``top_layer`` tool row open. These three now stand
+in ``signoff/pending`` with the own ``check-routed`` and ``hold-cells`` rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - pnr24r
+     - pnr25r
+     - pnr26r
+   * - check-floorplan
+     - failed (``u_fold_b15``)
+     - passed
+     - passed
+   * - Shift simulation
+     - passed
+     - failed (chain 5)
+     - passed
+   * - Setup, slow
+     - -2.018 ns
+     - -2.666 ns
+     - -4.314 ns
+   * - Hold, slow / fast
+     - -0.945 / -0.262 ns
+     - -0.576 ns at slow
+     - -0.423 / -0.241 ns
+   * - Slew and capacitance pins at slow, func
+     - not read
+     - 69 and 52
+     - 66 and 49
+   * - Power at the drop condition
+     - 72.80 mW
+     - 73.96 mW
+     - 73.91 mW
+   * - Static drop, worst rail
+     - 0.77% (9.23 mV)
+     - 0.77% (9.20 mV)
+     - 0.77% (9.19 mV)
+   * - DRC markers, LVS
+     - 0, passed
+     - 0, passed
+     - 0, passed
+   * - Signal wire
+     - 3,843.7 mm
+     - 4,078.4 mm
+     - 4,079.3 mm
+
+pnr26r's power splits into 19.97 mW of clock tree, 17.73 mW of registers,
+10.03 mW of combinational cells, 15.87 mW in the SRAMs and 10.31 mW in the
+pads (internal 49.50 mW, switching 24.40 mW), under the 79.0 mW goal. Its
+drop, 0.77% against 1.6%, is measured at the required condition, but on a
+route without ECO cells or closed timing, so it is the figure of this layout,
+not of a signed-off one. Coverage stays at 99.1% of lines and 98.7% of
+branches, mutants at 27 of 30 and 16 of 20 with the extra benches (86.7% and
+80% by the design's own bench alone, sign-off's notes), and the bench at 0
+samples lost and 5,978 dump cycles.
+
+Not run or not checked: the ECO round on any layout of the mended RTL,
+``make hold-cells``, ``make clock-report``, the strict antenna deck and the
+integration note's figure tables, which remain release 1.3's.

@@ -462,7 +462,40 @@ reports, over a core of 1,920.96 x 1,867.32 um.
      - not run
      - not kept
      - route's extraction; tree -0.549 ns with 1,821 hold delay cells;
-       stopped at the session's end
+       stopped for pnr26
+   * - pnr25r
+     - sign-off, pnr25's route without the ECO round
+     - 38,100
+     - -2.666
+     - not read
+     - -0.576
+     - 0 router violations
+     - 0
+     - not kept
+     - SIGNOFF FAIL (slack, clocks, electrical); shift simulation failed in
+       chain 5 behind tdo_c2p's lockup latch
+   * - pnr26
+     - first ECO round, 331e856 from the stitch stage
+     - 38,100
+     - -4.314
+     - -250.19
+     - -0.322
+     - 0 router violations
+     - not run
+     - not kept
+     - route's extraction; stopped in the ECO round's detailed route at the
+       session's end
+   * - pnr26r
+     - sign-off, pnr26's route without the ECO round
+     - 38,100
+     - -4.314
+     - not read
+     - -0.423
+     - 0 router violations
+     - 0
+     - not kept
+     - SIGNOFF FAIL (slack, clocks, electrical, now pending); own checks pass
+       but check-routed; 73.91 mW and 0.77% drop at the drop condition
 
 Cells are standard cells without pads, ties and buffers, as ``flow/synth.tcl``
 counts them. run1's figures are those of its second placement, with setup

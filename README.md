@@ -9,7 +9,7 @@ over JTAG and a park flag on the uplink outputs. The sources are revision B
 (IDCODE 0x2475_2001, a reported clamp sets the error flag), with clock gates on
 the idle registers and spare cells for metal-only changes, for release 2.0.
 
-![Routed georgina, pnr10](runs/pnr10-routed.png)
+![Routed georgina, pnr26r: the sources as they stand, routed without an ECO round](runs/pnr26r-routed.png)
 
 The interface is specified in `doc/interface.rst`, the implementation and its
 budgets in `doc/plan.rst`, and the review of the plan in
@@ -21,7 +21,8 @@ integration and production test. Runs are recorded under `runs/`.
 
 The figures below are those of release 1.3, the last release, whose layouts
 are revision A and revision B as an ECO on it. The sources as they stand, for
-release 2.0, have not yet completed a layout (see Release 2.0 below).
+release 2.0, have a routed and signed-off layout without its ECO round, pnr26r,
+which does not close (see Release 2.0 below).
 
 Sign-off times the standard cells with the kit's Liberty, the views that the
 flow reads (design review, change p). Revision A's figures come from release
@@ -130,7 +131,7 @@ recovered and spare cells for metal-only changes. What has landed:
   (`tests/extra/georgina_test_mode_tb.sv`), and MBIST requests placed in each
   core cycle around the first byte of each channel's record, with `clk_core`
   started after `rst_n` rises (`tests/extra/georgina_handshake_tb.sv`). Lock,
-  design, bench, coverage and mutants pass on b255712 (26 of 30 and 16 of 20,
+  design, bench, coverage and mutants pass on b255712 (27 of 30 and 16 of 20,
   `signoff run --only lock,design,bench,coverage,mutants`);
 - the outline pinned in `flow/config.mk` (core 1,928.64 x 1,874.88 um, die
   2,688.96 x 2,638.44 um), with the floorplan stopping if utilization leaves
@@ -145,6 +146,22 @@ recovered and spare cells for metal-only changes. What has landed:
 - the clock tree stage for clock gates (bf805d9, `runs/pnr11.rst`): leaves
   sized for their load, the divider's gate on the trunk, gates on the
   register tree where one fits, and hold repaired one corner at a time.
+
+The latest layout of the sources is pnr26r: `make signoff THREADS=7
+ECO_ROUNDS=1` of 331e856 from its stitch stage, whose route was finished
+without the ECO round and signed off (`runs/pnr24.rst`). Sign-off 1.6d gave
+SIGNOFF FAIL: setup -4.314 ns at slow (`u_fold_b7`'s collar compare), hold
+-0.423 ns at slow and -0.241 ns at fast, port-register skew and clock slew,
+and 66 slew and 49 capacitance pins over at slow. These stand in
+`signoff/pending`, beside the routing tool row. DRC (0 markers), LVS,
+antennas, the grid, parasitics, equivalence, crossings, the bench and gate
+simulation passed. At the drop limit's condition (the workload's second
+integration, both channels folding every slot) it drew 73.91 mW, under the
+79.0 mW goal, with a static drop of 0.77% (9.19 mV) against 1.6%. The
+floorplan, scan, shift and four-state checks passed; `check-routed` failed on
+the SRAM clock lead, which the ECO round retunes, and `make hold-cells` did
+not run. The tree stage put in 1,821 hold delay cells, above release 1.3's
+1,523. No ECO round has finished on the sources as they stand.
 
 Open for the release: a layout of the gated design that closes. pnr11 to
 pnr13 stopped at the tree stage with -5.05 to -6.45 ns of setup and 3,700 to
@@ -189,7 +206,8 @@ The design is not signed off, since only SIGNOFF PASS is. Closed in releases
 corner on the kit's views, parasitics of every net, electrical, DRC, LVS, drop
 and the own checks. Open:
 
-- release 2.0's layout (above);
+- release 2.0's layout (above): slack, clocks and electrical on pnr26r, with
+  the own `check-routed` and `hold-cells` rows (`signoff/pending`);
 - the `top_layer` item of routing, a tool row: it counts the bond pads'
   TopMetal2 port pins as nets above Metal5. It stands with signoff 1.6d in
   releases 1.1 to 1.3, and `make check-routed` checks in its place that every
@@ -220,7 +238,7 @@ Weaknesses that stay listed:
 - the clock correlators' gate stays open for two cycles after each fold, so
   it is open in about 0.6 of the workload's cycles.
 
-Surviving mutants of the default draw on b255712 (26 of 30 and 16 of 20
+Surviving mutants of the default draw on b255712 (27 of 30 and 16 of 20
 caught), each without a test that catches it:
 
 - `pc_lane` `flush_q` stuck at 1 in the lane clock enable: the lane then
