@@ -51,6 +51,31 @@ proc trace_clock {net} {
     return $found
 }
 
+# A lockup latch is transparent while GATE_N is low, so it takes its launching flop's clock without inversion:
+# closed through the high phase and open in the low phase. A falling-edge flop's clock pin sits behind an odd
+# number of inverters, so the latch takes the net ahead of the last of them.
+proc rising_clock_net {net} {
+    while {[lindex [trace_clock $net] 1] % 2} {
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                break
+            }
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match sg13g2_slgcp_* $master]} {
+            set net [[$cell findITerm CLK] getNet]
+        } elseif {[string match sg13g2_inv_* $master] || [string match sg13g2_buf_* $master]} {
+            set net [[$cell findITerm A] getNet]
+        } else {
+            error "no uninverted clock ahead of net [$net getName]"
+        }
+    }
+    return $net
+}
+
 # Spare flops have their clock tied low and stay out of the chains.
 set flops [lmap flop [insts_of sg13g2_sdf*] {expr {[string match spare_* [$flop getName]] ? [continue] : $flop}}]
 foreach flop $flops {
@@ -557,13 +582,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set position 0
     foreach flop $ordered {
         lassign [dict get $domain_of [$flop getName]] clock edge
-        # A falling-edge launcher into a rising-edge flop already gives half a period of hold, and a latch on
-        # its inverted clock would open at the capturing edge, leaving the hop to the skew between the trees
-        # (tdo_c2p into the 60 MHz registers of chain 5, whose shift simulation of pnr25r failed there).
-        set half_cycle [expr {$launch ne "" && [lindex [dict get $domain_of [$launch getName]] 1] eq "fall" && $edge eq "rise"}]
-        if {$launch ne "" && [lindex [dict get $domain_of [$launch getName]] 0] ne $clock && !$half_cycle} {
-            # The latch is transparent while its GATE_N is low, so it takes the launching flop's own clock
-            # pin and holds the old bit through the phase in which the launching edge arrives.
+        if {$launch ne "" && [lindex [dict get $domain_of [$launch getName]] 0] ne $clock} {
+            # Every clock change gets a latch on the launching domain's clock. Behind a rising-edge launcher it
+            # holds the old bit through the high phase in which the launching edge arrives; behind a falling-edge
+            # launcher it passes the new bit in the low phase and holds it across the next rising edge.
             incr lockups
             set latch [odb::dbInst_create $block $latch_master scan_lockup_${chain}_$position]
             set tie [odb::dbInst_create $block $tie_master scan_lockup_${chain}_${position}_tie]
@@ -571,7 +593,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             [$tie findITerm L_HI] connect $tie_net
             [$latch findITerm RESET_B] connect $tie_net
             [$latch findITerm D] connect $previous
-            [$latch findITerm GATE_N] connect [[$launch findITerm CLK] getNet]
+            [$latch findITerm GATE_N] connect [rising_clock_net [[$launch findITerm CLK] getNet]]
             set previous [odb::dbNet_create $block scan_lockup_${chain}_${position}_q]
             [$latch findITerm Q] connect $previous
             lassign [$launch getLocation] x y

@@ -43,7 +43,8 @@ foreach inst [$block getInsts] {
 }
 
 # SCAN CHAINS
-# Bypass one lockup latch, and move a synchronizer's second stage one place down its chain.
+# Bypass one lockup latch, put another on an inverted clock (the TAP's falling-edge tdo flop's clock pin), and
+# move a synchronizer's second stage one place down its chain.
 proc scan_input {net skip} {
     foreach iterm [$net getITerms] {
         set pin [[$iterm getMTerm] getName]
@@ -61,6 +62,21 @@ foreach inst [$block getInsts] {
         set target [scan_input [[$inst findITerm Q] getNet] $inst]
         odb::dbInst_destroy $inst
         $target connect $input
+        break
+    }
+}
+
+set inverted "NULL"
+foreach inst [$block getInsts] {
+    if {[string match *tdo_c2p* [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        set inverted [[$inst findITerm CLK] getNet]
+    }
+}
+foreach inst [$block getInsts] {
+    if {$inverted ne "NULL" && [string match sg13g2_dllrq* [[$inst getMaster] getName]]} {
+        [$inst findITerm GATE_N] disconnect
+        [$inst findITerm GATE_N] connect $inverted
+        puts "lockup latch [$inst getName] moved to the inverted clock [$inverted getName]"
         break
     }
 }

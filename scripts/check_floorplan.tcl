@@ -587,8 +587,11 @@ foreach index {0 1 2 3 4 5} {
     for {set position 0} {$position < [llength $chain]} {incr position} {
         set cell [lindex $chain $position]
         if {![is_flop $cell]} {
-            if {$previous eq "" || [[$cell findITerm GATE_N] getNet] ne [[$previous findITerm CLK] getNet]} {
-                fail "lockup latch [$cell getName] in chain $index is not clocked by its launching flop"
+            # A lockup latch is transparent while GATE_N is low: it takes its launching flop's clock without
+            # inversion, so that it holds through the high phase and passes in the low phase.
+            lassign [trace_clock [[$cell findITerm GATE_N] getNet]] gate_clock gate_inversions
+            if {$previous eq "" || $gate_clock ne [lindex [domain $previous] 0] || $gate_inversions % 2} {
+                fail "lockup latch [$cell getName] in chain $index is not clocked by its launching flop's uninverted clock"
             }
             set latch $cell
             incr lockups
@@ -604,13 +607,11 @@ foreach index {0 1 2 3 4 5} {
         set rising [expr {$rising || $edge eq "rise"}]
         if {$previous ne ""} {
             lassign [domain $previous] previous_clock previous_edge
-            set half_cycle [expr {$previous_edge eq "fall" && $edge eq "rise"}]
-            if {$previous_clock ne $clock && $latch eq "" && !$half_cycle} {
+            if {$previous_clock ne $clock && $latch eq ""} {
                 fail "chain $index changes from $previous_clock to $clock at [$cell getName] without a lockup latch"
             }
-            # A latch on a falling-edge launcher's clock opens at the edge at which the next flop samples.
-            if {$previous_clock ne $clock && $latch ne "" && $half_cycle} {
-                fail "lockup latch [$latch getName] in chain $index opens at the edge at which [$cell getName] samples"
+            if {$previous_clock eq $clock && $latch ne ""} {
+                fail "lockup latch [$latch getName] in chain $index sits inside clock $clock"
             }
             if {[string match *stage1_q* [$previous getName]]} {
                 if {[[$cell findITerm D] getNet] ne [[$previous findITerm Q] getNet] || $latch ne ""} {

@@ -26,6 +26,8 @@ grep -q "FAIL .* obstruction coordinates off the 5 nm grid" "$folder/broken.log"
 if grep -q "^ok   six scan chains" "$folder/good.log"; then
     grep -q "FAIL chain .* without a lockup latch" "$folder/broken.log" && grep -q "FAIL chain .* leaves synchronizer first stage" "$folder/broken.log" \
         || { echo "selftest: the check passes a bypassed lockup latch or a split synchronizer"; exit 1; }
+    grep -q "FAIL lockup latch .* not clocked by its launching flop's uninverted clock" "$folder/broken.log" \
+        || { echo "selftest: the check passes a lockup latch on an inverted clock"; exit 1; }
 fi
 if grep -q "^ok   scan chain heads and tails" "$folder/good.log"; then
     grep -q "FAIL scan chain 0 tail" "$folder/broken.log" && grep -q "FAIL scan chain 1 head" "$folder/broken.log" \
