@@ -170,9 +170,10 @@ top = "georgina_test_mode_tb"
 files = ["tb/models/sram_2p_model.v", "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v", "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v", "tests/extra/georgina_test_mode_tb.sv"]
 plusargs = ["+test=capture", "+test=entry"]
 
-# MBIST requests placed in each core cycle around the first byte of channel A's and of channel B's record, and
-# clk_core started after rst_n rises (interface specification, sections Result records and Resets)
+# MBIST requests placed in each core cycle around the first byte of channel A's and of channel B's record,
+# clk_core started after rst_n rises, and an update of 1 into MBIST_CTRL with tck stopped low after the falling
+# edge in Update-DR (interface specification, sections Result records, Resets and Test access port)
 [[extra_bench]]
 top = "georgina_handshake_tb"
 files = ["tb/models/sram_2p_model.v", "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v", "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v", "tb/georgina_tb_pkg.sv", "tests/extra/georgina_handshake_tb.sv"]
-plusargs = ["+test=record_mbist +channel=a", "+test=record_mbist +channel=b", "+test=late_core_clock"]
+plusargs = ["+test=record_mbist +channel=a", "+test=record_mbist +channel=b", "+test=late_core_clock", "+test=tck_stop"]

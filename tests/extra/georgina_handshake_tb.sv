@@ -82,6 +82,7 @@ module georgina_handshake_tb;
   bit    tck_running = 1'b0;
   bit    smp_locked = 1'b0;
   real   tck_stretch = 0.0;
+  bit    tck_hold = 1'b0;               // holds tck low after its next falling edge
 
   // CHECK RESULTS
   int    failures = 0;
@@ -156,7 +157,7 @@ module georgina_handshake_tb;
     end
   end
 
-  // The low phase of one cycle can be stretched to place an Update-DR edge.
+  // The low phase of one cycle can be stretched to place an Update-DR edge, or held while tck_hold is set.
   initial begin : test_clock
     wait (tck_running);
     #11.3;
@@ -165,6 +166,7 @@ module georgina_handshake_tb;
       #(tck_period / 2.0);
       if (tck_stretch > 0.0) #(tck_stretch);
       tck_stretch = 0.0;
+      wait (!tck_hold);
       tck = 1'b1;
       #(tck_period / 2.0);
     end
@@ -751,6 +753,77 @@ module georgina_handshake_tb;
     late_case(6.0, 0.0, "clk_core 6 us late");
   endtask
 
+  // TCK STOPPED IN UPDATE-DR
+  // IEEE 1149.1 loads a data register's latched output on the falling edge of TCK in Update-DR, and TCK may then
+  // stay low for as long as the tester likes (interface specification, Test access port). A 1 updated into
+  // MBIST_CTRL must therefore start MBIST with tck stopped low after that edge, and the test must run to done.
+  localparam int STOP_ENTRY_CYCLES = 16;   // bound on the request's synchronizer and MBIST entry (5 on c753b83)
+  localparam int STOP_RUN_CYCLES   = 20000;  // MBIST and its clear sweep (interface specification, MBIST)
+
+  task automatic test_tck_stop();
+    bit out;
+    int cycles;
+    real update_time;
+    logic [101:0] status;
+    watchdog_ns = 600000.0;
+    smp_locked = 1'b0;
+    power_up();
+    #(200.0);
+    rst_n = 1'b1;
+    wait_ready_level(1'b1, 20000, "clear sweep after rst_n");
+    wait_core(20);
+    tap_reset();
+    tap_ir(IR_MBIST_CTRL);
+    tap_step(1'b1, 1'b0, out);          // Select-DR-Scan
+    tap_step(1'b0, 1'b0, out);          // Capture-DR
+    tap_step(1'b0, 1'b0, out);          // Shift-DR
+    tap_step(1'b1, 1'b1, out);          // the 1 is shifted, Exit1-DR
+    tap_step(1'b1, 1'b0, out);          // Update-DR
+    tck_hold = 1'b1;
+    @(negedge tck);
+    update_time = $realtime;
+    #2;
+    tms = 1'b0;
+    $display("[%0.1f ns] tck stopped low after its falling edge in Update-DR", $realtime);
+
+    cycles = 0;
+    while (sts_ready !== 1'b0 && cycles <= STOP_ENTRY_CYCLES) begin
+      @(negedge clk_core);
+      cycles++;
+    end
+    if (sts_ready !== 1'b0) begin
+      fail($sformatf("tck stopped in Update-DR: sts_ready still high %0d core cycles after the update of 1 (sts_busy %b)",
+                     STOP_ENTRY_CYCLES, sts_busy));
+      tck_hold = 1'b0;
+      return;
+    end
+    pass($sformatf("tck stopped in Update-DR: sts_ready fell %0d core cycles after the falling edge", cycles));
+    wait_core(4);
+    if (sts_busy !== 1'b1) fail("tck stopped in Update-DR: sts_busy low while MBIST runs");
+
+    cycles = 0;
+    while (sts_ready !== 1'b1 && cycles <= STOP_RUN_CYCLES) begin
+      @(negedge clk_core);
+      cycles++;
+    end
+    if (sts_ready !== 1'b1) fail($sformatf("tck stopped in Update-DR: MBIST not over after %0d core cycles", STOP_RUN_CYCLES));
+    else pass($sformatf("tck stopped in Update-DR: MBIST and its sweep over %0d core cycles later, tck still stopped",
+                        cycles));
+    if (tck !== 1'b0) fail("tck moved while it was held");
+
+    tck_hold = 1'b0;
+    tap_idle(8);
+    read_mbist_status(status);
+    if (status[0] !== 1'b1 || status[1] !== 1'b0)
+      fail($sformatf("tck stopped in Update-DR: MBIST_STATUS done %b fail %b", status[0], status[1]));
+    else
+      pass("tck stopped in Update-DR: MBIST_STATUS reads done with every macro clean");
+    tap_ir(IR_MBIST_CTRL);
+    tap_request(1'b0, -1.0, update_time);
+    wait_core(100);
+    if (sts_ready !== 1'b1 || sts_busy !== 1'b0) fail("request dropped: sts_ready low or sts_busy high");
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "record_mbist";
@@ -760,6 +833,7 @@ module georgina_handshake_tb;
     case (test_name)
       "record_mbist":    test_record_mbist();
       "late_core_clock": test_late_core_clock();
+      "tck_stop":        test_tck_stop();
       default:           fail({"unknown test ", test_name});
     endcase
     finish_run();
