@@ -1333,9 +1333,11 @@ the test clock.
 clock edge``, position 1 next to ``scan_in``. A lockup latch has ``lockup``
 in the edge column, the launching clock, and the position of the flop before
 it. The latches are ``sg13g2_dllrq_1`` (``scan_lockup_<chain>_<position>``)
-with GATE_N on the clock of the launching flop, one at each change of clock
-domain, except where a falling-edge flop launches into a rising-edge flop
-(``tdo_c2p`` at the head of chain 5), which is a half-cycle hop. In this file ``clk_half`` is the 60 MHz branch behind ``clk_mux2``,
+with GATE_N on the launching flop's clock without inversion, so each is open
+in the low phase, one at each change of clock domain. Behind a falling-edge
+launcher (the TAP's registers at the head of chain 5) the latch passes the
+bit in the low phase after the launch and holds it across the next rising
+edge. In this file ``clk_half`` is the 60 MHz branch behind ``clk_mux2``,
 which is ``clk_core`` in test.
 
 .. BEGIN FIGURES chains (written by scripts/integration_figures.py)
@@ -1419,7 +1421,8 @@ which is ``clk_core`` in test.
 .. END FIGURES chains
 
 A chain that holds falling-edge flops begins with them: the channel A capture
-flops (``fall_a_q``) and the ``tdo`` register (``tdo_c2p``). They take
+flops (``fall_a_q``) and the TAP's ``tdo`` register (``tdo_c2p``), latched
+instruction (``ir_q``) and MBIST request (``mbist_request``). They take
 ``scan_in`` on the falling edge, so their first bit reaches ``scan_out`` one
 rising edge early, and a load needs one shift clock fewer than the chain has
 flops.
@@ -1490,7 +1493,8 @@ follows:
    ``tms`` high. ``rst_n`` is high and ``clk_core`` runs.
 2. Optionally read IDCODE and compare with 0x2475_2001 (0x1475_2001 on
    release 1.3's revision A).
-3. Load MBIST_CTRL and shift a 1. Update-DR raises the request.
+3. Load MBIST_CTRL and shift a 1. The falling edge of ``tck`` in Update-DR
+   raises the request; ``tck`` may stop low after that edge.
 4. With ``run`` clear, wait for ``sts_busy`` to fall and ``sts_ready`` to rise,
    or read MBIST_STATUS until bit 0 is set. Keep ``tck`` running, because done
    reaches the TAP through a two-flop synchronizer. Do not pass through

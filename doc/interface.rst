@@ -705,7 +705,12 @@ Test access port
 ----------------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary
-scan. The instruction register captures ``0001``.
+scan. The instruction register captures ``0001``. The shift stages move on the
+rising edge of ``tck``. The instruction and the MBIST request take their new
+values on the falling edge of ``tck`` in Update-IR and Update-DR, and IDCODE
+and a dropped request on the falling edge in Test-Logic-Reset, so ``tck`` may
+stop low after that edge: an update of 1 into MBIST_CTRL starts MBIST with
+``tck`` stopped.
 
 .. list-table::
    :header-rows: 1

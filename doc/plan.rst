@@ -761,17 +761,20 @@ Scan:
 - A lockup latch ``sg13g2_dllrq_1`` sits at every clock-domain change in a
   chain. The domains counted are ``clk_core``, the 60 MHz branch behind
   ``clk_mux2``, ``smp_clk`` and ``tck``. The latch's GATE_N takes the clock of
-  the domain that launches into it. A falling-edge flop that launches into a
-  rising-edge flop of another domain needs no latch, since the hop already has
-  half a period of hold, and a latch on its inverted clock would open at the
-  capturing edge (``tdo_c2p`` into the 60 MHz registers of chain 5).
-- The falling-edge flops (channel A capture in ``smp_capture`` and the TAP's
-  ``tdo_c2p``) lead their chain. A falling-edge flop after a rising-edge flop
-  of the same clock would take the same bit in the same cycle. Behind a lockup
+  the domain that launches into it without inversion, ahead of a falling-edge
+  flop's clock inverter, so the latch is open in the low phase. Behind a
+  rising-edge launcher it holds the old bit through the high phase in which
+  the launching edge arrives. Behind a falling-edge launcher (the TAP's
+  falling-edge registers into the 60 MHz registers) it passes the new bit
+  after the launching edge and holds it across the capturing rising edge.
+- The falling-edge flops (channel A capture in ``smp_capture``, and the TAP's
+  ``tdo_c2p``, latched instruction ``ir_q`` and MBIST request) lead their
+  chain. A falling-edge flop after a rising-edge flop of the same clock would
+  take the same bit in the same cycle. Behind a lockup
   latch from another clock, the latch would open at the falling edge at which
   the flop samples, so the stage would rest on the skew between the two trees.
   Each falling group therefore goes whole to the chain whose ``scan_in`` pad is
-  nearest (``smp_capture`` to chain 0, ``tdo_c2p`` to chain 5).
+  nearest (``smp_capture`` to chain 0, the TAP's to chain 5).
 - The other flops are split by x into six stripes, west to east in the order
   of the pads, so that every chain has the same flop count with its falling
   group. Each clock group of a stripe is walked in serpentine bands, straight

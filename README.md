@@ -222,9 +222,6 @@ and the own checks. Open:
 
 Weaknesses that stay listed:
 
-- the TAP loads MBIST_CTRL on the rising `tck` edge that leaves Update-DR,
-  half a `tck` period after the falling edge in Update-DR at which IEEE
-  1149.1 updates a data register;
 - the workload case's gap between integrations (INT_GAP 2494) is the
   smallest that the dump at eight lanes allows, 2 core cycles above a late
   start, so at fewer than eight lanes its second start is late and the run
