@@ -695,7 +695,8 @@ Clocks and resets
    * - ``tck``
      - 50 ns
      - 50%
-     - TAP on the rising edge, ``tdo`` changes on the falling edge
+     - TAP on the rising edge; ``tdo``, the instruction and the MBIST
+       request change on the falling edge
    * - ``out_clk``
      - 16.667 ns
      - 25%

@@ -387,7 +387,8 @@ Clocks and resets
    * - ``tck``
      - port ``tck`` (south)
      - 50 ns
-     - ``jtag_tap`` (TDO changes on the falling edge)
+     - ``jtag_tap`` (TDO, the instruction and the MBIST request change on
+       the falling edge)
      - ``trst_n`` only
 
 ``clk_core``, ``smp_clk`` and ``tck`` are mutually asynchronous. ``clk_half``
