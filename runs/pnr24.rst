@@ -184,8 +184,24 @@ The worst setup paths run from ``u_fold_b7``'s collar ``expect_q`` to its fail
 flag and fail address (-4.314 to -3.698 ns, the launch clock behind the
 collar gate 0.65 ns late) and along the post correlator's 32-bit slot counter
 (``slot_count_q[2]`` to ``[31]``, -3.453 ns). pnr25's route of the same tree
-read -2.666 ns, so the collar path moved with the detailed route alone. The
-ECO round was in its detailed route when the session ended; it has no result.
+read -2.666 ns, so the collar path moved with the detailed route alone.
+
+pnr26's ECO round finished (2 h 24 min at seven threads, from the route's end
+to ``eco.rpt``), and its finish stage was stopped in the GDS fill, so it has
+no GDS and no sign-off. The round retuned the SRAM clock leads (0.125 to
+1.587 ns before, 0.377 to 0.655 ns after, 50 swaps), put a buffer on two pad
+inputs and split the overflow flag's net, and its extraction read:
+
+.. code-block:: text
+
+   after eco
+   flow_slow max wns -1.695 tns -85.928
+   flow_slow min wns -0.051 tns -0.051
+   flow_fast min wns 0.047 tns 0.000
+   slew_and_capacitance_violations 17
+
+with 0 router violations, 0 open nets and 0 antenna violations. Its worst
+setup endpoint was ``u_fold_a19``'s ``write1_data_q[17]`` (-1.70 ns).
 
 pnr26r is pnr26's route finished without the ECO round and signed off, as
 pnr24r, with the configuration of f1c648c. Own checks: ``check-floorplan`` and
@@ -253,6 +269,6 @@ branches, mutants at 27 of 30 and 16 of 20 with the extra benches (86.7% and
 80% by the design's own bench alone, sign-off's notes), and the bench at 0
 samples lost and 5,978 dump cycles.
 
-Not run or not checked: the ECO round on any layout of the mended RTL,
+Not run or not checked: a finished GDS and sign-off of pnr26's ECO round,
 ``make hold-cells``, ``make clock-report``, the strict antenna deck and the
 integration note's figure tables, which remain release 1.3's.

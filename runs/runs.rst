@@ -483,8 +483,9 @@ reports, over a core of 1,920.96 x 1,867.32 um.
      - 0 router violations
      - not run
      - not kept
-     - route's extraction; stopped in the ECO round's detailed route at the
-       session's end
+     - route's extraction; the ECO round's extraction read -1.695 ns
+       (TNS -85.93 ns), hold -0.051 ns slow and +0.047 ns fast, 17 slew and
+       capacitance violations; stopped in the GDS fill
    * - pnr26r
      - sign-off, pnr26's route without the ECO round
      - 38,100
