@@ -129,3 +129,60 @@ equivalence, crossings, the bench, gate simulation, coverage and mutants
 passed. At the drop limit's condition it drew 74.12 mW (clock tree 19.82,
 registers 17.80, combinational 10.31, SRAMs 15.87, pads 10.33), under the
 79.0 mW goal, with a static drop of 0.80% (9.58 mV) against 1.6%.
+
+pnr27's ECO round and sign-off
+------------------------------
+
+pnr27's ECO round took 2 h 40 min at seven threads from the route's end. It
+removed 781 rebuffer cells in chains, pushed the clocks of 147 registers,
+retuned the SRAM clock leads (-2.248 to 0.909 ns before), and its first
+detailed route left 27 markers, which the mend stage cleared. Its extraction
+read:
+
+.. code-block:: text
+
+   after eco
+   flow_slow max wns -4.686 tns -238.910
+   flow_slow min wns 0.037 tns 0.000
+   flow_fast min wns 0.036 tns 0.000
+   slew_and_capacitance_violations 55
+
+with 0 router violations, 0 open nets and 0 antenna violations. The worst
+endpoints are still ``u_fold_b11``'s ``write1_data_q`` (-4.69, -3.81 ns) and
+``u_dl_nco_b.rate_q[4]`` (-2.83 ns).
+
+The script then took in ad4df97 (records and checks only, no layout input)
+and ran the own checks. ``check-floorplan`` and ``check-scan`` passed (9
+lockup latches), the shift simulation passed through six chains of 1,251 flops
+on the final netlist, the four-state simulation passed, and ``check-routed``
+failed on the SRAM clock lead (0.155 to 0.933 ns against 0.50 +- 0.25 ns,
+worst ``u_fold_b23``). ``make hold-cells`` counted 2,980 hold delay cells at
+fast in ``func``, 2,849 of them ``clk_core`` to ``clk_core`` (release 1.3:
+1,523), and ``make clock-report`` gave ``clk_core`` 2.492 ns of skew at slow
+over 6,342 registers (latency 4.471 to 6.963 ns).
+
+Sign-off 1.6d (``signoff run signoff/georgina.toml -D build=build/georgina
+--out build/signoff/pnr27 -j 7 --record``) gave SIGNOFF OPEN with 24 items
+passed and routing, slack, clocks and electrical open on their pending rows:
+
+.. code-block:: text
+
+   setup/func/slow     -4.6859 ns  u_fold_b11.hit3_s5 to write1_data_q[27]; 321 of 16183 endpoints
+   hold                passes in every mode and corner (+0.036 ns)
+   port_skew clk_core  0.553 ns in func (0.5), 1.703 ns in capture (1.2)
+   clock slew, typ     408.77 ps at u_fold_b15.shift_in (150)
+   slew/slow           37 pins over, worst _82861_/A 5.134 ns
+   capacitance/slow    5 pins over, worst _82860_/Y 345 fF
+
+DRC had 0 markers (3,487 s), and LVS, antennas, the grid, parasitics,
+equivalence, crossings, the bench, gate simulation, coverage (99.1% of lines,
+98.7% of branches) and mutants passed. At the drop limit's condition it drew
+75.01 mW (clock tree 20.27, registers 17.70, combinational 10.84, SRAMs 15.86,
+pads 10.33), under the 79.0 mW goal, with a static drop of 0.80% (9.63 mV)
+against 1.6%. ``runs/signoff.csv`` holds this run's ``--record``. The routing
+``top_layer`` tool row was tried again on pnr27r and pnr27 and fails as
+before on the 52 bond-pad port pins.
+
+Not run or not analysed: the integration note's figure tables (still release
+1.3's), ``make antenna-strict``, and the causes of the late launch clock in
+``u_fold_b11``, the long data nets and the ``clk_core`` port skew.

@@ -497,6 +497,30 @@ reports, over a core of 1,920.96 x 1,867.32 um.
      - not kept
      - SIGNOFF FAIL (slack, clocks, electrical, now pending); own checks pass
        but check-routed; 73.91 mW and 0.77% drop at the drop condition
+   * - pnr27
+     - first ECO round, bb0a264 (TAP update on the falling edge, a lockup
+       latch at every clock change) from its synthesis
+     - 37,812
+     - -4.686
+     - -238.91
+     - 0.036
+     - 0 router violations
+     - 0
+     - not kept
+     - ECO round's extraction (route's -9.104 ns); SIGNOFF OPEN (routing
+       tool row, setup, clocks, electrical), hold passes; 75.01 mW and 0.80%
+       drop at the drop condition; 2,980 hold delay cells
+   * - pnr27r
+     - sign-off, pnr27's route without the ECO round
+     - 37,812
+     - -9.104
+     - not read
+     - -2.305
+     - 0 router violations
+     - 0
+     - not kept
+     - SIGNOFF OPEN (routing tool row, slack, clocks, electrical); 74.12 mW
+       and 0.80% drop at the drop condition
 
 Cells are standard cells without pads, ties and buffers, as ``flow/synth.tcl``
 counts them. run1's figures are those of its second placement, with setup
@@ -509,7 +533,7 @@ is timed after its tree and hold sessions, one corner a session, and pnr4b
 after its tree, both corners in one session (``runs/pnr4.rst``, and
 ``runs/pnr5-signoff.rst`` for pnr5, ``runs/pnr6.rst`` for pnr6 and pnr6b, ``runs/pnr7.rst``
 for eco1, eco2 and pnr7, ``runs/pnr8.rst`` for eco8a, pnr8 and pnr8b, ``runs/pnr9.rst`` for eco9
-and pnr9, ``runs/pnr10.rst`` for pnr10 and eco10, ``runs/pnr11.rst`` for pnr11 to pnr13, whose figures are the tree stage's with both corners in one session, ``runs/pnr14.rst`` for pnr14 and pnr15, ``runs/pnr16.rst`` for pnr16 to pnr18 and the tree trials ctsA to ctsE, ``runs/pnr19.rst`` for pnr19 to pnr23, and ``runs/pnr24.rst`` for pnr24, pnr24r, pnr25 and pnr25r). run8 and run9 are
+and pnr9, ``runs/pnr10.rst`` for pnr10 and eco10, ``runs/pnr11.rst`` for pnr11 to pnr13, whose figures are the tree stage's with both corners in one session, ``runs/pnr14.rst`` for pnr14 and pnr15, ``runs/pnr16.rst`` for pnr16 to pnr18 and the tree trials ctsA to ctsE, ``runs/pnr19.rst`` for pnr19 to pnr23, and ``runs/pnr24.rst`` for pnr24 to pnr26r, and ``runs/pnr27.rst`` for pnr27 and pnr27r). run8 and run9 are
 placements at four threads, run7 and pnr3 ran at eight (``runs/run7.rst``,
 ``runs/pnr3.rst``).
 

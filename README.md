@@ -9,7 +9,7 @@ over JTAG and a park flag on the uplink outputs. The sources are revision B
 (IDCODE 0x2475_2001, a reported clamp sets the error flag), with clock gates on
 the idle registers and spare cells for metal-only changes, for release 2.0.
 
-![Routed georgina, pnr26r: the sources as they stand, routed without an ECO round](runs/pnr26r-routed.png)
+![Routed georgina, pnr27: the sources as they stand, after one ECO round](runs/pnr27-routed.png)
 
 The interface is specified in `doc/interface.rst`, the implementation and its
 budgets in `doc/plan.rst`, and the review of the plan in
@@ -21,8 +21,8 @@ integration and production test. Runs are recorded under `runs/`.
 
 The figures below are those of release 1.3, the last release, whose layouts
 are revision A and revision B as an ECO on it. The sources as they stand, for
-release 2.0, have a routed and signed-off layout without its ECO round, pnr26r,
-which does not close (see Release 2.0 below).
+release 2.0, have a signed-off layout after one ECO round, pnr27, which does
+not close (see Release 2.0 below).
 
 Sign-off times the standard cells with the kit's Liberty, the views that the
 flow reads (design review, change p). Revision A's figures come from release
@@ -147,21 +147,27 @@ recovered and spare cells for metal-only changes. What has landed:
   sized for their load, the divider's gate on the trunk, gates on the
   register tree where one fits, and hold repaired one corner at a time.
 
-The latest layout of the sources is pnr26r: `make signoff THREADS=7
-ECO_ROUNDS=1` of 331e856 from its stitch stage, whose route was finished
-without the ECO round and signed off (`runs/pnr24.rst`). Sign-off 1.6d gave
-SIGNOFF FAIL: setup -4.314 ns at slow (`u_fold_b7`'s collar compare), hold
--0.423 ns at slow and -0.241 ns at fast, port-register skew and clock slew,
-and 66 slew and 49 capacitance pins over at slow. These stand in
-`signoff/pending`, beside the routing tool row. DRC (0 markers), LVS,
-antennas, the grid, parasitics, equivalence, crossings, the bench and gate
-simulation passed. At the drop limit's condition (the workload's second
-integration, both channels folding every slot) it drew 73.91 mW, under the
-79.0 mW goal, with a static drop of 0.77% (9.19 mV) against 1.6%. The
-floorplan, scan, shift and four-state checks passed; `check-routed` failed on
-the SRAM clock lead, which the ECO round retunes, and `make hold-cells` did
-not run. The tree stage put in 1,821 hold delay cells, above release 1.3's
-1,523. No ECO round has finished on the sources as they stand.
+The latest layout of the sources is pnr27: `make build/georgina/final.gds
+views picture THREADS=7 ECO_ROUNDS=1` of bb0a264 from an empty build (the
+TAP's update on the falling edge of `tck` and a lockup latch at every clock
+change, laid out by this new run; no ECO or metal-only patch was made for
+them), then the own checks and `signoff run -j 7 --record` on ad4df97, whose
+later changes touch no layout input (`runs/pnr27.rst`). Sign-off 1.6d gave
+SIGNOFF OPEN, which is not signed off: every failed item is on
+`signoff/pending`. Setup missed by 4.686 ns at slow in `func`, `mbist` and
+`jtag` (`u_fold_b11`'s `hit3_s5` to `write1_data_q[27]`: the launch clock
+2 ns behind the capture clock and two small cells on 0.3 to 0.4 pF nets);
+hold passed in every mode and corner (+0.036 ns). `clk_core` port-register
+skew (0.553 ns against 0.5 in `func`, 1.703 ns against 1.2 in capture),
+clock slew at one collar pin (408.8 ps at typical) and 37 slew and 5
+capacitance pins at slow stay open, beside the routing tool row. DRC (0
+markers), LVS, antennas, the grid, parasitics, equivalence, crossings, the
+bench, gate simulation, coverage and mutants passed. At the drop limit's
+condition it drew 75.01 mW, under the 79.0 mW goal, with a static drop of
+0.80% (9.63 mV) against 1.6%. The floorplan, scan (9 lockup latches), shift
+and four-state checks passed; `check-routed` failed on the SRAM clock lead
+(0.155 to 0.933 ns against 0.50 +- 0.25 ns), and `make hold-cells` counted
+2,980 hold delay cells, against release 1.3's 1,523.
 
 Open for the release: a layout of the gated design that closes. pnr11 to
 pnr13 stopped at the tree stage with -5.05 to -6.45 ns of setup and 3,700 to
@@ -206,7 +212,7 @@ The design is not signed off, since only SIGNOFF PASS is. Closed in releases
 corner on the kit's views, parasitics of every net, electrical, DRC, LVS, drop
 and the own checks. Open:
 
-- release 2.0's layout (above): slack, clocks and electrical on pnr26r, with
+- release 2.0's layout (above): slack, clocks and electrical on pnr27, with
   the own `check-routed` and `hold-cells` rows (`signoff/pending`);
 - the `top_layer` item of routing, a tool row: it counts the bond pads'
   TopMetal2 port pins as nets above Metal5. It stands with signoff 1.6d in
@@ -227,6 +233,9 @@ Weaknesses that stay listed:
   start, so at fewer than eight lanes its second start is late and the run
   fails; the drop figure is therefore defined at eight lanes or more;
 - the handshake bench runs at eight lanes only;
+- in pnr27 no falling-edge flop launches into another clock in a chain, so
+  the lockup latch on the uninverted clock behind one was built and simulated
+  only on pnr26's placement (`runs/pnr27.rst`);
 - the memory model has no fault that only a port A read sees, so no run
   reaches the collar's port A compare of the last March element;
 - the traffic bench locks `smp_clk` to `clk_core` and drives bursts of up to
@@ -260,7 +269,7 @@ flow through placement (which stops on an unconstrained endpoint, a constraint
 that names nothing, an illegal macro or an unconnected supply), the floorplan
 check with the spare cells and its self-test, `signoff run --early` on the
 placed database, and the scan stitching with its checks. The CI dry run of
-7b99b5c took 14 minutes.
+ad4df97 passed from a clean clone with an empty HOME.
 
 `make signoff` builds the design from an empty build: clock tree, routing,
 the ECO round, fill cells, the GDS with seal ring and fill, the hand-off views
